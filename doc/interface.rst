@@ -11,31 +11,31 @@ This document gives everything that is seen at the ports and registers.
 Ports
 -----
 
-=============  =====  =====  ======  =================================================
-Port           Dir    Width  Clock   Function
-=============  =====  =====  ======  =================================================
-clk            in     1              core clock, 80 MHz
-rst_n          in     1      async   core reset, asserted low
-reg_clk        in     1              register clock, 25 MHz, asynchronous to clk
-reg_rst_n      in     1      async   register-side reset, asserted low
-tag_valid      in     1      clk     a beat of two tag lanes is offered
-tag_ready      out    1      clk     the block takes the beat; driven by a register
-tag_data       in     48     clk     lane 0 in [23:0], lane 1 in [47:24]
-rdo_valid      out    1      clk     a readout word is offered
-rdo_ready      in     1      clk     the host takes the word
-rdo_data       out    32     clk     readout word
-rdo_last       out    1      clk     marks the last word of a readout
-reg_req        in     1      reg_clk request of the four-phase register handshake
-reg_we         in     1      reg_clk 1 for a write, 0 for a read
-reg_addr       in     16     reg_clk byte address
-reg_wdata      in     32     reg_clk write data
-reg_ack        out    1      reg_clk acknowledge
-reg_rdata      out    32     reg_clk read data, valid while reg_ack is high
-scan_en        in     1              scan shift enable, 0 in functional operation
-test_mode      in     1              test mode, 0 in functional operation
-scan_in        in     8              scan chain inputs
-scan_out       out    8              scan chain outputs
-=============  =====  =====  ======  =================================================
+=============  =====  =====  =======  =================================================
+Port           Dir    Width  Clock    Function
+=============  =====  =====  =======  =================================================
+clk            in     1               core clock, 80 MHz
+rst_n          in     1      async    core reset, asserted low
+reg_clk        in     1               register clock, 25 MHz, asynchronous to clk
+reg_rst_n      in     1      async    register-side reset, asserted low
+tag_valid      in     1      clk      a beat of two tag lanes is offered
+tag_ready      out    1      clk      the block takes the beat; driven by a register
+tag_data       in     48     clk      lane 0 in [23:0], lane 1 in [47:24]
+rdo_valid      out    1      clk      a readout word is offered
+rdo_ready      in     1      clk      the host takes the word
+rdo_data       out    32     clk      readout word
+rdo_last       out    1      clk      marks the last word of a readout
+reg_req        in     1      reg_clk  request of the four-phase register handshake
+reg_we         in     1      reg_clk  1 for a write, 0 for a read
+reg_addr       in     16     reg_clk  byte address
+reg_wdata      in     32     reg_clk  write data
+reg_ack        out    1      reg_clk  acknowledge
+reg_rdata      out    32     reg_clk  read data, valid while reg_ack is high
+scan_en        in     1               scan shift enable, 0 in functional operation
+test_mode      in     1               test mode, 0 in functional operation
+scan_in        in     8               scan chain inputs
+scan_out       out    8               scan chain outputs
+=============  =====  =====  =======  =================================================
 
 A transfer on the tag and readout ports takes place on a rising edge of clk at
 which valid and ready are both high. The sender must hold valid and its data
@@ -47,20 +47,20 @@ Tag link
 
 Each beat carries two lanes. Lane 0 is earlier than lane 1. A lane has this format:
 
-=======  ======  ===========================================================
-Bits     Field   Meaning
-=======  ======  ===========================================================
-23       hit     the lane holds a hit
-22       mark    the lane is a frame marker and holds no hit
-21:16    row     pixel row, 0 to 63
-15:10    col     pixel column, 0 to 63
-9:0      time    arrival time, 62.5 ps LSB
-=======  ======  ===========================================================
+=======  =========  ===========================================================
+Bits     Field      Meaning
+=======  =========  ===========================================================
+23       hit        the lane holds a hit
+22       frame_end  the lane is a frame marker and holds no hit
+21:16    row        pixel row, 0 to 63
+15:10    col        pixel column, 0 to 63
+9:0      time       arrival time, 62.5 ps LSB
+=======  =========  ===========================================================
 
 The position and time follow the imager's TDC format, whose 62.5 ps resolution
 is given in "A 100-fps, Time-Correlated Single-Photon-Counting-Based
 Fluorescence-Lifetime Imager in 130-nm CMOS", section II.C.
-A lane with ``mark`` set is a frame marker whatever its ``hit`` bit. A lane with
+A lane with ``frame_end`` set is a frame marker whatever its ``hit`` bit. A lane with
 neither bit set is empty and is ignored. A marker ends the current frame, and
 every hit after it, in the same beat or a later one, belongs to the next frame.
 A beat can therefore carry a hit of the old frame in lane 0 and a marker in
@@ -79,8 +79,8 @@ hit inside the region gets the 7-bit index::
 Hits of one frame are stored in arrival order, up to ``HITS_PER_FRAME`` (H) of
 them. A hit inside the region that finds H hits already stored in its frame is
 dropped and counted in EXCESS. Every stored hit adds one to the singles count of
-its index. The block is built with H = 16 (see the specification for the
-choice).
+its index. H is a parameter of the block, set from 12 to 24 after the first synthesis.
+The specification gives the value chosen.
 
 Pairs, bins and weights
 -----------------------
@@ -164,14 +164,16 @@ Address  Name      Access  Reset           Fields
 =======  ========  ======  ==============  ====================================================
 0x00     ID        R       0x434D4101      block identifier
 0x04     CTRL      R/W     0x00000000      [0] HOLD, [1] START (write 1 to start; reads 0)
-0x08     STATUS    R       see below       [0] BUSY, [1] HELD, [2] IDLE, [3] CLEARING
+0x08     STATUS    R       0x0000000C      [0] BUSY, [1] HELD, [2] IDLE, [3] CLEARING
 0x0C     REGION    R/W     0x00000000      [5:0] COL0, [13:8] ROW0
 0x10     WINDOW    R/W     0x000003FF      [9:0] WINDOW, in time LSBs
 0x14     EXCESS    R/W     0x00000000      dropped hits, saturating at 0xFFFFFFFF; a write clears
 =======  ========  ======  ==============  ====================================================
 
 REGION and WINDOW read back the last value written, which may not be in effect
-yet. STATUS.CLEARING is high while the memories are being cleared after rst_n.
+yet. STATUS.CLEARING is high while the memories are being cleared after rst_n, so
+STATUS reads 0x0000000C until the clearing ends and 0x00000004 when the block is
+then idle.
 A write to EXCESS in the same cycle as a dropped hit leaves EXCESS at 1.
 
 Register handshake
@@ -197,7 +199,7 @@ Resets
 Both resets are asserted asynchronously and released synchronously inside the
 block. Each can be asserted alone.
 
-rst_n alone:
+rst_n alone: 
   tag_ready and rdo_valid fall at once. The pair generator, the queues, the
   readout and the hit tables are emptied, and CTRL, REGION, WINDOW and EXCESS
   return to their reset values. After release the block writes zero to every
@@ -208,7 +210,7 @@ rst_n alone:
   waits without acknowledge and is carried out once after release. An access
   that was carried out before rst_n was asserted is not carried out again.
 
-reg_rst_n alone:
+reg_rst_n alone: 
   reg_ack falls at once, and no new access starts while reg_rst_n is low. An
   access that the clk domain had already seen is carried out once and is not
   acknowledged. The core keeps accumulating and its registers keep their values.

@@ -1,0 +1,150 @@
+Coincidence matrix accumulator: design review
+=============================================
+
+The specification was reviewed before any design work by reviewers who had
+only the requirements and the specification. They worked concrete cases through it and
+reported each fault with a failing case. Rows R1 to R7 come from the first
+review and rows S1 to S5 from a second one. Each fix is part of the
+specification, and each row names the test or run that covers it. Later work
+that changes the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With port 1 of each macro turned towards the die edge and that channel
+       kept free of cells, dout1[0] of B0 drove at least 540 um of met3 (about
+       46 fF) before any buffer. 20 of the 32 dout1 bits of every bank were over
+       the load limit of the macro's Liberty, and 23 after the kit update.
+     - high
+     - The north row is placed MX and the south row N, so the dout1 edge faces
+       the logic band, and the read-data registers sit at the dout1 pins. Port 0
+       and addr1[8:2] are driven round the macro on the full-cycle path.
+     - Electrical check of the routed layout, with no capacitance violation at
+       any dout1 pin.
+   * - R2
+     - The beat {hit a, marker} was held back because it carried a marker. After
+       the generator had finished the stored hits, the beat was taken and hit a
+       was written in the cycle of the swap, so it never became a current hit. A
+       16-hit frame lost 31 of its 376 updates, and the accidental estimate of
+       the next frame was biased.
+     - high
+     - tag_ready comes from a register, and accepted beats enter a two-beat skid
+       buffer from which the lanes are taken in order. Lanes after a marker wait
+       in the buffer until the swap.
+     - Testbench runs frame_edges and random, checked against the reference
+       model.
+   * - R3
+     - The clk side carried out a write and raised its acknowledge, and rst_n
+       then cleared the acknowledge while reg_req was still high. After release
+       the clk side carried the request out again and acknowledged it a second
+       time, which the master could take for the answer to its next request.
+     - medium
+     - The clk side of the handshake is reset by reg_rst_n synchronized into
+       clk, not by rst_n. A request is carried out only while the core is out of
+       reset, and only once.
+     - Murphi model of the handshake, and testbench run core_reset, which
+       asserts rst_n at each step of a register access.
+   * - R4
+     - reg_rst_n cleared the request level 3 ns after it rose. The clk
+       synchronizer could catch the pulse and then sample an address and data
+       that the reset had just changed, and write a register that the master
+       never addressed.
+     - medium
+     - The request level is cleared only at a reg_clk edge, and the address,
+       data and write enable are held in registers that load only while the
+       handshake is idle. A request that the clk side has seen is carried out
+       once and not acknowledged.
+     - Murphi model of the handshake, and testbench run register_reset, which
+       asserts reg_rst_n at each step of a register access and then checks
+       every register.
+   * - R5
+     - Frame N stored pixel (2,3) as index (2,3) with COL0 = 0. After COL0 = 8
+       was written, pixel (2,12) of frame N+1 became index (2,4), and its -1
+       pair landed on pixels (2,11) and (2,12), which never fired. A write in
+       mid-frame also split one frame between two regions or two windows.
+     - medium
+     - REGION and WINDOW take effect at a frame marker through staged
+       registers, and a frame that starts with a new region has an empty
+       previous table.
+     - Testbench run region_window, which writes both registers during traffic
+       and compares with the reference model.
+   * - R6
+     - reg_addr and reg_wdata arrived 18 ns after the reg_clk edge and were
+       sampled by clk logic under a set_max_delay of one clk period, with a
+       slack below -5.5 ns. reg_rdata, driven from a clk register into its
+       output delay, had a required time of -5.5 ns.
+     - medium
+     - Every register port pin is registered on reg_clk at the west edge. Each
+       port path then runs from reg_clk to reg_clk with 21 ns available, and
+       each crossing runs from flop to flop.
+     - Setup check of the early sign-off run on the first placement and of the
+       full run, and the crossings check.
+   * - R7
+     - Met4 is the vertical layer and carries the supply straps from north to
+       south, so a clock trunk running east on met4 would cross about 46
+       straps. The router would move it to met3, which the kit update slows.
+     - low
+     - The trunk runs on met3 with double width and double spacing, and met4
+       carries the branches. The update's added capacitance is carried in the
+       insertion budget, about 3.2 ns against the 3.5 ns cap.
+     - Insertion-delay script on the first routed layout and on the ECO, SRAM
+       clock pins included.
+   * - S1
+     - rst_n emptied the tables, queues and pipelines but left the macros as
+       they were. After rst_n in mid-traffic, or at power-up with random
+       contents, the first readout returned the old words mixed with new counts.
+     - high
+     - After every release of rst_n, each slice writes zero to every word of its
+       macro before tag_ready rises or a readout starts. STATUS.CLEARING is high
+       meanwhile.
+     - Testbench run core_reset, which starts from random memory contents and
+       reads zeros after rst_n.
+   * - S2
+     - reg_rst_n cleared the clk side of the handshake asynchronously. Asserted
+       near a clk edge, it could end a write strobe inside the setup window of a
+       clk-domain register and corrupt it, or drop a request that the clk side
+       had seen but not yet carried out.
+     - medium
+     - reg_rst_n reaches the clk side through a 2-flop synchronizer as a
+       synchronous clear. The clear waits until a seen request has been carried
+       out, unless the core is also in reset.
+     - Testbench run register_reset and the Murphi model of the handshake.
+   * - S3
+     - The master held reg_req high through reg_rst_n. If the block took the
+       high level as a new request after release, an access carried out before
+       the reset was carried out twice. If it waited for reg_req to fall first,
+       the master waited for an acknowledge that never came.
+     - medium
+     - The master must drive reg_req low while reg_rst_n is low, and may raise
+       it from the first reg_clk cycle after release. The interface document
+       states the rule.
+     - Testbench run register_reset, whose master keeps to the rule.
+   * - S4
+     - The floorplan fed the block grid at met5 strap ends on the north and
+       south edges. Met5 runs horizontally in sky130, so no met5 strap ends
+       there and the chip grid had nothing to join.
+     - medium
+     - The grid is fed at the west and east ends of the met5 straps.
+     - IR-drop analysis of the routed layout with its sources at the west and
+       east strap ends. Not run yet, because the layout is not routed.
+   * - S5
+     - A readout started during traffic read the matrix words first and the
+       singles last. Frames that arrived meanwhile put their singles into this
+       readout but some of their pairs into words that had already been read,
+       so the matrix and the singles described different frames.
+     - medium
+     - CTRL.HOLD stops the tag link at the next marker. When STATUS.HELD and
+       STATUS.IDLE are both 1, every update of the held frames is in the
+       memories, and a readout then gives a matrix and singles of the same
+       frames. HOLD is cleared after the readout has ended.
+     - HOLD sequence of testbench run readout_traffic.
+
+The first review also corrected the pin description of the macros: csb1 lies on
+the right side and addr1[8:7] on the bottom edge.

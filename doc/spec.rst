@@ -1,0 +1,588 @@
+Coincidence matrix accumulator: specification
+=============================================
+
+The block ``cma`` counts coincident photon pairs in the 64x64 SPAD imager. The
+TDC readout datapath delivers time-tagged hits on the south edge, and only for
+pixels that fired, in the event-driven manner described in "A 100-fps,
+Time-Correlated Single-Photon-Counting-Based Fluorescence-Lifetime Imager in
+130-nm CMOS", section II.D. The block keeps the hits of the current and the
+previous frame that fall inside a 16x8 region of interest, forms every pair of
+them inside an arrival-time window, and adds a signed weight for each pair into
+a coincidence matrix held in eight SRAM banks. You read the matrix and the
+per-pixel singles over a stream port on the east edge, towards the host link,
+and set the block up over a register port on the west edge.
+
+Everything that is seen at the ports and registers, including the bin numbering,
+the weights, the reset behaviour and the register map, is specified in the
+interface document ("Coincidence matrix accumulator: interface").
+
+The block is one flat level in sky130hd with nine SRAM macros from the kit. It
+runs at 80 MHz at the slow corner (ss, 1.60 V, 100 C) and holds about 34,000
+standard cells. A later kit update is absorbed as an ECO on the frozen database.
+
+Units
+-----
+
+================  ===========================  ==================================================================
+Unit              Instance                     Function
+================  ===========================  ==================================================================
+ingest            ``u_ingest``                 skid buffer behind tag_ready, region test and 7-bit index,
+                                               current and previous hit tables, excess count, singles increments
+pair generator    ``u_pairgen``                table scan in chunks of 8 entries, window test, diagonal skip,
+                                               bin number and weight, 8 update lanes
+crossbar          ``u_crossbar``               8 lanes into 8 bank queues of depth 8, up to 4 entries per queue
+                                               and cycle
+bank slice        ``g_slice[0..7].u_slice``    read-modify-write of one 512x32 bank, one operation per cycle
+singles slice     ``u_singles``                the same pipeline on the 256x32 macro, two-entry request queue
+readout           ``u_readout``                read-clear sequencer, return path, output FIFO of depth 8
+register block    ``u_registers``              reg_clk pin registers, four-phase handshake into clk, control and
+                                               status registers with frame-boundary shadows
+wrappers          ``cma_clock_gate``,          clock gates, 2-flop synchronizers, reset synchronizers
+                  ``cma_sync``,                (``u_reset_core`` on clk, ``u_reset_reg`` on reg_clk), SRAM
+                  ``cma_reset_sync``,          wrappers (``u_ram``, with the macro as ``u_sram``)
+                  ``cma_bank_ram``,
+                  ``cma_singles_ram``
+================  ===========================  ==================================================================
+
+The sizing parameter is ``HITS_PER_FRAME`` (H), the number of hits kept per
+frame. It is accepted from 12 to 24, and every unit works for any value in that
+range.
+
+Data flow
+~~~~~~~~~
+
+tag_ready comes from a register. An accepted beat enters a two-beat skid
+buffer, and the ingest takes up to two lanes per cycle from it, in order. A hit
+inside the region is written into the current table with its index and time,
+and one increment is sent to the singles slice. The singles queue has two
+entries, and the ingest stores no more hits in a cycle than the queue has room
+for.
+
+The pair generator works on a frame while the ingest is still filling it. For
+each stored hit it scans the earlier entries of the current table and then the
+whole previous table, eight entries per cycle. Every entry that passes the
+window test and holds a different index gives one update lane, with its bank,
+address, half and weight. The crossbar takes each lane into the queue of its
+bank. Of the lanes that address one bank, the lowest-numbered ones are taken
+first, up to four in a cycle and up to the free entries of the queue. A group of
+lanes advances only when all of its lanes have been taken, so the generator
+stalls while a queue is full. Each bank slice pops one update per cycle and adds
+it into its macro.
+
+At a frame marker the ingest waits until the generator has read every table
+entry of the frame (``generator_drained``). It then pulses ``frame_swap``, the
+current table becomes the previous one, and the current table starts empty. The
+lanes after the marker wait in the skid buffer until that cycle, so no hit is
+lost at a frame edge in either lane. The register block loads the active region
+and window from the written values on the same pulse. When the region changes,
+the previous table is emptied instead.
+
+Memory map
+----------
+
+The interface document defines the bin number k of a pair and the word
+``w = k >> 1`` that holds it. The word is spread over the banks by its low
+bits:
+
+===========  ==============  ====================================
+Field        Taken from      Range
+===========  ==============  ====================================
+half         k[0]            0 for bits [15:0], 1 for bits [31:16]
+bank         w[2:0]          0 to 7
+address      w[11:3]         0 to 507
+===========  ==============  ====================================
+
+Each bank therefore uses 508 of its 512 words. For example, the pair of indices
+0 and 1 is bin 0, in the low half of address 0 of bank 0, and the pair 126 and
+127 is bin 8127, in the high half of address 507 of bank 7. Consecutive words
+lie in consecutive banks, so the bins of one hit against a run of neighbouring
+indices spread over all eight queues.
+
+The singles count of index i is word i of the singles macro. Words 0 to 127 are
+used, and the upper half of the macro holds zeros.
+
+Bank slice pipeline
+-------------------
+
+A bank slice performs one operation per cycle. The operation is an update from
+the head of its queue or a read-clear from the readout sequencer. Cycle t is the
+cycle in which the operation is selected.
+
+=====  ==================  ======================================================================
+Cycle  Place               Action
+=====  ==================  ======================================================================
+t      centre of the band  select a read-clear if one is offered, else pop the queue head
+t+1    beside the macro    transport register drives port 1 (csb1 low, addr1)
+t+2    macro               read, dout1 valid after the falling edge, read-data register at the
+                           dout1 pins captures at the end of the cycle, forwarding match
+                           computed and registered
+t+3    beside the macro    forward, add, port-0 inputs (csb0, web0, addr0, din0) settle and are
+                           latched at the end of the cycle
+t+4    macro               write at the falling edge
+=====  ==================  ======================================================================
+
+An update adds its weight to the selected 16-bit half with signed saturation and
+writes the whole word back, with the other half unchanged. A read-clear sends
+the old word to the readout and writes zero. Port 1 only reads, port 0 only
+writes, and wmask0 is tied to all ones.
+
+Forwarding
+~~~~~~~~~~
+
+Take an update A selected in cycle t. The next operation of the slice reads
+its word in t+3, one cycle before A is written in t+4. The operation after that
+reads in t+4, in the cycle whose opening edge latches A's write, and the macro
+is not guaranteed to return the new word then. When either of them addresses
+the same word as A, it must take A's result from the add stage and not from the
+macro. The add stage keeps the last two words that it wrote, with their
+addresses, and uses the newer one whose address matches. If neither matches, it
+uses the read-data register. The match is computed a cycle ahead and registered,
+so the add stage sees only a registered mux select in front of the adder. Back
+to back updates of one word therefore run at one per cycle without a stall.
+
+Singles slice
+~~~~~~~~~~~~~
+
+The singles slice runs the same pipeline on its 256x32 macro, fed by its
+two-entry queue. An update adds 1 to a 32-bit unsigned count with saturation at
+0xFFFFFFFF.
+
+Ordering and clear-on-read
+--------------------------
+
+A readout is a sequence of read-clears. The sequencer sits beside the queues
+and issues at most one read-clear per cycle, for the matrix words in word order
+and then for the singles words. A read-clear takes the selection slot of its
+slice in cycle t, and the queue waits that cycle. It passes through the same
+pipeline and the same forwarding as an update. An update selected before it is
+therefore in the returned word, and one selected after it is added to the zeroed
+word and appears in the next readout.
+
+Every slice returns its old word after the same fixed number of cycles. The
+words travel to the output FIFO beside the east pins. The sequencer issues a
+read-clear only while the FIFO has a credit for it, counting the words in flight
+and the words already in the FIFO, so the FIFO cannot overflow while rdo_ready
+is low. Because consecutive words lie in consecutive banks, a readout at full
+rate takes one selection slot in eight from each bank.
+
+The order in which the updates of one bin are applied is free. The interface
+document gives the bound on a saturated result.
+
+Zeroing after reset
+-------------------
+
+rst_n does not clear the macros, and their contents at power-up are random.
+After every release of rst_n, each slice writes zero to every word of its macro,
+one word per cycle, unused words included (512 in a bank and 256 in the singles
+macro). Each slice raises ``clearing`` meanwhile. The OR of these outputs keeps
+tag_ready low, holds back a START until the sweep ends, and reads as
+STATUS.CLEARING.
+
+Throughput
+----------
+
+With a full previous frame, a frame of H hits gives H(H-1)/2 pairs within the
+frame and H\ :sup:`2` pairs with the previous frame. At H = 16 that is 120 plus
+256, or 376 pairs. The requirement of 4 bin updates per cycle then gives 94
+cycles per frame, so the block keeps up with about 850,000 frames per second at
+80 MHz.
+
+The generator issues one chunk per cycle. Stored hit p (p = 0 to H-1) takes
+ceil(p/8) chunks of the current table and ceil(H/8) chunks of the previous one.
+At H = 16 the current table takes 0 + 8 x 1 + 7 x 2 = 22 chunks and the previous
+table 16 x 2 = 32, so a frame needs at least 54 cycles. The generator alone could
+therefore issue up to 7.0 updates per cycle. A cycle model with random pixels
+in the region, the full window and queues of depth 8 gave 6.3 at H = 16.
+
+The other values of H scale as follows:
+
+======  =====  ======  =======================  =======================
+H       Pairs  Chunks  Cycles at 4 per cycle    Frames per second
+======  =====  ======  =======================  =======================
+12      210    38      52.5                     1,520,000
+20      590    93      147.5                    542,000
+24      852    117     213                      376,000
+======  =====  ======  =======================  =======================
+
+The same cycle model gave 5.2 updates per cycle at H = 12, and 4.8 and 4.2 at
+16 and 12 when a queue took two entries per cycle instead of four. Four entries
+per cycle keep the target with margin at every H. At one increment per cycle the
+singles slice needs H cycles per frame, fewer than the generator's chunks, and
+the tag link carries a 16-hit frame with its marker in 9 beats. The sustained run of the testbench
+measures the figure on 16-hit frames and prints ``FIGURE updates_per_cycle``.
+
+Size and the choice of HITS_PER_FRAME
+-------------------------------------
+
+H is set after the first synthesis to the value in 12 to 24 that brings the
+cell count nearest 34,000. The estimates below add up to about 30,100 cells at
+H = 16 before scan and repair, so the first synthesis is expected to move H
+upward.
+
+The cell counts of the first synthesis are given in the table below.
+
+==================================  ====================  =====================
+Unit                                Estimate at H = 16    First synthesis
+==================================  ====================  =====================
+ingest                              2,000                 pending
+pair generator                      7,000                 pending
+crossbar                            8,000                 pending
+bank slices (8)                     6,400                 pending
+singles slice                       900                   pending
+readout                             2,500                 pending
+register block                      1,800                 pending
+wrappers and synchronizers          1,500                 pending
+total                               30,100                pending
+==================================  ====================  =====================
+
+The chosen value of HITS_PER_FRAME is pending.
+
+Register block
+--------------
+
+The register block has a reg_clk side at the west pins and a clk side that holds
+the registers. Every register port pin is registered on reg_clk. While the
+handshake is idle, the reg_clk side loads ``held_we``, ``held_addr`` and
+``held_wdata`` from the pin registers, and it raises ``request_level`` when the
+registered reg_req is high. The clk side sees the level through a 2-flop
+synchronizer. While the core is out of reset it carries the access out in one
+cycle, by writing a register or by capturing the read value in ``read_data``,
+and then raises ``acknowledge_level``. The reg_clk side synchronizes the
+acknowledge, loads reg_rdata from read_data and raises reg_ack. When the master
+drops reg_req, request_level falls, then acknowledge_level, and reg_ack falls
+with the synchronized acknowledge.
+
+The clk side of the handshake is not reset by rst_n, so an access that waits
+through rst_n is carried out once after release and one carried out before is
+not repeated. A write to REGION or WINDOW goes to a staged register, which reads
+back, and the active value loads from it on frame_swap.
+
+Clocks, resets and modes
+------------------------
+
+The two clocks are asynchronous to each other.
+
+=========  ==========  ==========  ===================  ===================
+Clock      func        shift       Setup uncertainty    Hold uncertainty
+=========  ==========  ==========  ===================  ===================
+clk        12.5 ns     40 ns       0.375 ns             0.05 ns
+reg_clk    40 ns       40 ns       1.0 ns               0.05 ns
+=========  ==========  ==========  ===================  ===================
+
+=======  =======  =========
+Mode     scan_en  test_mode
+=======  =======  =========
+func     0        0
+shift    1        1
+=======  =======  =========
+
+scan_en and test_mode are held by case analysis in each mode.
+
+Each reset is asserted asynchronously and released through ``cma_reset_sync``
+in its own domain, two edges after the pin rises. With test_mode high the
+synchronizer passes the pin straight through, so the tester controls the resets
+during scan. rst_n gives ``core_reset_n``, which clears the control registers of
+every unit in the clk domain except the clk side of the register handshake.
+reg_rst_n gives ``reg_reset_n`` for the reg_clk side. The handshake and its
+reset rules are described in the section on the rules settled in the design
+review. Wide datapath registers (table, queue, FIFO and pipeline entries) have
+no reset.
+
+Crossings
+~~~~~~~~~
+
+The only signals that cross between the clocks belong to the register handshake
+and the resets.
+
+=====================================  ===========  ===========  ==========================================
+Signal                                 From         To           Scheme
+=====================================  ===========  ===========  ==========================================
+``request_level``                      reg_clk      clk          2-flop synchronizer
+``held_we``, ``held_addr``,            reg_clk      clk          held data, loaded only while the
+``held_wdata``                                                   handshake is idle
+``acknowledge_level``                  clk          reg_clk      2-flop synchronizer
+``read_data``                          clk          reg_clk      held data, loaded into reg_rdata when the
+                                                                 synchronized acknowledge rises
+reg_rst_n level                        pin          clk          2-flop synchronizer, used as a synchronous
+                                                                 clear of the clk side of the handshake
+rst_n                                  pin          clk          ``u_reset_core``
+reg_rst_n                              pin          reg_clk      ``u_reset_reg``
+=====================================  ===========  ===========  ==========================================
+
+Because the register port pins are registered on reg_clk, all port paths of
+the register port stay within reg_clk and every crossing runs from flop to
+flop. The raw reset pins reach only the synchronizers. Each crossing is
+constrained by a set_max_delay of one clk period with set_false_path -hold.
+Held data is qualified by a level that passes two
+synchronizer flops after it, so this bound leaves every held bit settled before
+the other side can use it.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of 8 bits or more that loads under an enable is clocked
+through ``cma_clock_gate``. The wrapper holds one ``sky130_fd_sc_hd__sdlclkp_4``
+with its test enable (SCE) on scan_en, so every gated clock runs during shift.
+Table and queue entries, FIFO entries, configuration registers, held handshake
+data and pipeline data registers are gated in this way.
+
+Scan
+~~~~
+
+Scan uses mux flops in eight chains. Chains 0 to 6 hold the clk flops in
+balanced lengths, and chain 7 holds the reg_clk flops. scan_out is tied low in
+the RTL, and the flow connects the chains after placement.
+
+Floorplan
+---------
+
+Utilization is the area of the standard cells, taps and macros over the core
+area. The core is sized from the macros and the estimated cells:
+
+==================================================  =============
+Item                                                Area
+==================================================  =============
+8 bank macros, 8 x 683.1 x 416.5 um                 2.28 mm\ :sup:`2`
+singles macro, 479.8 x 397.5 um                     0.19 mm\ :sup:`2`
+all macros                                          2.47 mm\ :sup:`2`
+about 34,000 cells with scan and repair             0.42 mm\ :sup:`2`
+core at 45% utilization                             6.4 mm\ :sup:`2`
+==================================================  =============
+
+At 2:1 with the long edge south, the core is about 3.58 x 1.79 mm. The outline
+is measured from the first synthesis and fixed at RTL freeze.
+
+The measured outline is given in the table below.
+
+================  ==================  ==========
+Quantity          Planned             Measured
+================  ==================  ==========
+core              3.58 x 1.79 mm      pending
+die               from the core       pending
+utilization       45%                 pending
+================  ==================  ==========
+
+Macro rows
+~~~~~~~~~~
+
+The macros stand in two rows along the north and south edges, with a logic band
+between them. Neighbouring macros are at least 60 um apart.
+
+=====  ====================================  ===========
+Row    Macros, west to east                  Orientation
+=====  ====================================  ===========
+north  B0, B1, singles, B2, B3               MX
+south  B4, B5, tag channel, B6, B7           N
+=====  ====================================  ===========
+
+The north row is about 3.45 mm long with its channels, which leaves some 65 um
+at each end. In the south row the tag channel between B5 and B6 is about 0.6 mm
+wide with the same end margins. The band between the rows is about 0.96 mm high
+before keep-outs.
+
+The orientation follows from port 1. dout1 may carry at most 27.6 fF in the
+macro's Liberty, which a wire of a few hundred microns exceeds. The macro's top
+edge holds dout1, clk1 and the low bits of addr1, so each row is turned to face
+that edge into the band, and the read-data registers sit right at the dout1
+pins. csb1 and the middle bits of addr1 lie on the macro's right side, and the
+top bits of addr1 on its bottom edge. Port 0 (din0, wmask0 and the low address
+bits on the bottom edge, the rest of addr0 with csb0, web0 and clk0 on the left
+side) is driven round the macro from the band through the side channels, on the
+full-cycle add-and-write path. The singles macro keeps the same top edge but
+has only addr1[0] there, and its clk0 is on the bottom edge.
+
+Logic band
+~~~~~~~~~~
+
+===============================================  ==================================================
+Unit                                             Place
+===============================================  ==================================================
+ingest                                           south centre, above the tag pins
+pair generator, crossbar, queues, sequencer      centre of the band
+bank slice                                       against the top edge of its macro
+singles slice                                    against the top edge of the singles macro
+readout FIFO and stream registers                against the east pins
+register block and ``u_reset_reg``               against the west pins
+``u_reset_core``                                 beside the clk and rst_n pins
+===============================================  ==================================================
+
+Every unit boundary that crosses the band is registered at both ends, and the
+transport register of each slice sits beside its macro.
+
+Pins
+~~~~
+
+=====  =============================================================  =====
+Edge   Pins                                                           Count
+=====  =============================================================  =====
+south  tag_valid, tag_ready, tag_data[47:0], in the tag channel       50
+east   rdo_valid, rdo_ready, rdo_data[31:0], rdo_last                 35
+west   clk, rst_n, reg_clk, reg_rst_n, reg_req, reg_we,               105
+       reg_addr[15:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0],
+       scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+north  none
+=====  =============================================================  =====
+
+The west and east pins lie within the height of the logic band, since the
+macros take the ends of both rows.
+
+Power grid
+~~~~~~~~~~
+
+Signals use met1 to met4. The block grid uses met4 straps, which run vertically
+between the macros, and met5 straps, which run horizontally above them and
+cross the macros. The supply rings of the macros on met4 are joined to the met5
+straps. Met5 is the horizontal layer in sky130, so its straps end at the west
+and east edges, and the block grid is fed at those strap ends. Each met5 strap
+spans about 3.58 mm, and the highest drop is expected near its middle. The IR
+analysis places its sources at the west and east strap ends. The drop is held
+to 3% on each rail at the power of the sustained workload, with 6 mW added for
+each SRAM. The macros have no characterized power, so the IR figures are
+estimates.
+
+Clock tree
+~~~~~~~~~~
+
+clk enters on the west edge at the height of the band. A trunk on met3, the
+horizontal layer, runs east along the middle of the band with double width and
+double spacing. Branches on met4 run north and south from it to the slices and
+to the clock pins of the macros. clk feeds both clk0 and clk1 of every macro.
+The insertion delay of clk is held to 3.5 ns at every corner, SRAM clock pins
+included, before and after the ECO, because the TDC readout datapath and the
+host-link serializer balance against it. The kit update slows the trunk by an estimated
+0.06 to 0.08 ns, so the tree is built for about 3.2 ns at the slow corner after
+the update. reg_clk reaches only the register block, which sits at the west
+pins, and has a small local tree.
+
+Timing budgets
+--------------
+
+Port paths are timed from the mean clock arrival at the block's registers.
+
+=================  ============  =============  ===========
+Port group         Input delay   Output delay   Clock
+=================  ============  =============  ===========
+tag_*              5.0 ns        5.0 ns         clk
+rdo_*              6.25 ns       6.25 ns        clk
+reg_*              18 ns         18 ns          reg_clk
+scan_*, test_mode  10 ns         10 ns          either
+=================  ============  =============  ===========
+
+The tag link has its neighbour adjacent, while the host link lies across the
+die and gets half the period. A register port path has 21 ns left inside the
+block after the uncertainty of reg_clk.
+
+SRAM read
+~~~~~~~~~
+
+Read data leaves the macro after the falling edge of the cycle in which it
+registered the address. The kit has only a typical Liberty for the macros, so
+the slow corner is estimated by derating it 10%.
+
+===================================================  ==========
+Step                                                 Time
+===================================================  ==========
+falling edge of clk                                  6.25 ns
+dout1 delay, 0.4 to 0.5 ns typical, derated 10%      0.55 ns
+data at the dout1 pins                               6.8 ns
+next rising edge less setup uncertainty              12.1 ns
+left for the wire, register setup and OCV            5.3 ns
+===================================================  ==========
+
+About 5 ns remain for the short wire from dout1 to the read-data register. Note
+that the same Liberty sets a transition limit of 0.04 ns on addr0 and addr1,
+which the electrical check applies to the address drivers beside each macro.
+
+Add and write
+~~~~~~~~~~~~~
+
+The add stage has one full cycle from the read-data register through the forward
+mux and the 16-bit saturating adder, round the macro to din0. The forward select
+comes from a register. Placed timing at the slow corner, with scan flops, clock
+gates, 5% OCV and the uncertainties, must be within 5% of the clk period before
+clock tree work starts.
+
+Kit update
+----------
+
+The kit update is applied by script over the installed kit and only tightens
+it. It bans these cells:
+
+- sky130_fd_sc_hd__dlygate4sd*, sky130_fd_sc_hd__dlymetal6s* and
+  sky130_fd_sc_hd__clkdlybuf4s*
+- sky130_fd_sc_hd__clkbuf_1 and sky130_fd_sc_hd__clkinv_1
+- sky130_fd_sc_hd__lpflow_clkbufkapwr_1 and sky130_fd_sc_hd__lpflow_clkinvkapwr_1
+
+It also raises the wire capacitance of met1 to met3 by 15%, in placement,
+routing and extraction alike. The frozen design uses none of the banned cells
+from its first run, repairs hold with buffers, and keeps 10% setup margin on
+paths whose delay is mostly met1 to met3 wire.
+
+The ECO comes later. It derives the updated technology LEF and extraction rules
+from the installed kit into the build folder, re-times the frozen routed
+database, and repairs it in place. It changes under 8% of the standard-cell
+instances, leaves the outline, macros and pins as they are, and must be
+logically equivalent to the frozen netlist. It is signed off against the same
+limits as the frozen design.
+
+Rules settled in the design review
+----------------------------------
+
+A second review of the design found five cases that needed a rule (S1 to S5 in
+the design review). The rules are part of this specification.
+
+1. Memory clearing. The macros are cleared after every release of rst_n,
+   before tag_ready rises or a readout starts, as described in the section on
+   zeroing after reset.
+
+2. reg_rst_n on the clk side. reg_rst_n reaches the clk side of the handshake
+   only through its 2-flop synchronizer, as a synchronous clear. The clear waits
+   until a request that the clk side has already seen has been carried out, and
+   then clears without an acknowledge. If the core is also in reset, the clear
+   does not wait and the seen request is dropped. On the reg_clk side, reg_ack
+   falls at once, while ``request_level`` is cleared only at a reg_clk edge and
+   the held address, data and write enable keep their values. The clk side
+   therefore never sees a runt request or a changing address, and no
+   clk-domain register is written by a strobe that ends inside its setup
+   window.
+
+3. Master during reg_rst_n. The master must drive reg_req low while reg_rst_n
+   is low, and may raise it from the first reg_clk cycle after release. A
+   request held through reg_rst_n is then never carried out twice, and the
+   master never waits for an acknowledge that the reset cancelled.
+
+4. Grid feed. The block grid is fed at the west and east ends of the met5
+   straps, where the straps end.
+
+5. Consistent readout. CTRL.HOLD, STATUS.HELD and STATUS.IDLE let you take a
+   readout in which the matrix and the singles describe the same frames. The
+   sequence is given in the interface document.
+
+Model checking
+--------------
+
+The ordering rules of the slices and of the register handshake are checked
+with two small Murphi models before their RTL is written. You run both with
+``make model``. In the handshake model, a message that a state does not
+expect is an error.
+
+==========  ===============================================  ============================================  ==========
+Model       Scope                                            Checks                                        Result
+==========  ===============================================  ============================================  ==========
+slice       one slice cycle by cycle over two words: queue   every update lands in exactly one readout,    pending
+            of two, transport, read, read-data register,     data, order, no deadlock
+            the two forward registers, read-clear insertion
+handshake   the handshake messages across clk and reg_clk,   each request carried out at most once and     pending
+            with either reset asserted at any step           never while the core is in reset,
+                                                             acknowledged exactly once unless reg_rst_n
+                                                             ends it, no deadlock
+==========  ===============================================  ============================================  ==========
+
+What the models found, what they leave out, and the decisions their writing
+required are pending.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared yet. The measured outline joins the limits of
+the specification at freeze.
