@@ -1,0 +1,18 @@
+# Tool commands
+
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+PNR := laypnr
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+
+SIM := poppy
+EQUIV := eqcheck
+
+# Views and pictures come from the open tools
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -threads $(THREADS)
+
+# Synthesis warns of a constraint that failed or matched nothing (SDC-002), and the build stops on it
+SYNTH_FATAL := SDC-002
