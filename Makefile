@@ -1,0 +1,154 @@
+# cma build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+BUILD := build/cma
+LOGS := $(BUILD)/logs
+
+include tools/tools.mk
+-include model/model.mk
+.DEFAULT_GOAL := all
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+MACRO_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+
+# Cells barred from synthesis and layout: the kit update's banned cells, the other low-power
+# and probe cells, and the enable flops, whose scan twins the flow does not use
+DONT_USE_CELLS := \
+    sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s* sky130_fd_sc_hd__clkdlybuf4s* \
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1 \
+    sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf*
+
+# Design
+SDC_FILES := constraints/cma.sdc constraints/cma_func.sdc constraints/cma_shift.sdc
+SYNTH_UNITS ?= cma_ingest cma_pair_generator cma_crossbar cma_bank_slice cma_singles_slice cma_readout cma_register_block
+RTL_LIST ?= $(BUILD)/synth/rtl.f
+RTL_FILES = $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' || ls rtl/*_pkg.sv rtl/*.sv 2>/dev/null | awk '!seen[$$0]++')
+
+export THREADS PLATFORM_DIR SLOW_LIB TECH_LEF CELL_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS SYNTH_UNITS RTL_LIST
+export BUILD_DIR := $(BUILD)
+
+# Stage results
+NETLIST := $(BUILD)/synth/cma.synth.v
+FLOORPLAN_DB := $(BUILD)/floorplan/cma.odb
+PLACE_DB := $(BUILD)/place/cma.odb
+PLACE_DEF := $(BUILD)/place/cma.def
+
+# Stage inputs, hashed by content
+SYNTH_INPUTS = $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS)
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk
+PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan.tcl tools/tools.mk
+TIMING_INPUTS = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl tools/tools.mk
+SETTINGS = $(THREADS) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(DONT_USE_CELLS) $(SYNTH_UNITS)
+
+.PHONY: all synth floorplan place timing picture early check-floorplan clean FORCE
+all: place
+
+# Write a stamp whose content is the hash of its inputs; its date moves only when that content changes
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(SETTINGS)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+$(LOGS):
+	@mkdir -p $@
+
+# Run-time copies of the SRAM Liberty without the 0.04 ns slew limit on address and mask pins,
+# which no cell meets; the SDC holds those pins to its own limit
+$(BUILD)/lib/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	@if grep -q 'max_transition *: *0\.04' $@; then echo "error: slew limit left in $@"; exit 1; fi
+
+# Synthesis
+$(BUILD)/synth/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@files="$(RTL_FILES)"; if [ -z "$$files" ]; then echo "error: no RTL in design.json or rtl/"; exit 1; fi; \
+	printf '%s\n' $$files > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth/inputs.sha: $(RTL_LIST) $(MACRO_LIBS) FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha | $(LOGS)
+	@echo "synthesis: $(SYNTH) on $$(wc -l < $(RTL_LIST)) files, log $(LOGS)/synth.log"
+	@start=$$(date +%s); \
+	SYNTH_DIR=$(@D) $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }; \
+	if grep -F '$(SYNTH_FATAL)' $(LOGS)/synth.log; then echo "error: constraints failed in synthesis"; rm -f $@; exit 1; fi; \
+	echo "synthesis: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/synth.time
+	tclsh flow/count_cells.tcl $@ $(CELL_LEF) $(MACRO_LEFS) > $(@D)/cells_by_unit.txt
+	@cat $(@D)/cells_by_unit.txt
+
+synth: $(NETLIST)
+
+# Floorplan: outline, macros, taps, pins, grid and scan flops
+$(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha $(MACRO_LIBS) | $(LOGS)
+	@mkdir -p $(@D)
+	@echo "floorplan: log $(LOGS)/floorplan.log"
+	@start=$$(date +%s); \
+	$(PNR_RUN) -log $(LOGS)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -30 $(LOGS)/floorplan.log; exit 1; }; \
+	echo "floorplan: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/floorplan.time
+
+floorplan: $(FLOORPLAN_DB)
+
+# Checks of the floorplan and scan targets on the placed design, written apart from the flow
+FLOORPLAN_CHECK ?= tests/check_floorplan.sh
+check-floorplan: $(PLACE_DB)
+	@if [ -x $(FLOORPLAN_CHECK) ]; then $(FLOORPLAN_CHECK) $(BUILD); \
+	else echo "check-floorplan: $(FLOORPLAN_CHECK) is not written yet, nothing checked"; fi
+
+# Placement: scan stitching, timing-driven placement, repair and legalization
+$(BUILD)/place/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(PLACE_DB): $(BUILD)/place/inputs.sha | $(LOGS)
+	@mkdir -p $(@D)
+	@echo "placement: log $(LOGS)/place.log"
+	@start=$$(date +%s); \
+	$(PNR_RUN) -log $(LOGS)/place.log flow/place.tcl > /dev/null || { tail -30 $(LOGS)/place.log; exit 1; }; \
+	echo "placement: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/place.time
+
+# Placed timing in both modes, which also fails on gaps in the constraints
+$(BUILD)/place/timing.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(TIMING_INPUTS))
+
+$(BUILD)/place/timing.txt: $(BUILD)/place/timing.sha | $(LOGS)
+	@for mode in func shift; do \
+	    echo "timing: $$mode, log $(LOGS)/timing_$$mode.log"; \
+	    SDC_MODE=$$mode $(PNR_RUN) -log $(LOGS)/timing_$$mode.log flow/report.tcl > /dev/null \
+	        || { tail -30 $(LOGS)/timing_$$mode.log; exit 1; }; \
+	done
+	@grep -h '^timing:' $(LOGS)/timing_func.log $(LOGS)/timing_shift.log | tee $@
+
+timing: $(BUILD)/place/timing.txt
+place: $(BUILD)/place/timing.txt
+
+# Picture of the placed layout
+picture: $(BUILD)/place/cma.png
+
+$(BUILD)/place/cma.png: $(PLACE_DB) flow/picture.tcl | $(LOGS)
+	IMAGE=$@ DEF_FILE=$(PLACE_DEF) $(VIEWER_RUN) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+
+# Constraints and taps of the placed layout against the specification
+early: $(PLACE_DB)
+	signoff run signoff/cma.toml -j $(THREADS) --early $(PLACE_DEF) --out build/signoff/cma.early 2>&1 | tee $(LOGS)/early.log
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,15 @@
+# Layout picture
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Show cells, macros and pins without the supply grid and taps, which would cover them
+save_image -resolution 2.0 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE)
