@@ -8,7 +8,11 @@ PNR := laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
 SIM := poppy
+
 EQUIV := eqcheck
+EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_RUN = $(EQUIV_SCRIPT)
+EQUIV_FILES := $(EQUIV_SCRIPT) tools/remove_ports.py
 
 # Views and pictures come from the open tools
 VIEWER := openroad
