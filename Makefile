@@ -138,6 +138,21 @@ $(BUILD)/place/timing.txt: $(BUILD)/place/timing.sha | $(LOGS)
 timing: $(BUILD)/place/timing.txt
 place: $(BUILD)/place/timing.txt
 
+# Equivalence of the placed netlist to the RTL
+PLACE_NETLIST := $(BUILD)/place/cma.v
+EQUIV_NETLIST ?= $(PLACE_NETLIST)
+EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_INPUTS = $(EQUIV_NETLIST) $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(MACRO_LIBS) $(EQUIV_FILES) tools/tools.mk
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/result.txt
+
+$(EQUIV_DIR)/inputs.sha: $(PLACE_DB) $(RTL_LIST) $(MACRO_LIBS) FORCE
+	$(call stamp,$(EQUIV_INPUTS))
+
+$(EQUIV_DIR)/result.txt: $(EQUIV_DIR)/inputs.sha
+	@$(EQUIV_RUN) $(EQUIV_NETLIST) $(@D) $(@D)/excerpt.log
+
 # Picture of the placed layout
 picture: $(BUILD)/place/cma.png
 

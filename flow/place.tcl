@@ -61,4 +61,5 @@ report_design_area
 # Save the stage
 write_db $stage_dir/cma.odb
 write_def $stage_dir/cma.def
+write_verilog $stage_dir/cma.v
 puts "placement: wrote $stage_dir/cma.odb"
