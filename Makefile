@@ -52,7 +52,7 @@ PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/s
 TIMING_INPUTS = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl tools/tools.mk
 SETTINGS = $(THREADS) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(DONT_USE_CELLS) $(SYNTH_UNITS)
 
-.PHONY: all synth floorplan place timing picture early check-floorplan clean FORCE
+.PHONY: all synth floorplan place timing picture early check-floorplan check-floorplan-fault clean FORCE
 all: place
 
 # Write a stamp whose content is the hash of its inputs; its date moves only when that content changes
@@ -107,10 +107,19 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha $(MACRO_LIBS) | $(LOGS)
 floorplan: $(FLOORPLAN_DB)
 
 # Checks of the floorplan and scan targets on the placed design, written apart from the flow
-FLOORPLAN_CHECK ?= tests/check_floorplan.sh
+FLOORPLAN_CHECK := tests/check_floorplan.tcl
+FLOORPLAN_CHECK_RUN = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" $(VIEWER_RUN) $(FLOORPLAN_CHECK)
 check-floorplan: $(PLACE_DB)
-	@if [ -x $(FLOORPLAN_CHECK) ]; then $(FLOORPLAN_CHECK) $(BUILD); \
-	else echo "check-floorplan: $(FLOORPLAN_CHECK) is not written yet, nothing checked"; fi
+	FLOORPLAN_DEF=$(BUILD)/floorplan/cma.def PLACED_DEF=$(PLACE_DEF) $(FLOORPLAN_CHECK_RUN) 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(FAIL|INFO|check_floorplan)'
+
+# Show that the check fails on a layout with one macro turned the wrong way
+check-floorplan-fault: $(PLACE_DB)
+	@mkdir -p $(BUILD)/fault
+	sed -f tests/cases/floorplan_turned_macro.sed $(PLACE_DEF) > $(BUILD)/fault/turned_macro.def
+	@if FLOORPLAN_DEF=$(BUILD)/floorplan/cma.def PLACED_DEF=$(BUILD)/fault/turned_macro.def $(FLOORPLAN_CHECK_RUN) > $(LOGS)/check_floorplan_fault.log 2>&1; then \
+	    echo "error: the floorplan check passed a turned macro"; exit 1; fi
+	@grep '^FAIL macro_orientation' $(LOGS)/check_floorplan_fault.log || { echo "error: the floorplan check failed for another reason"; tail -5 $(LOGS)/check_floorplan_fault.log; exit 1; }
+	@echo "check-floorplan-fault: the turned macro was caught"
 
 # Placement: scan stitching, timing-driven placement, repair and legalization
 $(BUILD)/place/inputs.sha: $(FLOORPLAN_DB) FORCE
