@@ -61,7 +61,9 @@ module cma_crossbar
   // Take the first four lanes of each bank that fit in its queue
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_taken[lane] = lane_valid[lane] && lane_rank[lane] < LANE_WIDTH'(WRITES) && room[lane_bank[lane]][lane_rank[lane][WRITE_WIDTH-1:0]];
+      lane_taken[lane] = lane_valid[lane]
+                         && lane_rank[lane] < LANE_WIDTH'(WRITES)
+                         && room[lane_bank[lane]][lane_rank[lane][WRITE_WIDTH-1:0]];
     end
   end
 
@@ -70,7 +72,7 @@ module cma_crossbar
     update_t [WRITES-1:0]    write_update;
     logic [WRITES-1:0]       write_valid;
     logic [DEPTH-1:0]        occupied;
-    logic [DEPTH-1:0]        at_count;
+    logic [DEPTH-1:0]        first_free;
     update_t [DEPTH-1:0]     entry;
     update_t [DEPTH-1:0]     placed;
     logic [DEPTH-1:0]        placed_valid;
@@ -103,23 +105,23 @@ module cma_crossbar
 
     // Place write port n at the n-th free entry
     always_comb begin
-      at_count[0] = !occupied[0];
+      first_free[0] = !occupied[0];
       for (int position = 1; position < DEPTH; position++) begin
-        at_count[position] = occupied[position-1] && !occupied[position];
+        first_free[position] = occupied[position-1] && !occupied[position];
       end
       placed = '0;
       placed_valid = '0;
       for (int position = 0; position < DEPTH; position++) begin
         for (int write = 0; write < WRITES; write++) begin
           if (write <= position) begin
-            placed[position] = placed[position] | ({$bits(update_t){at_count[position-write]}} & write_update[write]);
-            placed_valid[position] = placed_valid[position] || (at_count[position-write] && write_valid[write]);
+            placed[position] = placed[position] | ({$bits(update_t){first_free[position-write]}} & write_update[write]);
+            placed_valid[position] = placed_valid[position] || (first_free[position-write] && write_valid[write]);
           end
         end
       end
     end
 
-    // Shift toward the head on a pop; the pop selects last because it arrives late
+    // Shift toward the head on a pop, which selects last because it arrives late from the slice
     always_comb begin
       for (int position = 0; position < DEPTH - 1; position++) begin
         if (head_pop[bank]) begin

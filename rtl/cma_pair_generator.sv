@@ -39,7 +39,7 @@ module cma_pair_generator
 
   typedef logic [INDICES-1:0][BIN_WIDTH-1:0] row_table_t;
 
-  // Bin of pair (i, j) is ROW_BASE[i] + j modulo 2^13, the table holding i * (253 - i) / 2 - 1
+  // Each entry holds i * (253 - i) / 2 - 1, so the bin of a pair i < j is ROW_BASE[i] + j modulo 2^13
   function automatic row_table_t build_row_table();
     row_table_t table_value;
     for (int row = 0; row < INDICES; row++) begin
@@ -107,7 +107,7 @@ module cma_pair_generator
   logic                                        group_negative;
   logic [LANES-1:0][BIN_WIDTH-1:0]             group_bin;
 
-  // Select the table and the entries of the chunk
+  // Compare the chunk with the entries to scan
   assign scan_limit = scan_previous ? previous_count : hit_pointer;
   assign chunk_start = POSITION_WIDTH'({chunk, LANE_WIDTH'(0)});
   assign chunk_end = chunk_start + POSITION_WIDTH'(LANES);
@@ -127,7 +127,7 @@ module cma_pair_generator
     .gated_clk   (scan_clk)
   );
 
-  // Advance hit, table and chunk; a new frame starts on the previous table of hit 0
+  // Advance chunk, table and hit, starting each frame on the previous table of hit 0
   always_ff @(posedge scan_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       hit_pointer <= '0;
@@ -184,7 +184,7 @@ module cma_pair_generator
     end
   end
 
-  // Chunk stage handshake
+  // Load the chunk stage
   assign r0_ready = !r0_valid || r1_ready;
   assign r0_load = scan_emit;
 
@@ -228,7 +228,7 @@ module cma_pair_generator
     end
   end
 
-  // Test stage handshake; a group with no pair is dropped here
+  // Drop a group with no pair at the test stage
   assign r1_ready = !r1_valid || group_advance;
   assign r1_load = r0_valid && r1_ready;
 
@@ -293,7 +293,7 @@ module cma_pair_generator
 
   assign lane_negative = {LANES{group_negative}};
 
-  // Report drained and idle; the chunk stage already holds the window bounds of its hit
+  // Report drained once every stored hit is scanned, because the chunk stage keeps its own window bounds
   assign generator_drained = !hit_pending;
   assign generator_idle = !hit_pending && !r0_valid && !r1_valid && lane_valid == '0;
 
