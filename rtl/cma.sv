@@ -3,7 +3,7 @@
 module cma
   import cma_pkg::*;
 #(
-  parameter int HITS_PER_FRAME = 16
+  parameter int HITS_PER_FRAME = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

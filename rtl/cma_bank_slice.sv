@@ -71,6 +71,7 @@ module cma_bank_slice
   cma_clock_gate u_transport_gate (
     .clk         (clk),
     .enable      (select_valid),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (transport_clk)
   );
@@ -93,6 +94,7 @@ module cma_bank_slice
   cma_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (transport_valid),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (access_clk)
   );
@@ -117,6 +119,7 @@ module cma_bank_slice
   cma_clock_gate u_modify_gate (
     .clk         (clk),
     .enable      (modify_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (modify_clk)
   );
@@ -179,6 +182,7 @@ module cma_bank_slice
   cma_clock_gate u_newer_gate (
     .clk         (clk),
     .enable      (modify_valid),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (newer_clk)
   );
@@ -198,6 +202,7 @@ module cma_bank_slice
   cma_clock_gate u_older_gate (
     .clk         (clk),
     .enable      (newer_valid),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (older_clk)
   );
@@ -212,6 +217,7 @@ module cma_bank_slice
   cma_clock_gate u_return_gate (
     .clk         (clk),
     .enable      (return_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (return_clk)
   );
@@ -235,6 +241,7 @@ module cma_bank_slice
   cma_clock_gate u_sweep_gate (
     .clk         (clk),
     .enable      (sweeping),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (sweep_clk)
   );

@@ -150,6 +150,7 @@ module cma_crossbar
       cma_clock_gate u_entry_gate (
         .clk         (clk),
         .enable      (entry_load[position]),
+        .reset_n     (core_reset_n),
         .scan_enable (scan_enable),
         .gated_clk   (entry_clk[position])
       );

@@ -103,6 +103,7 @@ module cma_ingest
     cma_clock_gate u_gate (
       .clk         (clk),
       .enable      (accept && write_pointer == s[0]),
+      .reset_n     (core_reset_n),
       .scan_enable (scan_enable),
       .gated_clk   (slot_clk[s])
     );
@@ -220,6 +221,7 @@ module cma_ingest
     cma_clock_gate u_gate (
       .clk         (clk),
       .enable      (entry_write[i]),
+      .reset_n     (core_reset_n),
       .scan_enable (scan_enable),
       .gated_clk   (entry_clk[i])
     );
@@ -237,6 +239,7 @@ module cma_ingest
   cma_clock_gate u_previous_gate (
     .clk         (clk),
     .enable      (frame_swap),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (previous_clk)
   );
@@ -250,6 +253,7 @@ module cma_ingest
   cma_clock_gate u_increment_gate (
     .clk         (clk),
     .enable      (store0 || store1),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (increment_clk)
   );

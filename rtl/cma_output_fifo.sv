@@ -35,6 +35,7 @@ module cma_output_fifo #(
     cma_clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (write_valid && write_pointer[POINTER_WIDTH-1:0] == POINTER_WIDTH'(entry)),
+      .reset_n     (core_reset_n),
       .scan_enable (scan_enable),
       .gated_clk   (entry_clk)
     );
@@ -68,6 +69,7 @@ module cma_output_fifo #(
   cma_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (output_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (output_clk)
   );

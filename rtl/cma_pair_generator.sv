@@ -123,6 +123,7 @@ module cma_pair_generator
   cma_clock_gate u_scan_gate (
     .clk         (clk),
     .enable      (scan_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (scan_clk)
   );
@@ -199,6 +200,7 @@ module cma_pair_generator
   cma_clock_gate u_chunk_gate (
     .clk         (clk),
     .enable      (r0_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (r0_clk)
   );
@@ -243,6 +245,7 @@ module cma_pair_generator
   cma_clock_gate u_test_gate (
     .clk         (clk),
     .enable      (r1_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (r1_clk)
   );
@@ -278,6 +281,7 @@ module cma_pair_generator
   cma_clock_gate u_group_gate (
     .clk         (clk),
     .enable      (group_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (group_clk)
   );

@@ -72,6 +72,7 @@ module cma_readout
   cma_clock_gate u_returned_gate (
     .clk         (clk),
     .enable      (return_any),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (returned_clk)
   );

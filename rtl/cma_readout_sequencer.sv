@@ -79,6 +79,7 @@ module cma_readout_sequencer
   cma_clock_gate u_issue_gate (
     .clk         (clk),
     .enable      (issue),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (issue_clk)
   );

@@ -128,6 +128,7 @@ module cma_register_file
   cma_clock_gate u_region_gate (
     .clk         (clk),
     .enable      (write_region),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (region_clk)
   );
@@ -143,6 +144,7 @@ module cma_register_file
   cma_clock_gate u_window_gate (
     .clk         (clk),
     .enable      (write_window),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (window_clk)
   );
@@ -159,6 +161,7 @@ module cma_register_file
   cma_clock_gate u_active_gate (
     .clk         (clk),
     .enable      (frame_swap),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (active_clk)
   );
@@ -210,6 +213,7 @@ module cma_register_file
   cma_clock_gate u_excess_gate (
     .clk         (clk),
     .enable      (excess_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (excess_clk)
   );
@@ -240,9 +244,12 @@ module cma_register_file
   end
 
   // Hold the read value for the register side
+  // The core reset leaves this gate shut, so the word stays stable for the
+  // register side when rst_n falls between the read and its acknowledge.
   cma_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (access && !held_we),
+    .reset_n     (1'b1),
     .scan_enable (scan_enable),
     .gated_clk   (read_clk)
   );

@@ -77,9 +77,12 @@ module cma_register_port (
   // registers load cleanly even at the edge where reg_reset_n falls.
   assign held_load = idle && request_pin && request_allowed;
 
+  // The held registers keep their value through reg_rst_n, so this gate never
+  // opens for a reset.
   cma_clock_gate u_held_gate (
     .clk         (reg_clk),
     .enable      (held_load),
+    .reset_n     (1'b1),
     .scan_enable (scan_enable),
     .gated_clk   (held_clk)
   );
@@ -105,6 +108,7 @@ module cma_register_port (
   cma_clock_gate u_read_gate (
     .clk         (reg_clk),
     .enable      (read_load),
+    .reset_n     (1'b1),
     .scan_enable (scan_enable),
     .gated_clk   (read_clk)
   );

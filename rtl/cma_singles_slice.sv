@@ -88,6 +88,7 @@ module cma_singles_slice
   cma_clock_gate u_transport_gate (
     .clk         (clk),
     .enable      (select_valid),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (transport_clk)
   );
@@ -108,6 +109,7 @@ module cma_singles_slice
   cma_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (transport_valid),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (access_clk)
   );
@@ -130,6 +132,7 @@ module cma_singles_slice
   cma_clock_gate u_modify_gate (
     .clk         (clk),
     .enable      (modify_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (modify_clk)
   );
@@ -181,6 +184,7 @@ module cma_singles_slice
   cma_clock_gate u_newer_gate (
     .clk         (clk),
     .enable      (modify_valid),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (newer_clk)
   );
@@ -200,6 +204,7 @@ module cma_singles_slice
   cma_clock_gate u_older_gate (
     .clk         (clk),
     .enable      (newer_valid),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (older_clk)
   );
@@ -214,6 +219,7 @@ module cma_singles_slice
   cma_clock_gate u_return_gate (
     .clk         (clk),
     .enable      (return_load),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (return_clk)
   );
@@ -237,6 +243,7 @@ module cma_singles_slice
   cma_clock_gate u_sweep_gate (
     .clk         (clk),
     .enable      (sweeping),
+    .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (sweep_clk)
   );
