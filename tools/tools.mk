@@ -18,5 +18,14 @@ EQUIV_FILES := $(EQUIV_SCRIPT) tools/remove_ports.py
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -threads $(THREADS)
 
+# The GDS is merged by KLayout
+GDS_RUN = klayout -zz -r flow/gds.py
+
 # Synthesis warns of a constraint that failed or matched nothing (SDC-002), and the build stops on it
 SYNTH_FATAL := SDC-002
+
+# Stop early when a tool of this layer is missing
+tool-check:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "error: $$tool is not installed"; exit 1; }; \
+	done
