@@ -128,8 +128,11 @@ has an empty previous frame.
 
 Setting CTRL.HOLD stops the tag link at the next frame marker: the marker is
 processed, the frame ends, and no lane after it is taken until HOLD is cleared.
-STATUS.HELD then reads 1. STATUS.IDLE reads 1 when no hit waits to be paired
-and no update or singles increment is still on its way to the memories. To read
+STATUS.HELD then reads 1, and it falls when HOLD is cleared. The link stops
+only at a marker, so if your traffic has none, send an empty frame after
+setting HOLD. STATUS.IDLE reads 1 when no stored hit waits to be paired and no
+update or singles increment is still on its way to the memories. Beats that
+wait in the input buffer behind the held marker do not count. To read
 a matrix and singles that describe exactly the same frames, set HOLD, wait for
 HELD and IDLE, start a readout, and clear HOLD after the readout has ended
 (STATUS.BUSY low). A readout started during traffic contains every update
@@ -174,7 +177,8 @@ REGION and WINDOW read back the last value written, which may not be in effect
 yet. STATUS.CLEARING is high while the memories are being cleared after rst_n, so
 STATUS reads 0x0000000C until the clearing ends and 0x00000004 when the block is
 then idle.
-A write to EXCESS in the same cycle as a dropped hit leaves EXCESS at 1.
+A write to EXCESS clears it, and hits dropped in the cycle in which the write
+is carried out are counted after the clear, so a drop is never lost.
 
 Register handshake
 ------------------
@@ -216,6 +220,11 @@ reg_rst_n alone:
   acknowledged. The core keeps accumulating and its registers keep their values.
   If rst_n and reg_rst_n are both low, a seen access is dropped.
 
+An access that a reset cuts before its acknowledge may or may not have been
+carried out. Read the register again to find out. An access carried out in the
+clk cycle in which rst_n is asserted acts as if it was carried out just before
+the reset.
+
 The first cycle after a reset:
   A beat offered from the first clk cycle after rst_n is released waits until
   tag_ready rises. rdo_ready may be high from the first cycle. A register access
@@ -230,7 +239,7 @@ Case                                       Outcome
 =========================================  ===========================================================
 two updates to one bin                     both are applied, in a free order
 update and read-clear of one word          the update is in exactly one of two consecutive readouts
-dropped hit and a write to EXCESS          EXCESS reads 1 afterwards
+dropped hit and a write to EXCESS          the drop is counted after the clear
 write to REGION or WINDOW during a frame   takes effect at the next marker
 START during a readout                     ignored
 START during clearing after rst_n          the readout starts when the clearing ends

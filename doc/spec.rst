@@ -215,27 +215,36 @@ Size and the choice of HITS_PER_FRAME
 -------------------------------------
 
 H is set after the first synthesis to the value in 12 to 24 that brings the
-cell count nearest 34,000. The estimates below add up to about 30,100 cells at
-H = 16 before scan and repair, so the first synthesis is expected to move H
-upward.
+cell count nearest 34,000. The plan's estimates add up to about 30,100 cells at
+H = 16 before scan and repair.
 
-The cell counts of the first synthesis are given in the table below.
+The table gives the cells of each unit at the first synthesis (H = 16) and at
+the chosen value (H = 24). Counts are standard cells of the synthesized
+netlist before scan, taps and repair, with each unit's clock gates included.
 
-==================================  ====================  =====================
-Unit                                Estimate at H = 16    First synthesis
-==================================  ====================  =====================
-ingest                              2,000                 pending
-pair generator                      7,000                 pending
-crossbar                            8,000                 pending
-bank slices (8)                     6,400                 pending
-singles slice                       900                   pending
-readout                             2,500                 pending
-register block                      1,800                 pending
-wrappers and synchronizers          1,500                 pending
-total                               30,100                pending
-==================================  ====================  =====================
+==================================  ==============  ================  ================
+Unit                                Estimate H=16   Synthesis H=16    Synthesis H=24
+==================================  ==============  ================  ================
+ingest                              2,000           1,317             1,827
+pair generator                      7,000           3,626             4,003
+crossbar                            8,000           6,988             6,968
+bank slices (8)                     6,400           4,090             4,153
+singles slice                       900             498               502
+readout                             2,500           928               962
+register block                      1,800           472               474
+wrappers, synchronizers, top        1,500           52                63
+total                               30,100          17,948            18,952
+==================================  ==============  ================  ================
 
-The chosen value of HITS_PER_FRAME is pending.
+The design needs fewer cells than planned because the pair generator computes
+the bin number from a constant table of row offsets instead of a multiplier,
+and the slices and the readout came out near two thirds of their estimates.
+Raising H adds table entries in the ingest and wider selects in the pair
+generator, about 125 cells per step of H, so no value in the accepted range
+reaches 34,000. HITS_PER_FRAME is set to 24, the value that comes nearest. No
+logic is added to reach the estimate. A frame of 24 hits gives
+24 x 23 / 2 + 24\ :sup:`2` = 852 pairs, and the throughput target applies to
+16-hit frames as before.
 
 Register block
 --------------
@@ -354,13 +363,18 @@ is measured from the first synthesis and fixed at RTL freeze.
 
 The measured outline is given in the table below.
 
-================  ==================  ==========
-Quantity          Planned             Measured
-================  ==================  ==========
-core              3.58 x 1.79 mm      pending
-die               from the core       pending
-utilization       45%                 pending
-================  ==================  ==========
+================  ==================  ==============================
+Quantity          Planned             Measured (H = 24, trial run)
+================  ==================  ==============================
+core              3.58 x 1.79 mm      3.526 x 1.714 mm
+die               from the core       3.656 x 1.828 mm
+utilization       45%                 45.0% at the floorplan
+================  ==================  ==============================
+
+The core is inset from the die edge by about 65 um on the west and east and
+68 um on the north and south, which leaves room to route round the macros to
+their far-side pins. Scan flops raise the utilization to 45.4% and placement
+repair to about 47%.
 
 Macro rows
 ~~~~~~~~~~
@@ -566,20 +580,58 @@ with two small Murphi models before their RTL is written. You run both with
 ``make model``. In the handshake model, a message that a state does not
 expect is an error.
 
-==========  ===============================================  ============================================  ==========
+==========  ===============================================  ============================================  ======================
 Model       Scope                                            Checks                                        Result
-==========  ===============================================  ============================================  ==========
-slice       one slice cycle by cycle over two words: queue   every update lands in exactly one readout,    pending
-            of two, transport, read, read-data register,     data, order, no deadlock
+==========  ===============================================  ============================================  ======================
+slice       one slice cycle by cycle over two words: queue   every update lands in exactly one readout,    no error, 146,419
+            of two, transport, read, read-data register,     data, order, no deadlock                      states, 10 s
             the two forward registers, read-clear insertion
-handshake   the handshake messages across clk and reg_clk,   each request carried out at most once and     pending
-            with either reset asserted at any step           never while the core is in reset,
+handshake   the handshake messages across clk and reg_clk,   each request carried out at most once and     no error, 985,008
+            with either reset asserted at any step           never while the core is in reset,             states, 3 s
                                                              acknowledged exactly once unless reg_rst_n
                                                              ends it, no deadlock
-==========  ===============================================  ============================================  ==========
+==========  ===============================================  ============================================  ======================
 
-What the models found, what they leave out, and the decisions their writing
-required are pending.
+Each model has variants, run by ``make model-variants``, that must fail. They
+show why the design is built as it is.
+
+* With one forward register instead of two, read-clears to words 0, 1 and 0 in
+  three consecutive cycles return an update twice, because the third reads
+  word 0 in the cycle in which the first one's zero is written. The same
+  pattern with updates loses one. The testbench's random, workload and
+  saturation runs give such back-to-back updates to one word every few cycles,
+  and the macro model returns a corrupted word for a read that meets a write.
+* With the clk side of the handshake reset by rst_n (review finding R3), a
+  request that was carried out is carried out again after rst_n. The
+  core_reset run asserts rst_n at every step of an access.
+* With held registers that reload during reg_rst_n (finding R4), the clk side
+  carries out a request with another request's address. The register_reset
+  run asserts reg_rst_n at every step of an access.
+* A clk-side clear taken straight from the reg_rst_n pin, or a clear that
+  leaves the request synchronizer running while it clears ``done``, carries a
+  request out twice after a short reg_rst_n pulse.
+
+Writing the models settled these rules, which the RTL follows:
+
+1. The held address, data and write enable load only when the request level
+   and the synchronized acknowledge are low and the reg_clk reset
+   synchronizer is released.
+2. The clk-side clear comes from the reg_clk reset synchronizer's output,
+   passed through a 2-flop synchronizer on clk, never from the pin.
+3. A request already seen by the clk side is carried out once without
+   acknowledge if the core is out of reset, and dropped if rst_n is low too.
+4. The handshake needs at least two clk edges in a reg_clk period. At 80 and
+   25 MHz there are three. In shift mode both clocks run at 25 MHz, so no
+   register access can be made there.
+5. In a slice the forwarding match computed in t+2 compares the operation with
+   the one in the write stage and with the newer forward register, since
+   comparing with both forward registers as they stand in t+2 loses an update.
+
+The models leave out the count arithmetic (weights, halves and saturation),
+the zeroing sweep, test_mode, power-up values of registers without a reset,
+and request numbers beyond four, after which a request held back through four
+others would be taken for a newer one. The testbench covers the arithmetic and
+the sweep.
 
 RTL freeze
 ----------
