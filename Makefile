@@ -94,7 +94,7 @@ $(BUILD)/synth/rtl.f: FORCE
 	printf '%s\n' $$files > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/synth/inputs.sha: $(RTL_LIST) $(MACRO_LIBS) FORCE
+$(BUILD)/synth/inputs.sha: $(RTL_LIST) $(MACRO_LIBS) $(MACRO_LEFS) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha | $(LOGS)
@@ -205,9 +205,9 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha | $(LOGS)
 	@echo "layout: log $(LOGS)/gds.log"
 	@start=$$(date +%s); \
 	$(GDS_RUN) -rd design=$(FINAL_DIR)/cma.def -rd tech=$(LAYER_TECH) \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd out=$@.new \
+	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd out=$(FINAL_DIR)/cma.new.gds \
 	    > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }; \
-	mv $@.new $@; \
+	mv $(FINAL_DIR)/cma.new.gds $@; \
 	echo "layout: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/gds.time
 
 finish: $(FINAL_GDS) pictures
