@@ -12,6 +12,7 @@
   "rtl/cma_pair_generator.sv",
   "rtl/cma_crossbar.sv",
   "rtl/cma_bank_ram.sv",
+  "rtl/cma_counter_step.sv",
   "rtl/cma_bank_slice.sv",
   "rtl/cma_singles_ram.sv",
   "rtl/cma_singles_slice.sv",

@@ -44,12 +44,8 @@ module cma_bank_slice
   logic [31:0]                   ram_read_data;
   logic [31:0]                   read_word;
   logic [31:0]                   base_word;
-  logic [15:0]                   counter_value;
-  logic [15:0]                   counter_step;
-  logic [15:0]                   counter_sum;
-  logic                          counter_overflow;
-  logic [15:0]                   counter_limit;
-  logic [15:0]                   counter_next;
+  logic [15:0]                   low_next;
+  logic [15:0]                   high_next;
   logic [31:0]                   write_word;
   logic                          newer_clk;
   logic                          newer_valid;
@@ -146,22 +142,28 @@ module cma_bank_slice
   // Take the newest copy of the word
   assign base_word = forward_newer ? newer_word : forward_older ? older_word : read_word;
 
-  // Add the weight with signed saturation
-  assign counter_value = modify_half ? base_word[31:16] : base_word[15:0];
-  assign counter_step = modify_negative ? 16'hFFFF : 16'h0002;
-  assign counter_sum = counter_value + counter_step;
-  assign counter_overflow = (counter_value[15] == modify_negative) & (counter_sum[15] != counter_value[15]);
-  assign counter_limit = modify_negative ? 16'h8000 : 16'h7FFF;
-  assign counter_next = counter_overflow ? counter_limit : counter_sum;
+  // Step both counters of the word with signed saturation
+  // Both halves are stepped and the half is chosen afterwards, to keep the
+  // half select off the path through the adders.
+  cma_counter_step u_low_step (
+    .value    (base_word[15:0]),
+    .negative (modify_negative),
+    .next     (low_next)
+  );
+
+  cma_counter_step u_high_step (
+    .value    (base_word[31:16]),
+    .negative (modify_negative),
+    .next     (high_next)
+  );
 
   always_comb begin
-    write_word = base_word;
-    if (modify_half)
-      write_word[31:16] = counter_next;
-    else
-      write_word[15:0] = counter_next;
     if (modify_clear)
       write_word = '0;
+    else if (modify_half)
+      write_word = {high_next, base_word[15:0]};
+    else
+      write_word = {base_word[31:16], low_next};
   end
 
   // Macro
