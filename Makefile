@@ -242,13 +242,17 @@ picture: $(BUILD)/place/cma.png
 $(BUILD)/place/cma.png: $(PLACE_DB) flow/picture.tcl | $(LOGS)
 	IMAGE=$@ DEF_FILE=$(PLACE_DEF) $(VIEWER_RUN) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
 
+# Small copy of the placed picture for the README
+runs/place.png: $(BUILD)/place/cma.png
+	convert $< -resize 50% $@
+
 # Constraints and taps of the placed layout against the specification
 early: $(PLACE_DB)
 	signoff run signoff/cma.toml -j $(THREADS) --early $(PLACE_DEF) --out build/signoff/cma.early 2>&1 | tee $(LOGS)/early.log
 
 # Continuous integration: the bench and its checks, the flow through placement, the equivalence of
 # its netlist, the early sign-off of its layout and the floorplan check
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 ci:
 	signoff run signoff/cma.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 	$(MAKE) place
