@@ -1,9 +1,9 @@
 Coincidence matrix accumulator: design review
 =============================================
 
-The specification was reviewed before any design work by reviewers who had
-only the requirements and the specification. They worked concrete cases through it and
-reported each fault with a failing case. Rows R1 to R7 come from the first
+The specification was reviewed before any design work, from the requirements
+and the specification alone. Concrete cases were worked through it, and each
+fault was reported with a failing case. Rows R1 to R7 come from the first
 review and rows S1 to S5 from a second one. Each fix is part of the
 specification, and each row names the test or run that covers it. Later work
 that changes the architecture is reviewed in the same way.
