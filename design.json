@@ -61,6 +61,7 @@
    "+test=frame_edges +seed=1",
    "+test=saturation +seed=1",
    "+test=readout_traffic +seed=1",
+   "+test=bank_queues +seed=1",
    "+test=region_window +seed=1",
    "+test=core_reset +seed=1",
    "+test=register_reset +seed=1",

@@ -207,18 +207,27 @@ rst_n alone:
   tag_ready and rdo_valid fall at once. The pair generator, the queues, the
   readout and the hit tables are emptied, and CTRL, REGION, WINDOW and EXCESS
   return to their reset values. After release the block writes zero to every
-  matrix and singles word, which takes about 520 clk cycles. STATUS.CLEARING is
-  high meanwhile, and tag_ready rises and a readout can start only after it.
-  The matrix and the singles therefore read as zeros after every rst_n,
-  whatever they held before. A register access that arrives while rst_n is low
-  waits without acknowledge and is carried out once after release. An access
-  that was carried out before rst_n was asserted is not carried out again.
+  matrix and singles word. STATUS.CLEARING is high meanwhile, and tag_ready
+  rises and a readout can start only after it. The matrix and the singles
+  therefore read as zeros after every rst_n, whatever they held before.
+  The block leaves reset at the second rising edge of clk at which rst_n is
+  high, and the clearing then takes a fixed number of cycles, so tag_ready
+  rises at the edge 515 clk cycles after the first edge at which rst_n is high.
+  This holds after an rst_n pulse of any length, including one shorter than a
+  clk period. A register access that arrives while rst_n is low waits without
+  acknowledge and is carried out once after release. An access that was carried
+  out before rst_n was asserted is not carried out again.
 
 reg_rst_n alone: 
   reg_ack falls at once, and no new access starts while reg_rst_n is low. An
   access that the clk domain had already seen is carried out once and is not
   acknowledged. The core keeps accumulating and its registers keep their values.
   If rst_n and reg_rst_n are both low, a seen access is dropped.
+  The register side leaves reset at the second rising edge of reg_clk at which
+  reg_rst_n is high. An access whose reg_req is already high at the first such
+  edge is acknowledged 6 to 8 reg_clk cycles after it, with rst_n high and the
+  clocks at 80 and 25 MHz. Simulation gives 6, and each of the two
+  synchronizers of the handshake can add one cycle in silicon.
 
 An access that a reset cuts before its acknowledge may or may not have been
 carried out. Read the register again to find out. An access carried out in the

@@ -598,9 +598,10 @@ show why the design is built as it is.
 * With one forward register instead of two, read-clears to words 0, 1 and 0 in
   three consecutive cycles return an update twice, because the third reads
   word 0 in the cycle in which the first one's zero is written. The same
-  pattern with updates loses one. The testbench's random, workload and
-  saturation runs give such back-to-back updates to one word every few cycles,
-  and the macro model returns a corrupted word for a read that meets a write.
+  pattern with updates loses one. The testbench's bank_queues run
+  gives updates to words w, w + 8 and w of one bank in consecutive cycles in
+  every bank, and the macro model returns a corrupted word for a read that
+  meets a write. With the older forward select tied off, every run fails.
 * With the clk side of the handshake reset by rst_n (review finding R3), a
   request that was carried out is carried out again after rst_n. The
   core_reset run asserts rst_n at every step of an access.
