@@ -8,8 +8,17 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF_FILE)
 
 # Show cells, macros and pins without the supply grid and taps, which would cover them
-save_image -resolution 2.0 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/* false} \
-    $::env(IMAGE)
+set options {
+    -display_option {Nets/Power false}
+    -display_option {Nets/Ground false}
+    -display_option {Instances/Physical/* false}
+}
+
+# Show the clock nets alone when NETS is clock
+if {[info exists ::env(NETS)] && $::env(NETS) eq "clock"} {
+    lappend options \
+        -display_option {Nets/Signal false} \
+        -display_option {Nets/Clock true} \
+        -display_option {Instances/StdCells/* false}
+}
+save_image -resolution 2.0 {*}$options $::env(IMAGE)

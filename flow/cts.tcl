@@ -1,0 +1,149 @@
+# Clock tree stage
+
+set build_dir $::env(BUILD_DIR)
+set design_input $build_dir/place/cma.odb
+source flow/corners.tcl
+set stage_dir $build_dir/cts
+file mkdir $stage_dir
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Find the trunk's height from the clk pin, which sits in the middle of the band
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core_x [$core xMin]
+set core_width [$core dx]
+
+# Take every sink off the clk net, to hang it on the tap nearest it later
+set clk_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+    $iterm disconnect
+}
+
+# Build the trunk along the band from inverters, which are twice as fast as buffers at the slow
+# corner: a root at the west pin, a repeater halfway to the middle, one each way at the middle,
+# and three levels of halving down to eight taps at the centres of eight equal columns, so that
+# every tap sees six inversions
+set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set trunk_nets {}
+proc trunk_inverter {name x input} {
+    global block trunk_master trunk_y trunk_nets
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($trunk_y)}]
+    $inst setPlacementStatus PLACED
+    lappend trunk_nets $net
+    return $net
+}
+set root_x [expr {$core_x + 5 * $dbu}]
+set middle [expr {$core_x + $core_width / 2}]
+set feed_net [trunk_inverter clk_trunk_root $root_x $clk_net]
+set feed_net [trunk_inverter clk_trunk_feed_1 [expr {($root_x + $middle) / 2}] $feed_net]
+set level_nets [list [trunk_inverter clk_trunk_west $middle $feed_net] [trunk_inverter clk_trunk_east $middle $feed_net]]
+foreach count {2 4 8} {
+    set nets {}
+    for {set index 0} {$index < $count} {incr index} {
+        set x [expr {$core_x + (2 * $index + 1) * double($core_width) / (2 * $count)}]
+        set parent [lindex $level_nets [expr {$index * [llength $level_nets] / $count}]]
+        lappend nets [trunk_inverter clk_trunk_${count}_$index $x $parent]
+    }
+    set level_nets $nets
+}
+set tap_nets $level_nets
+set trunk_nets [lrange $trunk_nets 0 end-8]
+
+# Hang each sink on the tap of its column
+set column_width [expr {double($core_width) / 8}]
+foreach sink $sinks {
+    lassign $sink iterm x
+    set column [expr {max(0, min(7, int(($x - $core_x) / $column_width)))}]
+    $iterm connect [lindex $tap_nets $column]
+}
+puts "cts: [llength $sinks] sinks of clk on [llength $tap_nets] taps, trunk at y [format %.2f [expr {double($trunk_y) / $dbu}]] um"
+
+# Route the trunk on met3 and met4 with double width and spacing
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+foreach net [concat $clk_net $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Build the branches below the taps, with the trunk kept as it stands
+# The tree is built from the clock's source so that the branches behind clock gates are balanced
+# against the rest; the trunk's cells and nets are held, so the builder starts at the taps. The
+# slew aim of 0.2 ns at the slow corner keeps the clock pins under 0.15 ns at the typical one,
+# and the weakest cells are left out because they slowed the upper levels on long wires.
+set trunk_cells {}
+foreach net [concat $trunk_nets $tap_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend trunk_cells [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [concat $trunk_cells [lmap net $trunk_nets {$net getName}]]
+
+# Keep the clock gates at the drive that the RTL gives them
+# The builder sized most of them down, and the weakest gate then set the tree's latency.
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend clock_gates [$inst getName]
+    }
+}
+set_dont_touch $clock_gates
+clock_tree_synthesis \
+    -buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -apply_ndr none -max_skew 0.15 -max_slew 0.2
+report_cts -out_file $stage_dir/cts.rpt
+
+# Time with the built tree
+set ::clock_tree_built 1
+foreach mode {func shift} {
+    read_sdc -mode $mode constraints/cma_$mode.sdc
+}
+set_mode func
+estimate_parasitics -placement
+report_scenes "cts, tree"
+
+# Repair slew and load, the scan enable nets too, which both modes hold constant, then setup, then
+# hold with buffers, in both modes at both corners
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_scenes "cts, repaired"
+
+# Report the tree and the paths
+foreach scene {func_slow func_fast} {
+    report_clock_latency -clock clk -scenes $scene
+}
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        set scene ${mode}_$corner
+        report_checks -path_delay max -scene $scene -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+            -fields {slew capacitance fanout} -digits 3 > $stage_dir/setup_$scene.rpt
+        report_checks -path_delay min -scene $scene -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+            -digits 3 > $stage_dir/hold_$scene.rpt
+    }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+report_design_area
+
+# Save the stage
+write_db $stage_dir/cma.odb
+write_def $stage_dir/cma.def
+puts "cts: wrote $stage_dir/cma.odb"
