@@ -250,6 +250,112 @@ runs/place.png: $(BUILD)/place/cma.png
 early: $(PLACE_DB)
 	signoff run signoff/cma.toml -j $(THREADS) --early $(PLACE_DEF) --out build/signoff/cma.early 2>&1 | tee $(LOGS)/early.log
 
+# Own checks of the final layout, beside sign-off: scan shift through every chain, known control
+# outputs after reset, and the insertion delay of the clock tree at three corners
+CHECK_THREADS ?= 4
+CHECK_DIR := $(BUILD)/checks
+CHECK_NETLIST ?= $(FINAL_DIR)/cma.v
+CHECK_DEF ?= $(FINAL_DIR)/cma.def
+TALLY := python3 tests/tally.py
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS = +define+FUNCTIONAL +define+UNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+    $(wildcard tb/models/*.v)
+
+.PHONY: own-checks check-scan check-scan-fault check-xprop check-xprop-fault check-clocks check-clocks-fault
+own-checks:
+	@failed=""; \
+	for check in check-scan check-xprop check-clocks; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi
+
+# Scan shift in Verilator, with chain lengths traced in the netlist
+# The model is compiled without optimization, which takes about a minute against seven, and the
+# shift itself runs in under a second either way.
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_FAULT_DIR := $(CHECK_DIR)/scan_fault
+SCAN_BUILD = verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
+    -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' --Mdir $(1)/obj --top-module scan_tb -o scan_tb \
+    +incdir+$(1) tests/scan_tb.sv $(1)/cma.v $(CELL_MODELS) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+SCAN_SHIFT = $(1)/obj/scan_tb +verilator+rand+reset+2 +verilator+seed+1
+
+check-scan:
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(TALLY) check-scan --log $(SCAN_DIR)/check.log --stop --expect 8 \
+	    "chains=python3 tests/scan_chains.py $(CHECK_NETLIST) --lengths $(SCAN_DIR)/scan_chains.svh --logic $(SCAN_DIR)/cma.v" \
+	    "build=$(call SCAN_BUILD,$(SCAN_DIR))" "shift=$(call SCAN_SHIFT,$(SCAN_DIR))"
+
+# Show that the shift fails on a netlist with one chain cut, against the lengths of the whole netlist
+check-scan-fault:
+	@rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
+	sed -f tests/cases/scan_cut_link.sed $(CHECK_NETLIST) > $(SCAN_FAULT_DIR)/cut.v
+	@if cmp -s $(CHECK_NETLIST) $(SCAN_FAULT_DIR)/cut.v; then echo "error: the cut changed nothing"; exit 1; fi
+	@if $(TALLY) check-scan-fault --log $(SCAN_FAULT_DIR)/check.log --stop --expect 8 \
+	    "chains=python3 tests/scan_chains.py $(CHECK_NETLIST) --lengths $(SCAN_FAULT_DIR)/scan_chains.svh" \
+	    "cut=python3 tests/scan_chains.py $(SCAN_FAULT_DIR)/cut.v --logic $(SCAN_FAULT_DIR)/cma.v" \
+	    "build=$(call SCAN_BUILD,$(SCAN_FAULT_DIR))" "shift=$(call SCAN_SHIFT,$(SCAN_FAULT_DIR))" \
+	    > $(SCAN_FAULT_DIR)/output.log 2>&1; then \
+	    echo "error: the scan check passed a cut chain"; exit 1; fi
+	@grep '^shift: FAIL chain' $(SCAN_FAULT_DIR)/output.log || { echo "error: the scan check failed for another reason"; tail -5 $(SCAN_FAULT_DIR)/output.log; exit 1; }
+	@echo "check-scan-fault: the cut chain was caught"
+
+# Four-state runs of the RTL and the final netlist from X through both resets
+XPROP_DIR := $(CHECK_DIR)/xprop
+XPROP_FAULT_DIR := $(CHECK_DIR)/xprop_fault
+XPROP_RUN = $(call SIM_FOUR_STATE,$(1),xprop_tb,$(CHECK_THREADS)) +label=$(2)
+
+check-xprop:
+	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
+	@printf '%s\n' $(RTL_FILES) $(CELL_MODELS) tests/xprop_tb.sv > $(XPROP_DIR)/rtl.f
+	@printf '%s\n' $(XPROP_DIR)/cma.v $(CELL_MODELS) tests/xprop_tb.sv > $(XPROP_DIR)/netlist.f
+	$(TALLY) check-xprop --log $(XPROP_DIR)/check.log --expect 10 --hide ': warning' \
+	    "rtl=$(call XPROP_RUN,$(XPROP_DIR)/rtl.f,rtl)" \
+	    "logic=python3 tests/scan_chains.py $(CHECK_NETLIST) --logic $(XPROP_DIR)/cma.v" \
+	    "netlist=$(call XPROP_RUN,$(XPROP_DIR)/netlist.f,netlist)"
+
+# Show that the run fails on an RTL copy in which rdo_last has lost its reset
+check-xprop-fault:
+	@rm -rf $(XPROP_FAULT_DIR) && mkdir -p $(XPROP_FAULT_DIR)/rtl
+	cp $(RTL_FILES) $(XPROP_FAULT_DIR)/rtl/
+	sed -i -f tests/cases/xprop_rdo_last_reset.sed $(XPROP_FAULT_DIR)/rtl/*.sv
+	@changed=$$(for file in $(RTL_FILES); do cmp -s $$file $(XPROP_FAULT_DIR)/rtl/$$(basename $$file) || echo $$file; done); \
+	if [ -z "$$changed" ]; then echo "error: the edit changed nothing"; exit 1; fi; echo "changed: $$changed"
+	@printf '%s\n' $(addprefix $(XPROP_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES))) $(CELL_MODELS) tests/xprop_tb.sv > $(XPROP_FAULT_DIR)/rtl.f
+	@if $(TALLY) check-xprop-fault --log $(XPROP_FAULT_DIR)/check.log --expect 5 \
+	    "rtl=$(call XPROP_RUN,$(XPROP_FAULT_DIR)/rtl.f,rtl)" > $(XPROP_FAULT_DIR)/output.log 2>&1; then \
+	    echo "error: the unknown check passed an unreset rdo_last"; exit 1; fi
+	@grep '^rtl: FAIL rtl rdo_last' $(XPROP_FAULT_DIR)/output.log || { echo "error: the unknown check failed for another reason"; tail -5 $(XPROP_FAULT_DIR)/output.log; exit 1; }
+	@echo "check-xprop-fault: the missing reset was caught"
+
+# Clock insertion delay at the slow, typical and fast corners, one session each
+CLOCK_DIR := $(CHECK_DIR)/clocks
+CLOCK_FAULT_DIR := $(CHECK_DIR)/clocks_fault
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+CLOCK_PART = "$(1)=CORNER=$(1) LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib \
+    RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(3).calibre ROUTED_DEF=$(4) SPEF=$(5)/$(1).spef \
+    $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(5)/$(1).log tests/check_clocks.tcl"
+
+check-clocks:
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	$(TALLY) check-clocks --log $(CLOCK_DIR)/check.log --jobs 3 --expect 6 --hide '^\[INFO ' \
+	    $(call CLOCK_PART,slow,ss_100C_1v60,max,$(CHECK_DEF),$(CLOCK_DIR)) \
+	    $(call CLOCK_PART,typical,tt_025C_1v80,nom,$(CHECK_DEF),$(CLOCK_DIR)) \
+	    $(call CLOCK_PART,fast,ff_n40C_1v95,min,$(CHECK_DEF),$(CLOCK_DIR))
+
+# Show that the slow corner fails on a layout with a delay cell in front of one SRAM clock pin
+check-clocks-fault:
+	@rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
+	sed -f tests/cases/clocks_sram_delay.sed $(CHECK_DEF) > $(CLOCK_FAULT_DIR)/cma.def
+	@if [ $$(grep -c fault_delay $(CLOCK_FAULT_DIR)/cma.def) -ne 3 ]; then echo "error: the delay cell was not inserted"; exit 1; fi
+	@if $(TALLY) check-clocks-fault --log $(CLOCK_FAULT_DIR)/check.log --expect 2 \
+	    $(call CLOCK_PART,slow,ss_100C_1v60,max,$(CLOCK_FAULT_DIR)/cma.def,$(CLOCK_FAULT_DIR)) \
+	    > $(CLOCK_FAULT_DIR)/output.log 2>&1; then \
+	    echo "error: the clock check passed a delayed SRAM clock"; exit 1; fi
+	@grep '^slow: FAIL slow insertion_delay' $(CLOCK_FAULT_DIR)/output.log || { echo "error: the clock check failed for another reason"; tail -5 $(CLOCK_FAULT_DIR)/output.log; exit 1; }
+	@echo "check-clocks-fault: the delayed SRAM clock was caught"
+
 # Continuous integration: the bench and its checks, the flow through placement, the equivalence of
 # its netlist, the early sign-off of its layout and the floorplan check
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
