@@ -9,6 +9,10 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
 SIM := poppy
 
+# Four-state run of a file list from X: $(call SIM_FOUR_STATE,FILE_LIST,TOP,THREADS)
+# Netlists run with the kit's cell models, whose specify blocks are left out.
+SIM_FOUR_STATE = $(SIM) sim -nospecify --threads $(3) --seed 1 -f $(1) --top $(2)
+
 EQUIV := eqcheck
 EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_RUN = $(EQUIV_SCRIPT)
