@@ -221,8 +221,11 @@ proc stitch_scan_chains {} {
     }
     dict set chains 7 [open_loop [serpentine [dict get $domains reg_clk]] $pin_low $pin_high]
 
-    # Link each chain from scan_in through the flops' SCD and Q to a buffer on scan_out
-    set buffer [$db findMaster sky130_fd_sc_hd__buf_2]
+    # Link each chain from scan_in through the flops' SCD and Q to a gate on scan_out
+    # The gate is an AND with scan_en, so scan_out stays low in functional mode as the RTL ties
+    # it, instead of showing the last flop of the chain, which may hold an unknown value.
+    set out_gate [$db findMaster sky130_fd_sc_hd__and2_2]
+    set scan_enable [[$block findBTerm scan_en] getNet]
     foreach chain [lsort -integer [dict keys $chains]] {
         set flops [lmap flop [dict get $chains $chain] {lindex $flop 0}]
         if {[llength $flops] == 0} {
@@ -248,8 +251,9 @@ proc stitch_scan_chains {} {
         set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
         remove_drivers $port_net
         set last [lindex $flops end]
-        set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+        set out_buffer [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
         [$out_buffer findITerm A] connect $previous
+        [$out_buffer findITerm B] connect $scan_enable
         [$out_buffer findITerm X] connect $port_net
         $out_buffer setLocation {*}[$last getLocation]
         $out_buffer setPlacementStatus PLACED

@@ -222,7 +222,8 @@ proc clock_source {iterm} {
     return ""
 }
 
-# Follow a net forward through buffers and inverters to the scan inputs and scan outputs that it reaches
+# Follow a net forward through buffers and inverters to the scan inputs and scan outputs that it
+# reaches, and through the AND gate with scan_en that drives each scan output
 proc next_in_chain {net} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -243,6 +244,12 @@ proc next_in_chain {net} {
             set found [concat $found [next_in_chain [[$inst findITerm X] getNet]]]
         } elseif {$pin eq "A" && [regexp {__(inv|clkinv|bufinv)_} $master]} {
             set found [concat $found [next_in_chain [[$inst findITerm Y] getNet]]]
+        } elseif {$pin eq "A" && [regexp {__and2_} $master]} {
+            foreach end [next_in_chain [[$inst findITerm X] getNet]] {
+                if {[lindex $end 0] eq "port"} {
+                    lappend found $end
+                }
+            }
         }
     }
     return $found

@@ -9,6 +9,7 @@ CHAINS = 8
 KIT = "sky130_fd_sc_hd__"
 BUFFERS = re.compile(KIT + r"(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTERS = re.compile(KIT + r"(inv|clkinv|bufinv)_\d+$")
+OUTPUT_GATES = re.compile(KIT + r"and2_\d+$")
 SCAN_FLOPS = re.compile(KIT + r"sdf\w+$")
 
 
@@ -119,6 +120,8 @@ def trace(instances):
             outputs = ("X",)
         elif INVERTERS.match(cell):
             outputs = ("Y",)
+        elif OUTPUT_GATES.match(cell):
+            outputs = ("X",)
         else:
             continue
         for pin in outputs:
@@ -138,6 +141,8 @@ def trace(instances):
             if net not in drivers:
                 return chains, f"chain {chain}: {net} is not driven by a buffer, inverter or scan flop, {len(flops)} flops back from scan_out[{chain}]"
             cell, name, pin, pins = drivers[net]
+            if OUTPUT_GATES.match(cell) and net != f"scan_out[{chain}]":
+                return chains, f"chain {chain}: {net} is driven by the AND gate {name} inside the chain"
             if SCAN_FLOPS.match(cell):
                 flops.append(name)
                 inversions += pin == "Q_N"
