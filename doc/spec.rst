@@ -218,23 +218,24 @@ H is set after the first synthesis to the value in 12 to 24 that brings the
 cell count nearest 34,000. The plan's estimates add up to about 30,100 cells at
 H = 16 before scan and repair.
 
-The table gives the cells of each unit at the first synthesis (H = 16) and at
-the chosen value (H = 24). Counts are standard cells of the synthesized
+The table gives the cells of each unit at the first synthesis (H = 16), at the
+chosen value (H = 24), and at H = 24 after the slice's counter step was
+rebuilt for timing (run r03). Counts are standard cells of the synthesized
 netlist before scan, taps and repair, with each unit's clock gates included.
 
-==================================  ==============  ================  ================
-Unit                                Estimate H=16   Synthesis H=16    Synthesis H=24
-==================================  ==============  ================  ================
-ingest                              2,000           1,317             1,827
-pair generator                      7,000           3,626             4,003
-crossbar                            8,000           6,988             6,968
-bank slices (8)                     6,400           4,090             4,153
-singles slice                       900             498               502
-readout                             2,500           928               962
-register block                      1,800           472               474
-wrappers, synchronizers, top        1,500           52                63
-total                               30,100          17,948            18,952
-==================================  ==============  ================  ================
+==========================  =============  ==============  ==============  ==============
+Unit                        Estimate H=16  Synthesis H=16  Synthesis H=24  H=24, run r03
+==========================  =============  ==============  ==============  ==============
+ingest                      2,000          1,317           1,827           1,791
+pair generator              7,000          3,626           4,003           3,889
+crossbar                    8,000          6,988           6,968           7,027
+bank slices (8)             6,400          4,090           4,153           4,880
+singles slice               900            498             502             504
+readout                     2,500          928             962             953
+register block              1,800          472             474             472
+wrappers, top               1,500          52              63              58
+total                       30,100         17,948          18,952          19,574
+==========================  =============  ==============  ==============  ==============
 
 The design needs fewer cells than planned because the pair generator computes
 the bin number from a constant table of row offsets instead of a multiplier,
