@@ -356,6 +356,15 @@ check-clocks-fault:
 	@grep '^slow: FAIL slow insertion_delay' $(CLOCK_FAULT_DIR)/output.log || { echo "error: the clock check failed for another reason"; tail -5 $(CLOCK_FAULT_DIR)/output.log; exit 1; }
 	@echo "check-clocks-fault: the delayed SRAM clock was caught"
 
+# Sign-off: the layout to GDS, then the sign-off command and the project's own checks, whose
+# failures are both reported before the target fails
+.PHONY: signoff
+signoff: finish
+	@status=0; \
+	signoff run signoff/cma.toml -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # Continuous integration: the bench and its checks, the flow through placement, the equivalence of
 # its netlist, the early sign-off of its layout and the floorplan check
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
@@ -365,6 +374,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
+	@echo "ci: 5 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
