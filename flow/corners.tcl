@@ -43,3 +43,20 @@ proc report_scenes {stage} {
         }
     }
 }
+
+# Repair slew and load with the test straps free
+# Both modes hold scan_en and test_mode constant, so the timer gives the nets behind them no slew,
+# yet sign-off judges those nets too: the test enables of the clock gates share one of them. The
+# margin of 20% covers the higher load that sign-off's extraction finds on long scan enable nets.
+proc repair_design_with_straps_free {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    set_mode func
+    repair_design -case_ports -slew_margin 20
+    foreach mode {func shift} {
+        read_sdc -mode $mode constraints/cma_$mode.sdc
+    }
+    set_mode func
+}

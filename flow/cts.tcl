@@ -115,9 +115,8 @@ set_mode func
 estimate_parasitics -placement
 report_scenes "cts, tree"
 
-# Repair slew and load, the scan enable nets too, which both modes hold constant, then setup, then
-# hold with buffers, in both modes at both corners
-repair_design -case_ports
+# Repair slew and load, then setup, then hold with buffers, in both modes at both corners
+repair_design_with_straps_free
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

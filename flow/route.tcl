@@ -17,7 +17,7 @@ report_scenes "route, global"
 
 # Repair the timing on the global routes, then route again where cells were added or moved
 global_route -start_incremental
-repair_design -case_ports
+repair_design_with_straps_free
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
