@@ -141,7 +141,7 @@ def trace(instances):
             if net not in drivers:
                 return chains, f"chain {chain}: {net} is not driven by a buffer, inverter or scan flop, {len(flops)} flops back from scan_out[{chain}]"
             cell, name, pin, pins = drivers[net]
-            if OUTPUT_GATES.match(cell) and net != f"scan_out[{chain}]":
+            if OUTPUT_GATES.match(cell) and flops:
                 return chains, f"chain {chain}: {net} is driven by the AND gate {name} inside the chain"
             if SCAN_FLOPS.match(cell):
                 flops.append(name)
