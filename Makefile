@@ -242,8 +242,14 @@ picture: $(BUILD)/place/cma.png
 $(BUILD)/place/cma.png: $(PLACE_DB) flow/picture.tcl | $(LOGS)
 	IMAGE=$@ DEF_FILE=$(PLACE_DEF) $(VIEWER_RUN) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
 
-# Small copy of the placed picture for the README
+# Small copies of the layout pictures for the README and the run records
 runs/place.png: $(BUILD)/place/cma.png
+	convert $< -resize 50% $@
+
+runs/final.png: $(FINAL_DIR)/cma.png
+	convert $< -resize 50% $@
+
+runs/clock.png: $(FINAL_DIR)/cma_clock.png
 	convert $< -resize 50% $@
 
 # Constraints and taps of the placed layout against the specification
@@ -348,7 +354,7 @@ check-clocks:
 check-clocks-fault:
 	@rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
 	sed -f tests/cases/clocks_sram_delay.sed $(CHECK_DEF) > $(CLOCK_FAULT_DIR)/cma.def
-	@if [ $$(grep -c fault_delay $(CLOCK_FAULT_DIR)/cma.def) -ne 3 ]; then echo "error: the delay cell was not inserted"; exit 1; fi
+	@if [ $$(grep -c fault_delay $(CLOCK_FAULT_DIR)/cma.def) -ne 5 ]; then echo "error: the delay cells were not inserted"; exit 1; fi
 	@if $(TALLY) check-clocks-fault --log $(CLOCK_FAULT_DIR)/check.log --expect 2 \
 	    $(call CLOCK_PART,slow,ss_100C_1v60,max,$(CLOCK_FAULT_DIR)/cma.def,$(CLOCK_FAULT_DIR)) \
 	    > $(CLOCK_FAULT_DIR)/output.log 2>&1; then \
@@ -367,7 +373,7 @@ signoff: finish
 
 # Continuous integration: the bench and its checks, the flow through placement, the equivalence of
 # its netlist, the early sign-off of its layout and the floorplan check
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/cma.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 	$(MAKE) place

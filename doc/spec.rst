@@ -638,5 +638,22 @@ the sweep.
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet. The measured outline joins the limits of
-the specification at freeze.
+The RTL is frozen at commit 86c9993, the last commit that changes rtl/. The
+first whole sign-off of the routed layout (run r05) called for no further RTL
+change: its failures were a register-map waiver and layout repairs. After
+freeze an RTL change needs a reason from a report, a review or a failing test,
+and continuous integration also holds the coverage bar.
+
+The frozen design uses this outline:
+
+================  ==============================================
+Quantity          Value
+================  ==============================================
+die               3655.68 x 1827.84 um (2:1, long edge south)
+core              3525.90 x 1713.60 um, at (64.86, 68.00) um
+utilization       45.0% at the floorplan, 46.7% in the final layout
+HITS_PER_FRAME    24
+================  ==============================================
+
+The limits of the specification are locked and copied unchanged, so the
+outline is stated here until the limits carry it.
