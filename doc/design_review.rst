@@ -27,7 +27,7 @@ that changes the architecture is reviewed in the same way.
        the logic band, and the read-data registers sit at the dout1 pins. Port 0
        and addr1[8:2] are driven round the macro on the full-cycle path.
      - Electrical check of the routed layout, with no capacitance violation at
-       any dout1 pin.
+       any dout1 pin. Run r05 passed it at every corner.
    * - R2
      - The beat {hit a, marker} was held back because it carried a marker. After
        the generator had finished the stored hits, the beat was taken and hit a
@@ -85,7 +85,8 @@ that changes the architecture is reviewed in the same way.
        port path then runs from reg_clk to reg_clk with 21 ns available, and
        each crossing runs from flop to flop.
      - Setup check of the early sign-off run on the first placement and of the
-       full run, and the crossings check.
+       full run, and the crossings check. Run r05 passed slack in both modes at
+       every corner and all eight crossings.
    * - R7
      - Met4 is the vertical layer and carries the supply straps from north to
        south, so a clock trunk running east on met4 would cross about 46
@@ -95,7 +96,8 @@ that changes the architecture is reviewed in the same way.
        carries the branches. The update's added capacitance is carried in the
        insertion budget, about 3.2 ns against the 3.5 ns cap.
      - Insertion-delay script on the first routed layout and on the ECO, SRAM
-       clock pins included.
+       clock pins included. Run r05 measured 3.199 ns at the slow corner. The
+       ECO has not been made.
    * - S1
      - rst_n emptied the tables, queues and pipelines but left the macros as
        they were. After rst_n in mid-traffic, or at power-up with random
@@ -133,7 +135,8 @@ that changes the architecture is reviewed in the same way.
      - medium
      - The grid is fed at the west and east ends of the met5 straps.
      - IR-drop analysis of the routed layout with its sources at the west and
-       east strap ends. Not run yet, because the layout is not routed.
+       east strap ends. Run r05 gave 0.48% on VDD and 0.46% on VSS, against
+       3%.
    * - S5
      - A readout started during traffic read the matrix words first and the
        singles last. Frames that arrived meanwhile put their singles into this

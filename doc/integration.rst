@@ -7,9 +7,11 @@ root of both neighbours. The register master connects on the west edge. The
 ports and their protocols are specified in the interface document, and the
 floorplan is derived in the specification.
 
-The design is not signed off yet. Figures that rest on the SRAM macros are
-estimates, because the kit gives only a typical timing model and no
-characterized power for them.
+The frozen design is signed off at its targets (run r05 of the run records).
+The ECO for the kit update has not been made yet, and the hand-off views other
+than the GDS, netlist and SDC are not yet built. Figures that rest on the SRAM
+macros are estimates, because the kit gives only a typical timing model and no
+characterized power for them. The frozen outline is 3655.68 x 1827.84 um.
 
 Outline and edges
 -----------------

@@ -13,16 +13,30 @@ Run   What changed                                Stage        WNS (ns)   TNS (n
 r01   first synthesis, H = 16                     placement    +0.217     0.000      -0.317      n/a       n/a    183,987
 r02   H = 24, clock gates open in reset           placement    -0.099     -0.108     -0.295      n/a       n/a    192,878
 r03   slice counters stepped by constant adds     placement    -0.039     -0.039     -0.336      n/a       n/a    197,338
+r04   scan outputs gated by scan_en               placement    +0.109     0.000      -0.332      n/a       n/a    197,338
+r05   clock tree, routing, whole sign-off         GDS          +0.217     0.000      +0.095      0         0      197,338
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
-WNS and TNS are for mode func. Hold is the worst of both modes and comes from
-the reset removal check at the reset synchronizers in mode shift, which the
-clock tree and hold repair have not yet treated. Overflow and DRC are counted
-from global and detailed routing, which these runs did not reach.
+WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
+with ideal clocks and comes from the reset removal check at the reset
+synchronizers in mode shift, before the clock tree and hold repair. In r05 all
+figures are the sign-off command's on the extracted layout: WNS at the slow
+corner, hold the worst of both modes at every corner (at the fast corner),
+overflow from global routing and DRC from the kit's deck.
+
+``signoff.csv`` holds the main figures of r05, written by
+``signoff run signoff/cma.toml --record``; the sign-off command compares later
+runs with it.
 
 Records:
 
 * ``r01-first-synthesis.rst``: cells by unit and the choice of HITS_PER_FRAME.
 * ``r02-reset-start.rst``: a bench failure at the start of simulation and the
   clock-gate fix, with the placed timing at H = 24.
-* ``r03-counter-step.rst``: the worst placed path and its RTL fix.
+* ``r03-counter-step.rst``: the worst placed path and its RTL fix, with the
+  path in ``r03-func-worst-path.txt``.
+* ``r04-scan-out-gate.rst``: unknown scan outputs after reset and the gate on
+  scan_en.
+* ``r05-first-routed.rst``: the clock tree, routing and the whole sign-off,
+  with the verdict lines in ``r05-signoff-excerpt.txt`` and the pictures
+  ``final.png`` and ``clock.png``.

@@ -75,3 +75,35 @@ fast         1.222       1.283               1.167
 
 The slow corner leaves 0.30 ns under the 3.5 ns limit. The kit update's
 estimated 0.06 to 0.08 ns on the trunk fits in it.
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/cma.toml -j 12 --record``) on
+this layout ended in SIGNOFF PASS, with 29 checks passed and frozen, rebuilt,
+levels, faults and record not applicable. ``r05-signoff-excerpt.txt`` holds
+its verdict lines. Slack in ns:
+
+======  ======================  ======================  ======================
+Mode    ss 1.60 V 100 C         tt 1.80 V 25 C          ff 1.95 V -40 C
+======  ======================  ======================  ======================
+func    setup +0.217, hold      setup +1.120, hold      setup +1.483, hold
+        +0.454                  +0.191                  +0.095
+shift   setup +0.405, hold      setup +1.401, hold      setup +1.808, hold
+        +0.410                  +0.191                  +0.095
+======  ======================  ======================  ======================
+
+No path fails, so every TNS is 0. The static IR drop is 0.48% on VDD and
+0.46% on VSS with the feed at the 126 met5 strap ends of each net on the west
+and east edges, at 118.4 mW of which the SRAMs count 92.7 mW (the
+specification's 6 mW each at full activity, with the macros' own figures).
+DRC and LVS are clean, the router's checker finds no violation, and
+coverage is 99.6% of lines and 98.5% of branches. The sign-off clock latency
+at the slow corner is 3.118 ns and the port registers lie within 0.466 ns of
+the mean arrival.
+
+An earlier whole run on the layout before the last fixes failed electrical
+(262 test-enable pins over the slew limit) and structure (20 unread inputs of
+the register port, which the register map leaves unused and which are now
+listed with that reason). Neither called for an RTL change, so the RTL was
+frozen at commit 86c9993.

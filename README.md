@@ -8,34 +8,39 @@ the hits of a 16x8 region of interest within an arrival-time window, adds
 8,128 saturating 16-bit counters in eight SRAM banks, counts per-pixel
 singles, and streams the matrix and singles out with clear-on-read.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/final.png)
 
-The design is not signed off. The flow reaches placement in continuous
-integration, and the clock tree, routing and the whole sign-off are open
-work.
+The frozen design is signed off: the whole sign-off run r05 on the routed
+layout of commit 6023c9e ended in SIGNOFF PASS in both modes at every corner.
+The kit update's ECO has not been made, so the hand-off as a whole is not
+complete (see Open items).
 
 ## Targets and results
 
-Figures come from commit 86c9993 (run r03 in `runs/`) unless the row names
-another run.
+Figures come from run r05 (`runs/r05-first-routed.rst`), the whole sign-off
+of the routed layout of commit 6023c9e, unless the row names another run. The
+RTL is frozen at commit 86c9993.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | bench `workload`, 86c9993 | met |
-| Bench on the RTL | every run passes | 10 of 10 runs pass | sign-off `bench`, 86c9993 | met |
-| Mutants | 26 of 30, and 14 of 20 in control | caught within both bars, 2 survivors | sign-off `mutants`, 2745057 | met, survivors open |
-| Coverage | 90% of lines and branches | passed | sign-off `coverage`, 2745057 | met |
-| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 | r03 | nearest in 12 to 24 |
-| Outline | 2:1, long edge south, 45% | 3655.68 x 1827.84 um die, 45.0% | r03 | met |
-| Placed WNS, func, ss | no worse than -0.625 ns | -0.039 ns (TNS -0.039 ns) | r03 | met |
-| Placed WNS, shift, ss | no worse than -0.625 ns | +0.816 ns | r03 | met |
-| Setup and hold, every mode, ss with OCV; hold at ff | met after routing | not routed | | open |
-| Core clock insertion delay | 3.5 ns at every corner | no clock tree | | open |
-| Static IR drop | 3% per rail | not run | | open |
-| Banned cells of the kit update | none | none in the placed netlist | r03 | met |
-| Equivalence of the placed netlist to the RTL | proved | proved, 4,699 registers paired | `make equiv`, r03 | met |
-| Early sign-off of the placed layout | passes | SIGNOFF PARTIAL, all checks run passed | `make early`, 6e28b57 | met |
-| ECO for the kit update | under 8% of cells changed | not started | | open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r05 | met |
+| Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns, TNS 0 | r05 | met |
+| Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns, TNS 0 | r05 | met |
+| Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | r05 | met |
+| Hold, shift, ss / tt / ff | no negative slack | +0.410 / +0.191 / +0.095 ns | r05 | met |
+| Core clock insertion delay, SRAM clock pins included | 3.5 ns at every corner | 3.199 / 1.797 / 1.222 ns at ss / tt / ff | r05, `make check-clocks` | met |
+| Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS, fed at the west and east met5 strap ends | r05 | met (SRAM power is the specification's 6 mW estimate) |
+| DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | r05 | met |
+| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | r05, bench `workload` | met |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | r05 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | r05 | met, 2 survivors listed in `tb/README.rst` |
+| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 | r03 | nearest value in 12 to 24 |
+| Outline | 2:1, long edge south, 45% | 3655.68 x 1827.84 um die, 45.0% at the floorplan, 46.7% final | r05 | met, frozen |
+| Placed WNS before the clock tree | no worse than -0.625 ns | +0.109 ns func, +0.800 ns shift | r04 | met |
+| Banned cells of the kit update | none | none in the final netlist | r05 | met |
+| Scan shift through every chain | each chain shifts | 8 chains, 632 flops on each of 7 clk chains, 98 on reg_clk | r05, `make check-scan` | met |
+| No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | r05, `make check-xprop` | met |
+| ECO for the kit update | signed off, under 8% of cells changed | not started | | open |
 
 ## Building
 
@@ -49,18 +54,19 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the flow
-through placement (`make place`), the equivalence check of the placed netlist
-(`make equiv`), the early sign-off of the placed layout (`make early`), and
-the floorplan and scan check with its bad-input case (`make check-floorplan
-check-floorplan-fault`).
+It runs the sign-off checks `lock`, `design`, `bench`, `mutants` and
+`coverage`, the flow through placement (`make place`), the equivalence check
+of the placed netlist (`make equiv`), the early sign-off of the placed layout
+(`make early`), and the floorplan and scan check with its bad-input case
+(`make check-floorplan check-floorplan-fault`).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow stage by stage, each saving its database under `build/cma/` |
-| `make picture` | the placed layout as a PNG |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stage by stage, each saving its database under `build/cma/`; `make` alone runs them all to GDS |
+| `make signoff` | the layout to GDS, then the whole sign-off command and the own checks |
+| `make own-checks` | scan shift through every chain, four-state outputs after reset, clock insertion delay (see `tests/README.rst`) |
 | `make -f tb/bench.mk bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the slice and the register handshake |
 
@@ -70,8 +76,8 @@ changes.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan, clocking and the
-  derivation of the main sizes and margins.
+- `doc/spec.rst`: the specification, with the floorplan, clocking, the
+  derivation of the main sizes and margins, and the RTL freeze.
 - `doc/interface.rst`: everything seen at the ports and registers.
 - `doc/integration.rst`: notes for the chip team.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
@@ -79,10 +85,14 @@ changes.
 
 ## Open items
 
-- Clock tree, routing, GDS and the whole sign-off in both modes.
-- Two mutants survive (a lost reset of the core reset synchronizer's first
-  stage, and a queue entry of bank 3 that loads every cycle); the testbench
-  is being extended to catch both.
-- The static IR drop with the feed at the west and east ends of the met5
-  straps has not been analysed.
-- RTL freeze has not been declared.
+- The ECO that absorbs the kit update (banned cells, 15% more capacitance on
+  met1 to met3) has not been made. The slow-corner insertion delay of
+  3.199 ns leaves 0.30 ns for it.
+- Two mutants survive that no port can show (a clock gate held open and a
+  queue entry that loads every cycle); `tb/README.rst` gives the reasons.
+- The SRAMs have typical timing views only, so paths through them and the
+  power and IR figures are estimates, as the sign-off notes say.
+- The cell count is 19,574 against the estimate of about 34,000, at the
+  largest accepted HITS_PER_FRAME; no logic was added to reach it.
+- The hand-off views (LEF abstract, Liberty timing model, SPEF, pin-order
+  file) are not yet built by the Makefile.
