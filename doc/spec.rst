@@ -365,14 +365,14 @@ is measured from the first synthesis and fixed at RTL freeze.
 The measured outline is given in the table below.
 
 ================  ==================  ==============================
-Quantity          Planned             Measured (H = 24, trial run)
+Quantity          Planned             Measured (H = 24, run r05)  
 ================  ==================  ==============================
-core              3.58 x 1.79 mm      3.526 x 1.714 mm
+core              3.58 x 1.79 mm      3.532 x 1.714 mm
 die               from the core       3.656 x 1.828 mm
 utilization       45%                 45.0% at the floorplan
 ================  ==================  ==============================
 
-The core is inset from the die edge by about 65 um on the west and east and
+The core is inset from the die edge by about 62 um on the west and east and
 68 um on the north and south, which leaves room to route round the macros to
 their far-side pins. Scan flops raise the utilization to 45.4% and placement
 repair to about 47%.
@@ -650,7 +650,7 @@ The frozen design uses this outline:
 Quantity          Value
 ================  ==============================================
 die               3655.68 x 1827.84 um (2:1, long edge south)
-core              3525.90 x 1713.60 um, at (64.86, 68.00) um
+core              3531.88 x 1713.60 um, at (62.10, 68.00) um
 utilization       45.0% at the floorplan, 46.7% in the final layout
 HITS_PER_FRAME    24
 ================  ==============================================
