@@ -66,7 +66,7 @@ all: finish
 # Write a stamp whose content is the hash of its inputs; its date moves only when that content changes
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(SETTINGS)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(SETTINGS)$(if $(2), $(2))'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -259,7 +259,7 @@ early: $(PLACE_DB)
 # Own checks of the final layout, beside sign-off: scan shift through every chain, known control
 # outputs after reset, and the insertion delay of the clock tree at three corners
 CHECK_THREADS ?= 4
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_NETLIST ?= $(FINAL_DIR)/cma.v
 CHECK_DEF ?= $(FINAL_DIR)/cma.def
 TALLY := python3 tests/tally.py
@@ -339,8 +339,13 @@ CLOCK_DIR := $(CHECK_DIR)/clocks
 CLOCK_FAULT_DIR := $(CHECK_DIR)/clocks_fault
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
-CLOCK_PART = "$(1)=CORNER=$(1) LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib \
-    RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(3).calibre ROUTED_DEF=$(4) SPEF=$(5)/$(1).spef \
+CHECK_LIB_DIR ?= $(CELL_LIB_DIR)
+CHECK_RULES_DIR ?= $(RC_RULES_DIR)
+CHECK_TECH_LEF ?= $(TECH_LEF)
+CHECK_CELL_LEF ?= $(CELL_LEF)
+CLOCK_PART = "$(1)=CORNER=$(1) LIBERTY=$(CHECK_LIB_DIR)/sky130_fd_sc_hd__$(2).lib \
+    RC_RULES=$(CHECK_RULES_DIR)/rules.openrcx.sky130A.$(3).calibre ROUTED_DEF=$(4) SPEF=$(5)/$(1).spef \
+    TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) \
     $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(5)/$(1).log tests/check_clocks.tcl"
 
 check-clocks:
@@ -362,6 +367,112 @@ check-clocks-fault:
 	@grep '^slow: FAIL slow insertion_delay' $(CLOCK_FAULT_DIR)/output.log || { echo "error: the clock check failed for another reason"; tail -5 $(CLOCK_FAULT_DIR)/output.log; exit 1; }
 	@echo "check-clocks-fault: the delayed SRAM clock was caught"
 
+# Kit update: run-time copies of the kit's views with the banned cells taken out and 15% more wire
+# capacitance on met1 to met3, read by the ECO and its sign-off; the installed kit is only read
+KIT_DIR := $(BUILD)/kit
+KIT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+KIT_BANNED := \
+    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 \
+    sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1 \
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_1 \
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2 \
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2 \
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1 \
+    sky130_fd_sc_hd__lpflow_clkbufkapwr_1 sky130_fd_sc_hd__lpflow_clkinvkapwr_1
+KIT_LAYERS := met1 met2 met3
+KIT_SCALE := 1.15
+KIT_VIEWS := --liberty $(foreach corner,$(KIT_CORNERS),$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
+    --cell-lef $(CELL_LEF) --tech-lef $(TECH_LEF) --rc-script $(PLATFORM_DIR)/setRC.tcl \
+    --rules $(foreach rc,max nom min,$(RC_RULES_DIR)/rules.openrcx.sky130A.$(rc).calibre)
+KIT_UPDATE = python3 flow/kit_update.py --out $(1) $(KIT_VIEWS) --banned $(2) --layers $(KIT_LAYERS) --scale $(3)
+KIT_CHECK = python3 tests/check_kit.py --kit $(1) $(KIT_VIEWS)
+KIT_SETTINGS := $(KIT_BANNED) $(KIT_LAYERS) $(KIT_SCALE) $(KIT_VIEWS)
+KIT_STAMP := $(KIT_DIR)/update.txt
+
+.PHONY: kit check-kit check-kit-fault
+kit: $(KIT_STAMP)
+
+$(KIT_DIR)/inputs.sha: FORCE
+	$(call stamp,flow/kit_update.py,$(KIT_SETTINGS))
+
+$(KIT_STAMP): $(KIT_DIR)/inputs.sha | $(LOGS)
+	@echo "kit update: copies in $(KIT_DIR), log $(LOGS)/kit.log"
+	@$(call KIT_UPDATE,$(KIT_DIR),$(KIT_BANNED),$(KIT_SCALE)) > $(LOGS)/kit.log
+
+check-kit: $(KIT_STAMP)
+	@$(call KIT_CHECK,$(KIT_DIR))
+
+# Show that the check fails on copies scaled by 1.10, and on copies that keep one banned cell
+check-kit-fault:
+	@rm -rf $(BUILD)/kit_fault && mkdir -p $(BUILD)/kit_fault
+	@$(call KIT_UPDATE,$(BUILD)/kit_fault/scale,$(KIT_BANNED),1.10) > /dev/null
+	@if $(call KIT_CHECK,$(BUILD)/kit_fault/scale) > $(BUILD)/kit_fault/scale.log; then \
+	    echo "error: the kit check passed a scale of 1.10"; exit 1; fi
+	@grep -m1 'FAIL rules.*expected 1.15' $(BUILD)/kit_fault/scale.log || { echo "error: the kit check failed for another reason"; exit 1; }
+	@$(call KIT_UPDATE,$(BUILD)/kit_fault/banned,$(filter-out sky130_fd_sc_hd__clkinv_1,$(KIT_BANNED)),$(KIT_SCALE)) > /dev/null
+	@if $(call KIT_CHECK,$(BUILD)/kit_fault/banned) > $(BUILD)/kit_fault/banned.log; then \
+	    echo "error: the kit check passed a banned cell left in"; exit 1; fi
+	@grep -m1 'FAIL .*banned cell left: sky130_fd_sc_hd__clkinv_1' $(BUILD)/kit_fault/banned.log || { echo "error: the kit check failed for another reason"; exit 1; }
+	@echo "check-kit-fault: the 1.10 scale and the banned cell left in were caught"
+
+# ECO for the kit update: the frozen routed layout repaired in place under the updated kit
+ECO_DIR := $(BUILD)/eco
+ECO_DB := $(ECO_DIR)/cma.odb
+ECO_GDS := $(ECO_DIR)/cma.gds
+ECO_ENV = KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(KIT_DIR)/platform \
+    SLOW_LIB=$(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib FAST_LIB=$(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+ECO_INPUTS = $(ROUTE_DB) $(KIT_STAMP) $(SDC_FILES) flow/corners.tcl flow/eco.tcl tools/tools.mk
+ECO_LEFS = $(KIT_DIR)/lef/sky130_fd_sc_hd.tlef $(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)
+
+.PHONY: eco eco-finish
+eco: $(ECO_DB)
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_DB) $(KIT_STAMP) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha | $(LOGS)
+	@mkdir -p $(@D)
+	@echo "eco: log $(LOGS)/eco.log"
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(PNR_RUN) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null || { tail -30 $(LOGS)/eco.log; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/eco.time
+	@grep -h '^eco' $(LOGS)/eco.log
+
+# The ECO's GDS, merged as the frozen design's with the updated cell LEF
+$(ECO_GDS): $(ECO_DB) flow/gds.py | $(LOGS)
+	@echo "eco layout: log $(LOGS)/eco_gds.log"
+	@$(GDS_RUN) -rd design=$(ECO_DIR)/cma.def -rd tech=$(LAYER_TECH) \
+	    -rd lefs="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd out=$(ECO_DIR)/cma.new.gds \
+	    > $(LOGS)/eco_gds.log 2>&1 || { tail -30 $(LOGS)/eco_gds.log; exit 1; }
+	@mv $(ECO_DIR)/cma.new.gds $@
+
+$(ECO_DIR)/cma.png: $(ECO_GDS) flow/picture.tcl | $(LOGS)
+	IMAGE=$@ DEF_FILE=$(ECO_DIR)/cma.def $(VIEWER_RUN) -log $(LOGS)/picture_eco.log flow/picture.tcl > /dev/null
+
+eco-finish: $(ECO_GDS) $(ECO_DIR)/cma.png
+
+runs/eco.png: $(ECO_DIR)/cma.png
+	convert $< -resize 50% $@
+
+# The supply feed points of the sign-off configurations, generated from the routed layout's supply
+# pins; check-sources fails when the committed file no longer matches the layout
+SOURCES_FILE := signoff/cma.sources.toml
+.PHONY: sources check-sources check-sources-fault
+sources: $(FINAL_GDS)
+	python3 flow/power_sources.py $(FINAL_DIR)/cma.def $(SOURCES_FILE)
+
+check-sources: $(FINAL_GDS)
+	@python3 flow/power_sources.py $(FINAL_DIR)/cma.def $(SOURCES_FILE) --check
+
+# Show that the check fails on a layout with one supply pin moved
+check-sources-fault: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/fault
+	sed -f tests/cases/sources_moved_pin.sed $(FINAL_DIR)/cma.def > $(BUILD)/fault/moved_pin.def
+	@if cmp -s $(FINAL_DIR)/cma.def $(BUILD)/fault/moved_pin.def; then echo "error: the edit changed nothing"; exit 1; fi
+	@if python3 flow/power_sources.py $(BUILD)/fault/moved_pin.def $(SOURCES_FILE) --check; then \
+	    echo "error: the sources check passed a moved pin"; exit 1; fi
+	@echo "check-sources-fault: the moved supply pin was caught"
+
 # Sign-off: the layout to GDS, then the sign-off command and the project's own checks, whose
 # failures are both reported before the target fails
 .PHONY: signoff
@@ -380,7 +491,8 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) check-kit check-kit-fault
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
