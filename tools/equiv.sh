@@ -3,10 +3,13 @@
 
 set -euo pipefail
 
+# With REFERENCE_NETLIST set, the netlist is compared with that netlist (the ECO against the frozen
+# layout's) in every mode, scan included; otherwise with the RTL in functional mode.
 if [ $# -ne 3 ]; then
     echo "usage: $0 NETLIST RUN_DIR LOG" >&2
     exit 1
 fi
+reference_netlist=${REFERENCE_NETLIST:+$(realpath "$REFERENCE_NETLIST")}
 tools_dir=$(dirname "$(realpath "$0")")
 netlist=$(realpath "$1")
 run_dir=$2
@@ -35,6 +38,30 @@ libraries=$(realpath "$SLOW_LIB" $MACRO_LIBS)
 macros=$(sed -n 's/^ *cell *( *"\?\([A-Za-z0-9_]*\)"\? *).*/\1/p' $MACRO_LIBS)
 cd "$run_dir"
 
+quote_list() { printf "'%s', " "$@" | sed 's/, $//'; }
+if [ -n "$reference_netlist" ]; then
+    [ -f "$reference_netlist" ] || { echo "equivalence: no reference netlist $REFERENCE_NETLIST" >&2; exit 1; }
+    echo "equivalence: reference netlist $REFERENCE_NETLIST, netlist $1, scan included"
+    cp "$reference_netlist" in/ref.v
+    cp "$netlist" in/net.v
+    cat > job.yaml <<EOF
+input_paths:
+  - ['in/ref.v']
+  - ['in/net.v']
+verilog_design1_top: 'cma'
+verilog_design2_top: 'cma'
+liberty_files: [$(quote_list $libraries)]
+registers: paired
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'reg_clk']
+control_rule: off
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+budget_wall_s: $budget
+threads: $THREADS
+EOF
+else
 # Write the reference from the RTL, with the SRAMs as boxes and without the scan outputs
 echo "equivalence: reference from $(echo "$sources" | wc -l) RTL files"
 gatesyn ref --top cma $(printf -- '--lib %s ' $libraries) $(printf -- '--blackbox %s ' $macros) \
@@ -56,7 +83,6 @@ python3 "$tools_dir/remove_ports.py" "$netlist" in/net.v scan_out
 # control_rule is off because the two clocks cross in the register block and the scan chains add
 # readers to synchronizer first stages, which scan_en at 0 blocks. test_mode at 0 selects the reset
 # synchronizers over their scan bypass.
-quote_list() { printf "'%s', " "$@" | sed 's/, $//'; }
 cat > job.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -75,6 +101,7 @@ log_file: 'eqcheck.log'
 budget_wall_s: $budget
 threads: $THREADS
 EOF
+fi
 
 # Run the check, with a guard in case the budget is not kept
 echo "equivalence: eqcheck on $THREADS threads, budget $budget s, folder $run_dir"
