@@ -473,6 +473,77 @@ check-sources-fault: $(FINAL_GDS)
 	    echo "error: the sources check passed a moved pin"; exit 1; fi
 	@echo "check-sources-fault: the moved supply pin was caught"
 
+# Setup margin of the paths whose delay is mostly met1 to met3 wire, on the frozen layout with the
+# installed kit and with the kit update (specification, section Kit update)
+WIRE_DIR := $(BUILD)/wire_margin
+WIRE_PART = LIBERTY=$(2) RC_RULES=$(3) TECH_LEF=$(4) CELL_LEF=$(5) ROUTED_DEF=$(FINAL_DIR)/cma.def \
+    SPEF=$(WIRE_DIR)/$(1).spef TABLE=$(WIRE_DIR)/$(1).tsv \
+    $(VIEWER) -exit -no_init -no_splash -threads 2 -log $(WIRE_DIR)/$(1).log tests/wire_margin.tcl > /dev/null
+
+.PHONY: wire-margin wire-margin-fault
+wire-margin: $(FINAL_GDS) $(KIT_STAMP)
+	@rm -rf $(WIRE_DIR) && mkdir -p $(WIRE_DIR)
+	@echo "wire-margin: timing the frozen layout with the installed kit and the update, logs in $(WIRE_DIR)"
+	@$(call WIRE_PART,kit,$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre,$(TECH_LEF),$(CELL_LEF)) & kit=$$!; \
+	$(call WIRE_PART,updated,$(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib,$(KIT_DIR)/rcx/rules.openrcx.sky130A.max.calibre,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef) & updated=$$!; \
+	wait $$kit || { echo "wire-margin: the installed kit's timing failed"; exit 1; }; \
+	wait $$updated || { echo "wire-margin: the update's timing failed"; exit 1; }
+	python3 tests/wire_margin.py $(WIRE_DIR)/kit.tsv $(WIRE_DIR)/updated.tsv | tee $(WIRE_DIR)/report.txt
+
+# Show that the report fails when every slack under the update is 3 ns lower
+wire-margin-fault:
+	awk -F'\t' -v OFS='\t' '{ $$1 = $$1 - 3.0; print }' $(WIRE_DIR)/updated.tsv > $(WIRE_DIR)/lowered.tsv
+	@if python3 tests/wire_margin.py $(WIRE_DIR)/kit.tsv $(WIRE_DIR)/lowered.tsv > $(WIRE_DIR)/fault.log; then \
+	    echo "error: the wire margin report passed slacks 3 ns lower"; exit 1; fi
+	@grep '^FAIL wire_margin' $(WIRE_DIR)/fault.log
+	@echo "wire-margin-fault: the lowered slacks were caught"
+
+# Own checks of the ECO: the ECO layout against the frozen one (no banned instance, SRAMs unchanged,
+# the divisor of the goal on changed cells), the ECO netlist's equivalence to the frozen routed
+# netlist, and the scan, four-state and insertion-delay checks on the ECO with the updated kit
+ECO_CHECK_DIR := $(BUILD)/checks_eco
+ECO_CHECK_VARS = CHECK_DIR=$(ECO_CHECK_DIR) CHECK_NETLIST=$(ECO_DIR)/cma.v CHECK_DEF=$(ECO_DIR)/cma.def \
+    CHECK_LIB_DIR=$(KIT_DIR)/lib CHECK_RULES_DIR=$(KIT_DIR)/rcx \
+    CHECK_TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CHECK_CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef
+ECO_EQUIV_DIR := $(BUILD)/equiv_eco
+
+.PHONY: own-checks-eco check-eco check-eco-fault check-eco-equiv check-eco-equiv-fault
+own-checks-eco: $(ECO_GDS)
+	@failed=""; \
+	for check in check-eco check-eco-equiv; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "own-checks-eco: failed:$$failed"; exit 1; fi
+
+check-eco: $(ECO_DB)
+	@mkdir -p $(ECO_CHECK_DIR)
+	@python3 tests/check_eco.py $(FINAL_DIR)/cma.def $(ECO_DIR)/cma.def signoff/cma_eco.toml | tee $(ECO_CHECK_DIR)/check_eco.log
+
+# Show that the check fails on an ECO layout with a turned SRAM and a banned clock buffer
+check-eco-fault: $(ECO_DB)
+	@mkdir -p $(ECO_CHECK_DIR)
+	sed -f tests/cases/floorplan_turned_macro.sed -f tests/cases/eco_banned_cell.sed $(ECO_DIR)/cma.def > $(ECO_CHECK_DIR)/fault.def
+	@if python3 tests/check_eco.py $(FINAL_DIR)/cma.def $(ECO_CHECK_DIR)/fault.def signoff/cma_eco.toml > $(ECO_CHECK_DIR)/fault.log; then \
+	    echo "error: the ECO check passed a turned SRAM and a banned cell"; exit 1; fi
+	@grep '^FAIL banned' $(ECO_CHECK_DIR)/fault.log && grep '^FAIL macros' $(ECO_CHECK_DIR)/fault.log \
+	    || { echo "error: the ECO check failed for another reason"; cat $(ECO_CHECK_DIR)/fault.log; exit 1; }
+	@echo "check-eco-fault: the turned SRAM and the banned cell were caught"
+
+check-eco-equiv: $(ECO_DB)
+	@REFERENCE_NETLIST=$(FINAL_DIR)/cma.v $(EQUIV_RUN) $(ECO_DIR)/cma.v $(ECO_EQUIV_DIR) $(ECO_EQUIV_DIR)/excerpt.log
+
+# Show that the equivalence fails on an ECO netlist with one NAND made a NOR
+check-eco-equiv-fault: $(ECO_DB)
+	@mkdir -p $(ECO_EQUIV_DIR)_fault/net
+	sed -f tests/cases/eco_swapped_gate.sed $(ECO_DIR)/cma.v > $(ECO_EQUIV_DIR)_fault/net/cma.v
+	@if cmp -s $(ECO_DIR)/cma.v $(ECO_EQUIV_DIR)_fault/net/cma.v; then echo "error: the swap changed nothing"; exit 1; fi
+	@if REFERENCE_NETLIST=$(FINAL_DIR)/cma.v $(EQUIV_RUN) $(ECO_EQUIV_DIR)_fault/net/cma.v $(ECO_EQUIV_DIR)_fault/run \
+	    $(ECO_EQUIV_DIR)_fault/excerpt.log > $(ECO_EQUIV_DIR)_fault/output.log 2>&1; then \
+	    echo "error: the equivalence passed a NAND made a NOR"; exit 1; fi
+	@grep 'equivalence: FAIL' $(ECO_EQUIV_DIR)_fault/output.log
+	@echo "check-eco-equiv-fault: the swapped gate was caught"
+
 # Sign-off: the layout to GDS, then the sign-off command and the project's own checks, whose
 # failures are both reported before the target fails
 .PHONY: signoff
