@@ -1,11 +1,4 @@
-# ECO stage: the frozen routed layout under the kit update
-#
-# Starts from the frozen routed database, read with the kit update's Liberty (no banned cells) and
-# layer values (15% more capacitance on met1 to met3), and its wires extracted with the update's
-# rules. It then repairs in place: slew and load, setup and hold by sizing and buffers only (the
-# updated kit has no delay cells), places only the new and resized cells, reroutes only the nets
-# whose pins changed, repairs antennas and fills the rows again. It builds no clock tree and does
-# not place the design again.
+# ECO for the kit update
 
 set build_dir $::env(BUILD_DIR)
 set kit_dir $::env(KIT_DIR)

@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Kit update: run-time copies of the installed kit's views with banned cells and heavier wires.
-
-Writes, under the output folder:
-  lib/    each named Liberty file without the banned cells
-  lef/    the cell LEF without the banned cells, and the technology LEF with the capacitance
-          of the scaled layers multiplied
-  rcx/    each named extraction rules file with the capacitance of the scaled layers multiplied
-  platform/setRC.tcl  the layer values for placement, repair and global routing, scaled alike
-  update.txt  what was removed and scaled, file by file
-
-Only capacitance rises: ground (area), fringe and coupling terms of the scaled layers alike.
-Resistance and every other layer stay as installed. The installed kit is only read.
-"""
+"""Kit update copies"""
 
 import argparse
 import os

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Write the supply feed points of the sign-off configuration from a routed DEF.
-
-The chip grid joins the block at its supply pins: the ends of the met5 straps on the west and east
-die edges. Each such pin of VDD and VSS becomes one source point at its centre.
-
-    power_sources.py ROUTED.def OUT.toml     write the points
-    power_sources.py ROUTED.def OUT.toml --check   compare with OUT.toml and exit 1 if it differs
-"""
+"""Supply feed points"""
 
 import re
 import sys
@@ -58,7 +51,7 @@ def render(points):
 
 def main():
     if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "--check"):
-        raise SystemExit(__doc__)
+        raise SystemExit("usage: power_sources.py ROUTED.def OUT.toml [--check]")
     with open(sys.argv[1]) as handle:
         points = pins_of(handle.read())
     text = render(points)

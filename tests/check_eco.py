@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Check the ECO's routed layout against the frozen one.
-
-    check_eco.py FROZEN.def ECO.def CONFIG.toml
-
-- banned: no instance of a cell that the kit update bans;
-- macros: every SRAM keeps its name, cell, place, orientation and status;
-- count: the frozen standard-cell count that CONFIG's goal on changed instances divides by equals
-  the frozen layout's standard cells without filler, tap and decap cells.
-
-Prints a PASS or FAIL line for each and a closing count, and exits 1 on any failure.
-"""
+"""ECO layout check"""
 
 import re
 import sys
@@ -55,7 +45,7 @@ def components(path):
 
 def main():
     if len(sys.argv) != 4:
-        raise SystemExit(__doc__)
+        raise SystemExit("usage: check_eco.py FROZEN.def ECO.def CONFIG.toml")
     frozen = components(sys.argv[1])
     eco = components(sys.argv[2])
     with open(sys.argv[3], "rb") as handle:

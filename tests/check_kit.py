@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Check the run-time copies of the kit update against the installed kit.
-
-The update, as the specification states it: the banned cells below are gone from every Liberty
-file and the cell LEF, every other cell is unchanged, and the capacitance of met1, met2 and met3
-is 1.15 times the installed one (ground, fringe and coupling) in the extraction rules, the
-technology LEF and the layer values of placement and routing, with everything else unchanged.
-
-    check_kit.py --kit build/cma/kit --liberty A.lib ... --cell-lef X.lef --tech-lef T.lef \
-        --rc-script setRC.tcl --rules R.calibre ...
-
-Prints one PASS or FAIL line a file, and exits 1 on any failure.
-"""
+"""Kit update check"""
 
 import argparse
 import os

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Setup margin of the paths whose delay is mostly met1 to met3 wire.
-
-    wire_margin.py KIT.tsv UPDATED.tsv [--period NS] [--scale 1.15] [--margin 0.10]
-
-Both tables come from tests/wire_margin.tcl on the same routed layout: KIT.tsv with the installed
-kit's views and rules, UPDATED.tsv with the kit update's (met1 to met3 capacitance times SCALE).
-A path's wire share is the rise of its data path delay over (SCALE - 1) times its delay with the
-installed kit: 1 where all of the delay follows met1 to met3 capacitance, 0 where none does. The
-report bins the paths by that share, and fails if a path of share 0.5 or more has less setup slack
-under the update than MARGIN times the period.
-"""
+"""Wire margin report"""
 
 import argparse
 import sys

@@ -1,11 +1,4 @@
-# Setup paths of the routed layout at one corner, functional mode, for the wire margin report
-#
-# Usage: openroad -exit -no_init tests/wire_margin.tcl with LIBERTY, RC_RULES, ROUTED_DEF, SPEF, TECH_LEF,
-# CELL_LEF, MACRO_LEFS, MACRO_LIBS and TABLE set; PATHS (default 5000) is the number of endpoints.
-#
-# Extracts the routed wires with RC_RULES, and writes for the worst path into each of the PATHS
-# worst endpoints a line of TABLE: slack, interconnect share of the data path delay, interconnect
-# delay, data path delay and endpoint, separated by tabs. tests/wire_margin.py compares two tables.
+# Setup paths for the wire margin report
 
 foreach variable {LIBERTY RC_RULES ROUTED_DEF SPEF TECH_LEF CELL_LEF MACRO_LEFS MACRO_LIBS TABLE} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
