@@ -3,6 +3,7 @@ cma,bench_updates_per_cycle,6.11
 cma,cell_area_um2,301932
 cma,core_area_um2,6.05223e+06
 cma,die_area_um2,6.682e+06
+cma,die_aspect_ratio,2
 cma,excepted_endpoints,524
 cma,exceptions,8
 cma,hold_slack_ns,0.095187
