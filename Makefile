@@ -544,13 +544,104 @@ check-eco-equiv-fault: $(ECO_DB)
 	@grep 'equivalence: FAIL' $(ECO_EQUIV_DIR)_fault/output.log
 	@echo "check-eco-equiv-fault: the swapped gate was caught"
 
-# Sign-off: the layout to GDS, then the sign-off command and the project's own checks, whose
-# failures are both reported before the target fails
+# Hand-off views of the frozen design and of the ECO, each from its own routed database: the
+# database and GDS, the abstract, a timing model of each corner written in a session of its own,
+# the netlists with and without supplies, the DEF, the SPEF of each corner, the constraints of both
+# modes and the pin-order file
+VIEWS_DIR := $(BUILD)/views
+VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
+VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+VIEW_PARTS := layout sdc_func sdc_shift $(foreach corner,$(VIEW_CORNERS),corner_$(firstword $(subst :, ,$(corner))))
+
+# Constraints for the timing models, without the drivers that sign-off puts on the ports
+$(VIEW_SDC_DIR)/cma_func.sdc: constraints/cma.sdc constraints/cma_func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' constraints/cma.sdc > $(@D)/cma.sdc
+	@if [ $$(grep -c '^set_driving_cell ' constraints/cma.sdc) -ne 2 ] || grep -q 'set_driving_cell' $(@D)/cma.sdc; then \
+	    echo "error: expected to remove the two set_driving_cell lines"; exit 1; fi
+	cp constraints/cma_func.sdc $@
+
+# One level's views: $(call LEVEL_VIEWS,LEVEL,DATABASE,GDS,LIBERTY_DIR,RULES_DIR)
+define LEVEL_VIEWS
+$(VIEWS_DIR)/$(1)/done: $(2) $(3) $(VIEW_SDC_DIR)/cma_func.sdc flow/views.tcl flow/abstract.py flow/pin_order.py | $(LOGS)
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "views: $(1), logs in $$(@D)"
+	cp $(2) $$(@D)/cma.odb
+	cp $(3) $$(@D)/cma.gds
+	@pids=""; for part in $(VIEW_PARTS); do \
+	    corner=$$$${part#corner_}; rules=max; \
+	    for entry in $(VIEW_CORNERS); do [ "$$$${entry%%:*}" = "$$$$corner" ] && rules=$$$${entry#*:}; done; \
+	    [ "$$$$part" = "$$$$corner" ] && corner=ss_100C_1v60; \
+	    VIEW_PART=$$$$part VIEW_DIR=$$(@D) VIEW_DB=$(2) VIEW_SDC_DIR=$(VIEW_SDC_DIR) \
+	    VIEW_LIBERTY=$(4)/sky130_fd_sc_hd__$$$$corner.lib VIEW_RULES=$(5)/rules.openrcx.sky130A.$$$$rules.calibre \
+	    $(PNR) -exit -no_init -no_splash -threads 2 -log $$(@D)/$$$$part.log flow/views.tcl > /dev/null & pids="$$$$pids $$$$!"; \
+	done; \
+	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
+	if [ $$$$failed -ne 0 ]; then grep -h -i 'error' $$(@D)/*.log | head; echo "views: a part of $(1) failed"; exit 1; fi
+	mv $$(@D)/cma.lef $$(@D)/cma.raw.lef
+	python3 flow/abstract.py $$(@D)/cma.raw.lef $$(@D)/cma.def $$(@D)/cma.lef
+	rm $$(@D)/cma.raw.lef
+	python3 flow/pin_order.py $$(@D)/cma.def $$(@D)/cma.pins
+	@touch $$@
+endef
+
+$(eval $(call LEVEL_VIEWS,frozen,$(ROUTE_DB),$(FINAL_GDS),$(CELL_LIB_DIR),$(RC_RULES_DIR)))
+$(eval $(call LEVEL_VIEWS,eco,$(ECO_DB),$(ECO_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx))
+
+.PHONY: views check-views check-views-fault
+views: $(VIEWS_DIR)/frozen/done $(VIEWS_DIR)/eco/done
+
+# Checks of the views: abstract, pin order and netlists against the layout, and port arcs of each
+# timing model against the layout's own timing at that corner
+TIMING_VIEW_RUN = python3 tests/check_timing_view.py --liberty-view $(VIEWS_DIR)/$(1)/cma_$(2).lib \
+    --work $(VIEWS_DIR)/checks/$(1)_$(2) --command 'TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+    LIBERTY=$(3)/sky130_fd_sc_hd__$(2).lib ROUTED_DEF=$(VIEWS_DIR)/$(1)/cma.def SPEF=$(VIEWS_DIR)/$(4)/cma_$(2).spef \
+    SDC=$(VIEW_SDC_DIR)/cma_func.sdc $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl'
+LAYOUT_VIEW_RUN = python3 tests/check_views.py --def $(VIEWS_DIR)/$(1)/cma.def --lef $(VIEWS_DIR)/$(1)/cma.lef \
+    --pins $(VIEWS_DIR)/$(1)/cma.pins --other-pins $(VIEWS_DIR)/$(2)/cma.pins \
+    --netlist $(VIEWS_DIR)/$(1)/cma.v $(VIEWS_DIR)/$(1)/cma.pg.v
+
+check-views: views
+	@mkdir -p $(VIEWS_DIR)/checks
+	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 156 \
+	    "frozen=$(call LAYOUT_VIEW_RUN,frozen,eco)" "eco=$(call LAYOUT_VIEW_RUN,eco,frozen)" \
+	    $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95, \
+	        "frozen_$(corner)=$(call TIMING_VIEW_RUN,frozen,$(corner),$(CELL_LIB_DIR),frozen)" \
+	        "eco_$(corner)=$(call TIMING_VIEW_RUN,eco,$(corner),$(KIT_DIR)/lib,eco)")
+
+# Show that the checks fail on an abstract with one pin moved and a netlist without one instance,
+# and on the slow timing model compared with the typical corner's timing
+check-views-fault: views
+	@rm -rf $(VIEWS_DIR)/fault && mkdir -p $(VIEWS_DIR)/fault/lef
+	sed -f tests/cases/views_moved_pin.sed $(VIEWS_DIR)/frozen/cma.lef > $(VIEWS_DIR)/fault/cma.lef
+	grep -v '^ *sky130_fd_sc_hd__conb_1 ' $(VIEWS_DIR)/frozen/cma.v > $(VIEWS_DIR)/fault/cma.v
+	@if cmp -s $(VIEWS_DIR)/frozen/cma.lef $(VIEWS_DIR)/fault/cma.lef || cmp -s $(VIEWS_DIR)/frozen/cma.v $(VIEWS_DIR)/fault/cma.v; then \
+	    echo "error: the edits changed nothing"; exit 1; fi
+	@if python3 tests/check_views.py --def $(VIEWS_DIR)/frozen/cma.def --lef $(VIEWS_DIR)/fault/cma.lef \
+	    --pins $(VIEWS_DIR)/frozen/cma.pins --netlist $(VIEWS_DIR)/fault/cma.v > $(VIEWS_DIR)/fault/layout.log; then \
+	    echo "error: the view check passed a moved pin and a missing instance"; exit 1; fi
+	@grep '^FAIL pins' $(VIEWS_DIR)/fault/layout.log && grep '^FAIL pin_order' $(VIEWS_DIR)/fault/layout.log && \
+	    grep '^FAIL netlist' $(VIEWS_DIR)/fault/layout.log || { echo "error: the view check failed for another reason"; exit 1; }
+	@if python3 tests/check_timing_view.py --liberty-view $(VIEWS_DIR)/frozen/cma_ss_100C_1v60.lib --work $(VIEWS_DIR)/fault/timing \
+	    --command "TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	    ROUTED_DEF=$(VIEWS_DIR)/frozen/cma.def SPEF=$(VIEWS_DIR)/frozen/cma_tt_025C_1v80.spef SDC=$(VIEW_SDC_DIR)/cma_func.sdc \
+	    $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl" > $(VIEWS_DIR)/fault/timing.log; then \
+	    echo "error: the timing view check passed the slow view against typical timing"; exit 1; fi
+	@grep -m1 '^FAIL output' $(VIEWS_DIR)/fault/timing.log || { echo "error: the timing view check failed for another reason"; exit 1; }
+	@echo "check-views-fault: the moved pin, the missing instance and the wrong corner were caught"
+
+# Sign-off: both levels to GDS and their views, then the sign-off command on the frozen design and
+# on the ECO, and the project's own checks; every failure is reported before the target fails
+SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: finish
+signoff: finish eco-finish views
 	@status=0; \
-	signoff run signoff/cma.toml -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/cma.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/cma_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff_eco.log || status=1; \
+	for check in own-checks own-checks-eco check-sources check-kit check-views; do \
+	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
+	done; \
+	python3 flow/power_sources.py $(ECO_DIR)/cma.def $(SOURCES_FILE) --check || status=1; \
 	exit $$status
 
 # Continuous integration: the bench and its checks, the flow through placement, the equivalence of

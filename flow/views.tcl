@@ -1,0 +1,51 @@
+# Hand-off views of one routed layout
+
+set part $::env(VIEW_PART)
+set out_dir $::env(VIEW_DIR)
+file mkdir $out_dir
+
+# Read one corner alone, since a session with several corners gives every timing view the slow
+# corner's clock-to-output delays
+read_liberty $::env(VIEW_LIBERTY)
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+set ::clock_tree_built 1
+
+switch -glob $part {
+    corner_* {
+        # Extract the routed wires with this corner's rules
+        set corner [string range $part 7 end]
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $::env(VIEW_RULES)
+        write_spef $out_dir/cma_$corner.spef
+        puts "views: wrote $out_dir/cma_$corner.spef"
+
+        # Write the timing model of the functional mode
+        # The constraints come from a copy without set_driving_cell, because the model would
+        # otherwise count the port driver into every arc, and the chip counts its own driver.
+        read_sdc $::env(VIEW_SDC_DIR)/cma_func.sdc
+        read_spef $out_dir/cma_$corner.spef
+        write_timing_model -library_name cma_$corner -cell_name cma $out_dir/cma_$corner.lib
+        puts "views: wrote $out_dir/cma_$corner.lib"
+    }
+    layout {
+        # Write the abstract, the netlists with and without supplies, and the DEF
+        write_abstract_lef -bloat_occupied_layers $out_dir/cma.lef
+        write_verilog $out_dir/cma.v
+        write_verilog -include_pwr_gnd $out_dir/cma.pg.v
+        write_def $out_dir/cma.def
+        puts "views: wrote the abstract, the netlists and the DEF in $out_dir"
+    }
+    sdc_* {
+        # Write the constraints of one mode as one flat file
+        set mode [string range $part 4 end]
+        read_sdc constraints/cma_$mode.sdc
+        write_sdc -no_timestamp $out_dir/cma_$mode.sdc
+        puts "views: wrote $out_dir/cma_$mode.sdc"
+    }
+    default {
+        error "views: unknown part $part"
+    }
+}
