@@ -464,10 +464,21 @@ double spacing. Branches on met4 run north and south from it to the slices and
 to the clock pins of the macros. clk feeds both clk0 and clk1 of every macro.
 The insertion delay of clk is held to 3.5 ns at every corner, SRAM clock pins
 included, before and after the ECO, because the TDC readout datapath and the
-host-link serializer balance against it. The kit update slows the trunk by an estimated
-0.06 to 0.08 ns, so the tree is built for about 3.2 ns at the slow corner after
-the update. reg_clk reaches only the register block, which sits at the west
-pins, and has a small local tree.
+host-link serializer balance against it. reg_clk reaches only the register
+block, which sits at the west pins, and has a small local tree.
+
+The limit holds the plain late latency: the longest arrival from the clk port
+to a register or SRAM clock pin at the corner's own delays, without the 5% OCV
+derate. The neighbours are balanced against the block's nominal latency, and
+the chip's timing derates every branch of the shared clock, the block's
+included, so a derated figure here would count the derate twice. The derated
+figure is reported beside it for information.
+
+The tree was built for 3.20 ns at the slow corner (derated 3.36 ns). The kit
+update adds 0.17 ns, not the 0.06 to 0.08 ns first estimated, because the
+branches and leaves run on met1 to met3 as well as the trunk: the frozen
+layout reaches 3.37 ns under the update (derated 3.54 ns), and the ECO leaves
+it there.
 
 Timing budgets
 --------------
@@ -529,16 +540,54 @@ it. It bans these cells:
 - sky130_fd_sc_hd__lpflow_clkbufkapwr_1 and sky130_fd_sc_hd__lpflow_clkinvkapwr_1
 
 It also raises the wire capacitance of met1 to met3 by 15%, in placement,
-routing and extraction alike. The frozen design uses none of the banned cells
-from its first run, repairs hold with buffers, and keeps 10% setup margin on
-paths whose delay is mostly met1 to met3 wire.
+routing and extraction alike: ground, fringe and coupling terms together.
+Resistance, li1, met4 and met5 stay as installed. The frozen design uses none
+of the banned cells from its first run, repairs hold with buffers, and keeps
+10% setup margin on paths whose delay is mostly met1 to met3 wire. A path's
+wire share is the rise of its data path delay under the update over 15% of its
+delay with the installed kit; every path of share 0.5 or more keeps at least
+30% of the period under the update (``make wire-margin``).
 
-The ECO comes later. It derives the updated technology LEF and extraction rules
-from the installed kit into the build folder, re-times the frozen routed
-database, and repairs it in place. It changes under 8% of the standard-cell
-instances, leaves the outline, macros and pins as they are, and must be
-logically equivalent to the frozen netlist. It is signed off against the same
-limits as the frozen design.
+``make kit`` writes the updated views under ``build/cma/kit``: the Liberty of
+the slow, typical and fast corners and the cell LEF without the banned cells,
+and the technology LEF, the layer values of placement and routing and the
+extraction rules of the three corners with the new capacitance. The installed
+kit is only read. ``make check-kit`` compares the copies with the kit.
+
+ECO
+---
+
+The ECO (``make eco``) starts from the frozen routed database, which make
+rebuilds from the frozen RTL and scripts, and changes it in place under the
+updated views. It may resize cells, insert or remove buffers, resize existing
+clock-tree cells, repair hold by buffers and sizing, move changed cells locally
+for legality, reroute the nets whose pins changed, repair antennas and fill the
+rows again. It builds no new clock tree and does not place the design again:
+every cell that it does not change is locked while the changed ones are
+legalized, and only the wires of changed nets are removed before routing.
+
+The ECO must meet these limits:
+
+==================================  ==============================================
+Item                                Limit
+==================================  ==============================================
+banned instances                    none
+changed standard cells              under 8% of the frozen layout's standard
+                                    cells without filler, tap and decap cells
+                                    (29,902), added, removed, resized and moved
+                                    counted together
+outline, macros, pins, pin order    unchanged
+logic                               equivalent to the frozen routed netlist
+insertion delay                     3.5 ns at every corner, as above
+all other limits                    as for the frozen design
+==================================  ==============================================
+
+Its sign-off configuration (``signoff/cma_eco.toml``) includes the same locked
+limits, reads the updated Liberty and rules at each corner and the updated
+LEF, and compares the result with the frozen layout. The project's own checks
+cover the banned instances, the macros, the equivalence with the frozen
+netlist, scan shift, four-state outputs and the insertion delay on the ECO's
+layout (``make own-checks-eco``).
 
 Rules settled in the design review
 ----------------------------------
