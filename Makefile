@@ -355,11 +355,14 @@ check-clocks:
 	    $(call CLOCK_PART,typical,tt_025C_1v80,nom,$(CHECK_DEF),$(CLOCK_DIR)) \
 	    $(call CLOCK_PART,fast,ff_n40C_1v95,min,$(CHECK_DEF),$(CLOCK_DIR))
 
-# Show that the slow corner fails on a layout with a delay cell in front of one SRAM clock pin
+# Show that the slow corner fails on a layout with two delay cells in front of one SRAM clock pin
+# The kit update has no delay cells, so the ECO's case is a chain of ten of the weakest buffers.
+CLOCK_FAULT_CASE ?= tests/cases/clocks_sram_delay.sed
+CLOCK_FAULT_LINES ?= 5
 check-clocks-fault:
 	@rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
-	sed -f tests/cases/clocks_sram_delay.sed $(CHECK_DEF) > $(CLOCK_FAULT_DIR)/cma.def
-	@if [ $$(grep -c fault_delay $(CLOCK_FAULT_DIR)/cma.def) -ne 5 ]; then echo "error: the delay cells were not inserted"; exit 1; fi
+	sed -f $(CLOCK_FAULT_CASE) $(CHECK_DEF) > $(CLOCK_FAULT_DIR)/cma.def
+	@if [ $$(grep -c fault_delay $(CLOCK_FAULT_DIR)/cma.def) -ne $(CLOCK_FAULT_LINES) ]; then echo "error: the delay cells were not inserted"; exit 1; fi
 	@if $(TALLY) check-clocks-fault --log $(CLOCK_FAULT_DIR)/check.log --expect 2 \
 	    $(call CLOCK_PART,slow,ss_100C_1v60,max,$(CLOCK_FAULT_DIR)/cma.def,$(CLOCK_FAULT_DIR)) \
 	    > $(CLOCK_FAULT_DIR)/output.log 2>&1; then \
@@ -503,11 +506,12 @@ wire-margin-fault:
 # netlist, and the scan, four-state and insertion-delay checks on the ECO with the updated kit
 ECO_CHECK_DIR := $(BUILD)/checks_eco
 ECO_CHECK_VARS = CHECK_DIR=$(ECO_CHECK_DIR) CHECK_NETLIST=$(ECO_DIR)/cma.v CHECK_DEF=$(ECO_DIR)/cma.def \
+    CLOCK_FAULT_CASE=tests/cases/clocks_sram_buffers.sed CLOCK_FAULT_LINES=21 \
     CHECK_LIB_DIR=$(KIT_DIR)/lib CHECK_RULES_DIR=$(KIT_DIR)/rcx \
     CHECK_TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CHECK_CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef
 ECO_EQUIV_DIR := $(BUILD)/equiv_eco
 
-.PHONY: own-checks-eco check-eco check-eco-fault check-eco-equiv check-eco-equiv-fault
+.PHONY: own-checks-eco own-checks-eco-faults check-eco check-eco-fault check-eco-equiv check-eco-equiv-fault
 own-checks-eco: $(ECO_GDS)
 	@failed=""; \
 	for check in check-eco check-eco-equiv; do \
@@ -515,6 +519,17 @@ own-checks-eco: $(ECO_GDS)
 	done; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "own-checks-eco: failed:$$failed"; exit 1; fi
+
+# The bad-input targets of the own checks, on the ECO
+own-checks-eco-faults: $(ECO_GDS)
+	@failed=""; \
+	for check in check-eco-fault check-eco-equiv-fault; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in check-scan-fault check-xprop-fault check-clocks-fault; do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-eco-faults: failed:$$failed"; exit 1; fi
 
 check-eco: $(ECO_DB)
 	@mkdir -p $(ECO_CHECK_DIR)

@@ -7,40 +7,87 @@ root of both neighbours. The register master connects on the west edge. The
 ports and their protocols are specified in the interface document, and the
 floorplan is derived in the specification.
 
-The frozen design is signed off at its targets (run r05 of the run records).
-The ECO for the kit update has not been made yet, and the hand-off views other
-than the GDS, netlist and SDC are not yet built. Figures that rest on the SRAM
-macros are estimates, because the kit gives only a typical timing model and no
-characterized power for them. The frozen outline is 3655.68 x 1827.84 um.
+The block comes in two signed-off databases with the same outline, pins and
+logic: the frozen design, and the ECO that absorbs the kit update. Use the ECO
+with the updated kit and the frozen design with the installed kit. Figures that
+rest on the SRAM macros are estimates, because the kit gives only a typical
+timing model and no characterized power for them.
 
-Outline and edges
------------------
+Views
+-----
 
-The block is a 2:1 rectangle with its long edge south. The specification
-derives the planned size, and the outline is fixed at RTL freeze and given by
-the LEF abstract. Two rows of SRAM macros run along the north and south edges,
-with the logic band between them. The pins sit on the south, east and west
-edges, and the north edge has none. Signals inside the block use met1 to met4,
-and met5 carries only the block grid.
+``make views`` builds every view of both databases from a checkout, after
+``make`` and ``make eco`` have built the layouts. The views of the frozen design
+are in ``build/cma/views/frozen`` and those of the ECO in ``build/cma/views/eco``,
+with the same file names.
 
-Pins
-----
+=========================  ==========================================================================
+File                       Contents
+=========================  ==========================================================================
+``cma.odb``                routed database, for the router of the chip's flow
+``cma.gds``                layout with the cells and SRAMs merged in, for the chip's merge, DRC and LVS
+``cma.lef``                abstract: outline, pins, obstructions
+``cma_CORNER.lib``         timing model of mode func at one corner
+``cma.v``, ``cma.pg.v``    netlist without and with supply pins, all instances included
+``cma.def``                routed DEF
+``cma_CORNER.spef``        parasitics extracted at one corner
+``cma_func.sdc``,          the block's constraints of each mode, written out flat
+``cma_shift.sdc``
+``cma.pins``               pin-order file
+=========================  ==========================================================================
 
-=====  ==================================================  ===============================================
-Edge   Pins                                                Position
-=====  ==================================================  ===============================================
-south  tag_valid, tag_ready, tag_data                      tag channel between the macros B5 and B6, facing
-                                                           the TDC readout datapath
-east   rdo_valid, rdo_ready, rdo_data, rdo_last            height of the logic band, towards the host link
-west   reg_req, reg_we, reg_addr, reg_wdata, reg_ack,      height of the logic band, beside the register
-       reg_rdata                                           block
-west   clk, reg_clk, rst_n, reg_rst_n                      height of the logic band, clk at the entry of the
-                                                           clock trunk
-west   scan_en, test_mode, scan_in, scan_out               height of the logic band
-=====  ==================================================  ===============================================
+The corners are ss_100C_1v60 (slow, maximum RC), tt_025C_1v80 (typical,
+nominal RC) and ff_n40C_1v95 (fast, minimum RC). The ECO's timing models and
+SPEF use the kit update's Liberty and extraction rules, the frozen design's
+those of the installed kit.
 
-The pin-order file delivered with the views gives the exact order and position
-of every pin. Pins and their order do not change in the ECO.
+Each timing model was written in a session with its corner alone loaded, from
+the functional constraints without the drivers on the ports, so that your
+drivers count once. The models carry no clock uncertainty: apply your own. Their
+delay arcs carry no on-chip variation derate, and your timing derates them as
+any cell's. Their setup and hold constraints include the block's 5% derates,
+and the SRAM paths inside them the 10% derate of the SRAMs' typical view. Each
+delay arc has an early and a late group; the early one carries an sdf_cond. 24
+port arcs of each model agree with the block's own timing of its routed layout
+at that corner within 10 ps or 0.5%, whichever is larger (``make check-views``).
+Scan shift is not modelled: time it with the netlist, SPEF and
+``cma_shift.sdc``.
+
+Outline and pins
+----------------
+
+The outline is 3655.68 x 1827.84 um, a 2:1 rectangle with its long edge south.
+The abstract obstructs met1 to met4 over the whole block and met5 where the
+block's supply straps run; route over the block on no layer. Two rows of SRAM
+macros run along the north and south edges, with the logic band between them.
+
+=====  ===================================  =============  ======================================
+Edge   Pins                                 Layer          Span
+=====  ===================================  =============  ======================================
+south  tag_valid, tag_ready, tag_data       met2           x 1527.9 to 1591.4 um, between B5 and
+                                                           B6, facing the TDC readout datapath
+east   rdo_valid, rdo_ready, rdo_data,      met3           height of the logic band, towards the
+       rdo_last                                            host link
+west   register port, clk, reg_clk,         met3           y 504.9 to 1344.0 um
+       resets, scan and test pins
+west,  VDD and VSS                          met5           63 pins of each net on each edge
+east
+=====  ===================================  =============  ======================================
+
+The north edge has no pins. The exact order and place of every pin is in the
+pin-order file, which is the same for the frozen design and the ECO. Its lines
+are::
+
+    edge order pin direction layer x_um y_um
+
+with ``edge`` one of south, east, north and west, ``order`` counting from 1
+along the edge in the direction of rising x (south, north) or rising y (east,
+west), and ``x_um``, ``y_um`` the centre of the pin shape in the block's own
+coordinates, in microns. A supply pin has one line for each of its shapes.
+Lines starting with ``#`` are comments.
+
+Port budgets
+------------
 
 The port budgets assume these drivers and loads outside the block:
 
@@ -59,20 +106,34 @@ The delays are the part of each path that lies outside the block, counted from
 the mean clock arrival at the block's registers. The tag and readout budgets
 apply to clk at 80 MHz and the register budget to reg_clk at 25 MHz. The scan
 and test budget applies in both modes. The cells named are those of
-sky130_fd_sc_hd.
+sky130_fd_sc_hd. In mode func both resets are bounded to one clk period from
+the pin to their synchronizers and have no hold check.
 
 Clocks
 ------
 
 clk enters on the west edge and runs east on a trunk along the middle of the
-logic band. Its insertion delay, from the clk pin to every register and SRAM
-clock pin, is at most 3.5 ns at every corner, before and after the ECO. The
-TDC readout datapath and the host-link serializer balance their own insertion
-delay against this figure, so that the port budgets above hold. The insertion
-delay is measured on every routed layout, SRAM clock pins included.
+logic band. Balance the TDC readout datapath and the host-link serializer
+against the latencies below, so that the port budgets hold. The figures are the
+plain latency from the clk pin to the clock pins of the block's registers and
+SRAMs, without the 5% OCV derate, which your timing applies to the whole
+clock. The insertion delay limit of 3.5 ns holds the maximum at every corner.
 
-reg_clk is asynchronous to clk and reaches only the register block at the west
-pins. The register master's clock needs no balance against clk.
+=============  =====================================  =====================================
+Corner         Frozen design, installed kit (ns)      ECO, kit update (ns)
+               min / mean / max                       min / mean / max
+=============  =====================================  =====================================
+ss_100C_1v60   1.942 / 2.958 / 3.199                  2.062 / 3.112 / 3.367
+tt_025C_1v80   1.126 / 1.669 / 1.797                  1.197 / 1.759 / 1.895
+ff_n40C_1v95   0.773 / 1.130 / 1.222                  0.820 / 1.190 / 1.281
+=============  =====================================  =====================================
+
+The port registers sit within 0.46 ns of the mean arrival at the slow corner in
+mode func (0.45 ns after the ECO), and the mean arrival at the registers is
+3.12 ns (3.28 ns after the ECO). reg_clk is asynchronous to clk, reaches only
+the register block at the west pins, and arrives at 0.78 ns at the slow corner
+(0.81 ns after the ECO). The register master's clock needs no balance against
+clk.
 
 Resets
 ------
@@ -80,17 +141,18 @@ Resets
 rst_n resets the core and reg_rst_n the register side. Both are asynchronous
 and active low, and each may be asserted alone and at any time, without a
 relation to either clock. The block synchronizes each release in its own
-domain, so you need no synchronizer outside it. What each reset does
-at the ports is specified in the interface document. Note these consequences
-for the chip:
+domain, so you need no synchronizer outside it. What each reset does at the
+ports is specified in the interface document. Note these consequences for the
+chip:
 
 - After every release of rst_n, tag_ready stays low while the block clears its
-  memories (STATUS.CLEARING). The TDC readout datapath must hold its beats until
-  tag_ready rises.
+  memories (STATUS.CLEARING), 515 clk cycles from the first edge with rst_n
+  high. The TDC readout datapath must hold its beats until tag_ready rises.
 - rst_n does not reset the register side. A register access may wait through
   rst_n and is then carried out once after release.
 - reg_rst_n does not stop accumulation. The core keeps counting while the
-  register side is in reset.
+  register side is in reset. reg_ack follows 6 to 8 reg_clk cycles after a
+  request raised in the first cycle after the release.
 
 In shift mode test_mode bypasses the reset synchronizers, and the reset pins act
 directly on the flops.
@@ -110,42 +172,47 @@ Power
 
 The block grid has horizontal straps on met5 above vertical straps on met4.
 Met5 runs horizontally in sky130, so the met5 straps end at the west and east
-edges of the block, and the chip grid must join them at those ends. The block
-cannot be fed from its north and south edges.
+edges of the block, where its supply pins are, and the chip grid must join them
+there. The block cannot be fed from its north and south edges, and the chip's
+met5 must not cross it.
 
-The block's own static IR drop is limited to 3% of the supply on each rail,
-measured from the west and east strap ends inward. A cell inside the block sees
-this drop added to the drop of the chip grid up to the strap ends, so the chip
-must budget its own grid with the block's share included.
+The static IR drop limit is 3% of the supply on each rail, for the block and
+the chip grid together, since their drops add. Fed at the strap ends, the
+block uses this much of it:
 
-The SRAM macros have no characterized power. Each of the nine macros is counted
-at 6 mW at full activity in the power and IR analysis, and the block's power
-and IR figures are estimates.
+=========  ================  ================  =================================
+Rail       Frozen design     ECO               Left to the chip grid
+=========  ================  ================  =================================
+VDD        0.48%             ECO_VDD           ECO_VDD_LEFT
+VSS        0.46%             ECO_VSS           ECO_VSS_LEFT
+=========  ================  ================  =================================
+
+The power of the workload run is 118.4 mW for the frozen design (ECO_POWER for
+the ECO), of which 92.7 mW are the nine SRAM macros. The macros have no
+characterized power and are each counted at 6 mW at full activity, so the
+power and IR figures are estimates.
 
 Scan
 ----
 
-The block has eight scan chains on scan_in[7:0] and scan_out[7:0]. Chains 0
-to 6 are clocked by clk and chain 7 by reg_clk. Shift runs at 25 MHz on both
-clocks with scan_en and test_mode high. In functional operation the chip must
-hold scan_en and test_mode low. The chains use mux flops, and the clock gates
-pass the clock whenever scan_en is high. The chain lengths are known once the
-chains are stitched after placement.
+The block has eight scan chains on scan_in[7:0] and scan_out[7:0], all on the
+west edge. Chains 0 to 6 hold 632 flops each and are clocked by clk, and chain
+7 holds 98 flops on reg_clk. Shift runs at 25 MHz on both clocks with scan_en
+and test_mode high; scan_out is low while scan_en is low. In functional
+operation the chip must hold scan_en and test_mode low. The chains use mux
+flops, none inverts, and the clock gates pass the clock whenever scan_en is
+high. The ECO changes neither the chains nor their lengths.
 
-Hand-off views
---------------
+Kit update and ECO
+------------------
 
-=======================  ==========================================================
-View                     Use
-=======================  ==========================================================
-GDS                      layout for the chip's merge, DRC and LVS
-LEF abstract             outline, pins, obstructions and supply straps for placement
-Liberty timing model     timing of the block at the sign-off corners
-netlist                  gate-level Verilog of the block
-SPEF                     extracted parasitics of the block
-SDC                      the block's constraints by mode, for chip timing
-pin-order file           order and position of the pins on each edge
-=======================  ==========================================================
-
-The views are built by make from the routed database, for the frozen design
-and for the ECO. None of them has been built yet.
+The kit update bans the delay cells and the size-1 clock buffers and
+inverters, and raises the wire capacitance of met1 to met3 by 15%. The frozen
+design uses none of the banned cells. Under the update it kept positive setup
+and hold slack at every corner, and only two pins broke the 0.5 ns slew limit
+by 3 ps. The ECO changed 18 of the 29,902 standard cells (0.06%): it added 15
+hold buffers and one slew buffer, sized one clock-tree leaf down to move the
+core reset synchronizer towards the mean clock arrival, and sized one hold
+buffer up for slew. It rerouted 41 nets and left the outline, macros, pins, pin order
+and logic as they were. Its netlist is proved equivalent to the frozen one,
+scan included.
