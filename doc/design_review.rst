@@ -96,8 +96,9 @@ that changes the architecture is reviewed in the same way.
        carries the branches. The update's added capacitance is carried in the
        insertion budget, about 3.2 ns against the 3.5 ns cap.
      - Insertion-delay script on the first routed layout and on the ECO, SRAM
-       clock pins included. Run r05 measured 3.199 ns at the slow corner. The
-       ECO has not been made.
+       clock pins included. Run r05 measured 3.199 ns at the slow corner, and
+       the ECO under the update 3.367 ns (run r08): the update added 0.17 ns,
+       more than planned, since the branches run on met1 to met3 too.
    * - S1
      - rst_n emptied the tables, queues and pipelines but left the macros as
        they were. After rst_n in mid-traffic, or at power-up with random
@@ -151,3 +152,40 @@ that changes the architecture is reviewed in the same way.
 
 The first review also corrected the pin description of the macros: csb1 lies on
 the right side and addr1[8:7] on the bottom edge.
+
+A review of the frozen design after its first sign-off found four gaps in what
+it recorded, fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - Case
+     - Finding
+     - Fix
+     - Covered by
+   * - T1
+     - The record of run r05 kept only the verdict lines, so no worst path of
+       the signed-off layout could be read from the run records.
+     - The records of the frozen and ECO sign-off runs carry the three worst
+       setup paths of func at the slow corner and the worst hold path at the
+       fast corner as report lines.
+     - Runs r06 and r08.
+   * - T2
+     - The specification did not say whether the 3.5 ns insertion-delay limit
+       holds the plain or the derated latency. Under the kit update the two
+       differ across the limit (3.367 and 3.536 ns).
+     - The limit holds the plain late latency, because the chip's timing
+       derates the whole shared clock; the specification gives the reason and
+       the README both figures before and after the ECO.
+     - Specification, section Clock tree; ``make check-clocks`` prints both.
+   * - T3
+     - The 252 supply feed points of the sign-off configuration were written
+       out by hand, so a change of the grid could leave them stale.
+     - A script writes them from the routed layout's supply pins into a file
+       of their own, which says so.
+     - ``make check-sources`` in ``make signoff``, with a bad-input case.
+   * - T4
+     - The two SRAM models opened with a paragraph that summarised the model.
+     - The models begin with a title, and the testbench notes describe them.
+     - Testbench notes.

@@ -183,12 +183,12 @@ block uses this much of it:
 =========  ================  ================  =================================
 Rail       Frozen design     ECO               Left to the chip grid
 =========  ================  ================  =================================
-VDD        0.48%             ECO_VDD           ECO_VDD_LEFT
-VSS        0.46%             ECO_VSS           ECO_VSS_LEFT
+VDD        0.48%             0.48%             2.52%
+VSS        0.46%             0.46%             2.54%
 =========  ================  ================  =================================
 
-The power of the workload run is 118.4 mW for the frozen design (ECO_POWER for
-the ECO), of which 92.7 mW are the nine SRAM macros. The macros have no
+The power of the workload run is 118.4 mW for the frozen design and 119.4 mW
+for the ECO under the update, of which 92.7 mW are the nine SRAM macros. The macros have no
 characterized power and are each counted at 6 mW at full activity, so the
 power and IR figures are estimates.
 

@@ -15,6 +15,9 @@ r02   H = 24, clock gates open in reset           placement    -0.099     -0.108
 r03   slice counters stepped by constant adds     placement    -0.039     -0.039     -0.336      n/a       n/a    197,338
 r04   scan outputs gated by scan_en               placement    +0.109     0.000      -0.332      n/a       n/a    197,338
 r05   clock tree, routing, whole sign-off         GDS          +0.217     0.000      +0.095      0         0      197,338
+r06   clean rebuild of r05, outline goals         GDS          +0.217     0.000      +0.095      0         0      197,338
+r07   r05's layout under the kit update           timing       +0.172     0.000      +0.093      n/a       n/a    197,338
+r08   ECO for the kit update                      GDS          +0.239     0.000      +0.100      0         0      197,338
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -24,9 +27,14 @@ figures are the sign-off command's on the extracted layout: WNS at the slow
 corner, hold the worst of both modes at every corner (at the fast corner),
 overflow from global routing and DRC from the kit's deck.
 
-``signoff.csv`` holds the main figures of r05, written by
-``signoff run signoff/cma.toml --record``; the sign-off command compares later
-runs with it.
+From r07 on, the timing uses the kit update's Liberty and extraction rules
+(``signoff/cma_eco.toml``). The area stays that of the synthesized netlist,
+which the ECO does not change.
+
+``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
+ratio added after r06, and those of r08 for ``cma_eco``, written by
+``signoff run ... --record``; the sign-off command compares later runs with
+it.
 
 Records:
 
@@ -40,3 +48,13 @@ Records:
 * ``r05-first-routed.rst``: the clock tree, routing and the whole sign-off,
   with the verdict lines in ``r05-signoff-excerpt.txt`` and the pictures
   ``final.png`` and ``clock.png``.
+* ``r06-clean-rebuild.rst``: ``make signoff`` from a clean clone, with the
+  verdict lines in ``r06-signoff-excerpt.txt`` and the worst paths in
+  ``r06-frozen-paths.txt``.
+* ``r07-kit-update.rst``: the frozen layout under the kit update, its
+  violations by class, the insertion delay and the wire margin, with the worst
+  paths in ``r07-update-paths.txt``.
+* ``r08-eco.rst``: the ECO trials, the before-and-after table and the whole
+  sign-off of the ECO, with the verdict lines in
+  ``r08-eco-signoff-excerpt.txt``, the worst paths in ``r08-eco-paths.txt``
+  and the picture ``eco.png``.

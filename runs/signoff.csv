@@ -14,3 +14,19 @@ cma,setup_slack_ns,0.21738
 cma,synth_cells,19574
 cma,timed_endpoints,20284
 cma,wire_length_um,1.87245e+06
+cma_eco,bench_updates_per_cycle,6.11
+cma_eco,cell_area_um2,301988
+cma_eco,changed_cells_pct,0.0601966
+cma_eco,core_area_um2,6.05223e+06
+cma_eco,die_area_um2,6.682e+06
+cma_eco,die_aspect_ratio,2
+cma_eco,excepted_endpoints,524
+cma_eco,exceptions,8
+cma_eco,hold_slack_ns,0.099745
+cma_eco,max_delays_ns,12.5
+cma_eco,period_ns,12.5
+cma_eco,power_mw,119.408
+cma_eco,setup_slack_ns,0.239226
+cma_eco,synth_cells,19574
+cma_eco,timed_endpoints,20284
+cma_eco,wire_length_um,1.87251e+06

@@ -8,39 +8,53 @@ the hits of a 16x8 region of interest within an arrival-time window, adds
 8,128 saturating 16-bit counters in eight SRAM banks, counts per-pixel
 singles, and streams the matrix and singles out with clear-on-read.
 
-![Routed layout](runs/final.png)
+![Routed layout of the ECO](runs/eco.png)
 
-The frozen design is signed off: the whole sign-off run r05 on the routed
-layout of commit 6023c9e ended in SIGNOFF PASS in both modes at every corner.
-The kit update's ECO has not been made, so the hand-off as a whole is not
-complete (see Open items).
+The block comes as two databases with the same outline, pins and logic: the
+frozen design, signed off with the installed kit, and the ECO that absorbs the
+kit update (banned delay and size-1 clock cells, 15% more capacitance on met1
+to met3), signed off with the updated kit against the same limits.
+Both are signed off: run r06 passed every check of the frozen design but the
+record of a newly locked figure, since recorded, and run r08 ended in SIGNOFF
+PASS for the ECO. Their one whole `make signoff` run together from a clean
+clone is run r09.
 
 ## Targets and results
 
-Figures come from run r05 (`runs/r05-first-routed.rst`), the whole sign-off
-of the routed layout of commit 6023c9e, unless the row names another run. The
-RTL is frozen at commit 86c9993.
+The RTL is frozen at commit 86c9993 and the outline at 3655.68 x 1827.84 um.
+Frozen figures come from run r06 (`runs/r06-clean-rebuild.rst`), the clean
+rebuild of the frozen design at commit 11409b8, whose layout is byte for byte
+that of r05. ECO figures come from run r08 (`runs/r08-eco.rst`), the ECO layout of
+commit f863a54 under the updated kit. The figures of the layout before the
+ECO under the updated kit are in run r07.
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Frozen design (r06) | ECO (r08) | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r05 | met |
-| Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns, TNS 0 | r05 | met |
-| Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns, TNS 0 | r05 | met |
-| Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | r05 | met |
-| Hold, shift, ss / tt / ff | no negative slack | +0.410 / +0.191 / +0.095 ns | r05 | met |
-| Core clock insertion delay, SRAM clock pins included | 3.5 ns at every corner | 3.199 / 1.797 / 1.222 ns at ss / tt / ff | r05, `make check-clocks` | met |
-| Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS, fed at the west and east met5 strap ends | r05 | met (SRAM power is the specification's 6 mW estimate) |
-| DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | r05 | met |
-| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | r05, bench `workload` | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | r05 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | r05 | met, 2 survivors listed in `tb/README.rst` |
-| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 | r03 | nearest value in 12 to 24 |
-| Outline | 2:1, long edge south, 45% | 3655.68 x 1827.84 um die, 45.0% at the floorplan, 46.7% final | r05 | met, frozen |
-| Placed WNS before the clock tree | no worse than -0.625 ns | +0.109 ns func, +0.800 ns shift | r04 | met |
-| Banned cells of the kit update | none | none in the final netlist | r05 | met |
-| Scan shift through every chain | each chain shifts | 8 chains, 632 flops on each of 7 clk chains, 98 on reg_clk | r05, `make check-scan` | met |
-| No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | r05, `make check-xprop` | met |
-| ECO for the kit update | signed off, under 8% of cells changed | not started | | open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS but for the record of a new goal figure, since recorded | SIGNOFF PASS, 30 checks passed | met |
+| Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | met |
+| Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | met |
+| Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | met |
+| Hold, shift, ss / tt / ff | no negative slack | +0.410 / +0.191 / +0.095 ns | +0.360 / +0.192 / +0.100 ns | met |
+| Core clock insertion delay, plain late latency, SRAM clock pins included | 3.5 ns at every corner | 3.199 / 1.797 / 1.222 ns at ss / tt / ff (derated 3.359 at ss) | 3.367 / 1.895 / 1.281 ns (derated 3.536 at ss) | met |
+| Port-register skew, func, ss | 0.5 ns | 0.459 ns | 0.452 ns | met |
+| Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | met (SRAM power is the specification's 6 mW estimate) |
+| DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | met |
+| Banned cells of the kit update | none | none | none (`make check-eco`) | met |
+| Changed standard cells | under 8% | | 18 of 29,902 (0.06%): 16 added, 2 resized | met |
+| Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | met |
+| Equivalence to the frozen netlist | proved | | 4,699 registers paired, both modes (`make check-eco-equiv`) | met |
+| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | met |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | same RTL | met, 2 survivors listed in `tb/README.rst` |
+| Scan shift through every chain | each chain shifts | 8 chains: 7 of 632 flops on clk, 98 on reg_clk | the same 8 chains | met |
+| No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | 12 of 12 | met |
+| Setup margin of wire-dominated paths | 10% of the period | 30.4% under the update (`make wire-margin`, r07) | | met |
+| Hand-off views | built and checked | 156 view checks passed (`make check-views`) | same | met |
+| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 (r03) | same | nearest value in 12 to 24 |
+
+The insertion-delay limit holds the plain latency, without the 5% OCV derate,
+as the specification explains in its section Clock tree. The derated figure
+of the ECO at ss, 3.536 ns, is above 3.5 ns and is given for information.
 
 ## Building
 
@@ -57,42 +71,48 @@ The test command, which continuous integration runs through `.ci/run`, is:
 It runs the sign-off checks `lock`, `design`, `bench`, `mutants` and
 `coverage`, the flow through placement (`make place`), the equivalence check
 of the placed netlist (`make equiv`), the early sign-off of the placed layout
-(`make early`), and the floorplan and scan check with its bad-input case
-(`make check-floorplan check-floorplan-fault`).
+(`make early`), the floorplan and scan check with its bad-input case
+(`make check-floorplan check-floorplan-fault`), and the check of the kit
+update's copies with its bad-input cases (`make check-kit check-kit-fault`).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stage by stage, each saving its database under `build/cma/`; `make` alone runs them all to GDS |
-| `make signoff` | the layout to GDS, then the whole sign-off command and the own checks |
-| `make own-checks` | scan shift through every chain, four-state outputs after reset, clock insertion delay (see `tests/README.rst`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the frozen flow stage by stage, each saving its database under `build/cma/`; `make` alone runs them all to GDS |
+| `make kit` | the kit update's run-time copies of the kit's views under `build/cma/kit` |
+| `make eco`, `make eco-finish` | the ECO on the frozen routed database, and its GDS and picture |
+| `make views` | the hand-off views of both databases under `build/cma/views` (see `doc/integration.rst`) |
+| `make signoff` | both levels to GDS and their views, the sign-off command on `signoff/cma.toml` and `signoff/cma_eco.toml`, and every own check |
+| `make own-checks`, `make own-checks-eco` | scan shift, four-state outputs and insertion delay, and for the ECO also the comparison with the frozen layout and the equivalence with its netlist (see `tests/README.rst`) |
+| `make check-views`, `make check-sources`, `make wire-margin` | the checks of the views, of the supply feed points and of the wire margin |
 | `make -f tb/bench.mk bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the slice and the register handshake |
 
-Make `build/` a link to a folder outside the checkout if you want results to
-survive a clean clone. Every stage is redone when the content of its inputs
-changes.
+Every check that the project writes has a `-fault` target that feeds it a bad
+input and requires the failure. Make `build/` a link to a folder outside the
+checkout if you want results to survive a clean clone. Every stage is redone
+when the content of its inputs changes.
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with the floorplan, clocking, the
-  derivation of the main sizes and margins, and the RTL freeze.
+  derivation of the main sizes and margins, the kit update, the ECO and the
+  RTL freeze.
 - `doc/interface.rst`: everything seen at the ports and registers.
-- `doc/integration.rst`: notes for the chip team.
+- `doc/integration.rst`: the hand-off guide for the chip team.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Open items
 
-- The ECO that absorbs the kit update (banned cells, 15% more capacitance on
-  met1 to met3) has not been made. The slow-corner insertion delay of
-  3.199 ns leaves 0.30 ns for it.
+- One `make signoff` run from a clean clone that gives SIGNOFF PASS at both
+  levels and passes every own check (run r09) is the last step of the
+  hand-off.
 - Two mutants survive that no port can show (a clock gate held open and a
   queue entry that loads every cycle); `tb/README.rst` gives the reasons.
 - The SRAMs have typical timing views only, so paths through them and the
   power and IR figures are estimates, as the sign-off notes say.
 - The cell count is 19,574 against the estimate of about 34,000, at the
   largest accepted HITS_PER_FRAME; no logic was added to reach it.
-- The hand-off views (LEF abstract, Liberty timing model, SPEF, pin-order
-  file) are not yet built by the Makefile.
+- Metal fill is not added: the rows carry filler cells only.
