@@ -14,14 +14,15 @@ The block comes as two databases with the same outline, pins and logic: the
 frozen design, signed off with the installed kit, and the ECO that absorbs the
 kit update (banned delay and size-1 clock cells, 15% more capacitance on met1
 to met3), signed off with the updated kit against the same limits.
-Both are signed off: run r06 passed every check of the frozen design but the
-record of a newly locked figure, since recorded, and run r08 ended in SIGNOFF
-PASS for the ECO. Their one whole `make signoff` run together from a clean
-clone is run r09.
+Both are signed off: one `make signoff` run from a clean clone of commit
+205804e (run r09, `runs/r09-release.rst`) rebuilt both levels to GDS with
+their views and gave SIGNOFF PASS for `cma` (29 checks) and `cma_eco` (30
+checks), with every own check passed.
 
 ## Targets and results
 
 The RTL is frozen at commit 86c9993 and the outline at 3655.68 x 1827.84 um.
+Run r09 repeated both layouts byte for byte and every recorded figure.
 Frozen figures come from run r06 (`runs/r06-clean-rebuild.rst`), the clean
 rebuild of the frozen design at commit 11409b8, whose layout is byte for byte
 that of r05. ECO figures come from run r08 (`runs/r08-eco.rst`), the ECO layout of
@@ -30,7 +31,7 @@ ECO under the updated kit are in run r07.
 
 | Target | Specification | Frozen design (r06) | ECO (r08) | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS but for the record of a new goal figure, since recorded | SIGNOFF PASS, 30 checks passed | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r09) | SIGNOFF PASS, 30 checks passed (r08, r09) | met |
 | Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | met |
 | Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | met |
 | Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | met |
@@ -106,9 +107,6 @@ when the content of its inputs changes.
 
 ## Open items
 
-- One `make signoff` run from a clean clone that gives SIGNOFF PASS at both
-  levels and passes every own check (run r09) is the last step of the
-  hand-off.
 - Two mutants survive that no port can show (a clock gate held open and a
   queue entry that loads every cycle); `tb/README.rst` gives the reasons.
 - The SRAMs have typical timing views only, so paths through them and the
