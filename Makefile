@@ -645,6 +645,30 @@ check-views-fault: views
 	@grep -m1 '^FAIL output' $(VIEWS_DIR)/fault/timing.log || { echo "error: the timing view check failed for another reason"; exit 1; }
 	@echo "check-views-fault: the moved pin, the missing instance and the wrong corner were caught"
 
+# Worst path of each class, mode func: setup at the slow corner and hold at the fast corner, for
+# each level from its routed layout and the parasitics that sign-off extracted, one session each
+SIGNOFF_OUT := build/signoff
+PATHS_DIR := $(BUILD)/paths
+# $(call PATH_PART,LEVEL,DEF,TECH_LEF,CELL_LEF,LIBERTY_DIR,CONFIG,CORNER,CHECK)
+PATH_PART = TECH_LEF=$(3) CELL_LEF=$(4) LIBERTY=$(5)/sky130_fd_sc_hd__$(7).lib ROUTED_DEF=$(2) \
+    SPEF=$(SIGNOFF_OUT)/$(6)/parasitics/$(7).spef SDC=constraints/cma_func.sdc CHECK=$(8) \
+    TABLE=$(PATHS_DIR)/$(1)/$(8).txt PATHS=$(PATHS_DIR)/$(1)/$(8)_paths.txt \
+    $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(PATHS_DIR)/$(1)/$(8).log flow/path_classes.tcl > /dev/null
+PATH_LEVEL = $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ss_100C_1v60,setup) & pids="$$pids $$!"; \
+    $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ff_n40C_1v95,hold) & pids="$$pids $$!"
+PATH_LEVELS = frozen eco
+
+.PHONY: path-classes
+path-classes:
+	@rm -rf $(PATHS_DIR) && mkdir -p $(addprefix $(PATHS_DIR)/,$(PATH_LEVELS))
+	@echo "path-classes: logs in $(PATHS_DIR)"
+	@pids=""; \
+	$(call PATH_LEVEL,frozen,$(FINAL_DIR)/cma.def,$(TECH_LEF),$(CELL_LEF),$(CELL_LIB_DIR),cma); \
+	$(call PATH_LEVEL,eco,$(ECO_DIR)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_eco); \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then grep -h 'FAIL\|ERROR' $(PATHS_DIR)/*/*.log | head; echo "path-classes: a part failed"; exit 1; fi
+	python3 flow/path_table.py $(foreach level,$(PATH_LEVELS),$(level)=$(PATHS_DIR)/$(level)) --out $(PATHS_DIR)/classes.rst
+
 # Sign-off: both levels to GDS and their views, then the sign-off command on the frozen design and
 # on the ECO, and the project's own checks; every failure is reported before the target fails
 SIGNOFF_ARGS ?=
@@ -653,23 +677,31 @@ signoff: finish eco-finish views
 	@status=0; \
 	signoff run signoff/cma.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	signoff run signoff/cma_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff_eco.log || status=1; \
-	for check in own-checks own-checks-eco check-sources check-kit check-views; do \
+	for check in own-checks own-checks-eco check-sources check-kit check-views path-classes; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	python3 flow/power_sources.py $(ECO_DIR)/cma.def $(SOURCES_FILE) --check || status=1; \
 	exit $$status
 
 # Continuous integration: the bench and its checks, the flow through placement, the equivalence of
-# its netlist, the early sign-off of its layout and the floorplan check
+# its netlist, the early sign-off of its layout, the floorplan check and the kit update's check, each
+# with its bad input; the count names the steps that ran, and the first failure stops the run
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
-ci:
+CI_STEPS := signoff-ci place equiv early check-floorplan check-floorplan-fault check-kit check-kit-fault
+
+.PHONY: signoff-ci
+signoff-ci:
 	signoff run signoff/cma.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-fault
-	$(MAKE) check-kit check-kit-fault
-	@echo "ci: 6 passed, 0 failed"
+
+ci:
+	@passed=0; for step in $(CI_STEPS); do \
+	    echo "ci: step $$step"; \
+	    if ! $(MAKE) --no-print-directory $$step; then \
+	        echo "ci: $$passed of $(words $(CI_STEPS)) steps passed, $$step failed, the rest did not run"; exit 1; \
+	    fi; \
+	    passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed"
 
 clean:
 	rm -rf $(BUILD)

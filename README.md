@@ -75,6 +75,8 @@ of the placed netlist (`make equiv`), the early sign-off of the placed layout
 (`make early`), the floorplan and scan check with its bad-input case
 (`make check-floorplan check-floorplan-fault`), and the check of the kit
 update's copies with its bad-input cases (`make check-kit check-kit-fault`).
+These are eight steps; the last line counts those that passed, and the first
+failure stops the run and names the step.
 
 Other targets:
 
@@ -84,9 +86,10 @@ Other targets:
 | `make kit` | the kit update's run-time copies of the kit's views under `build/cma/kit` |
 | `make eco`, `make eco-finish` | the ECO on the frozen routed database, and its GDS and picture |
 | `make views` | the hand-off views of both databases under `build/cma/views` (see `doc/integration.rst`) |
-| `make signoff` | both levels to GDS and their views, the sign-off command on `signoff/cma.toml` and `signoff/cma_eco.toml`, and every own check |
+| `make signoff` | both levels to GDS and their views, the sign-off command on `signoff/cma.toml` and `signoff/cma_eco.toml`, every own check and the path classes |
 | `make own-checks`, `make own-checks-eco` | scan shift, four-state outputs and insertion delay, and for the ECO also the comparison with the frozen layout and the equivalence with its netlist (see `tests/README.rst`) |
 | `make check-views`, `make check-sources`, `make wire-margin` | the checks of the views, of the supply feed points and of the wire margin |
+| `make path-classes` | after a sign-off run, the worst path of each class in mode func (setup at ss, hold at ff) for both levels, timed on sign-off's own parasitics, as report lines and a table in `build/cma/paths` |
 | `make -f tb/bench.mk bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the slice and the register handshake |
 
