@@ -19,6 +19,7 @@ r06   clean rebuild of r05, outline goals         GDS          +0.217     0.000 
 r07   r05's layout under the kit update           timing       +0.172     0.000      +0.093      n/a       n/a    197,338
 r08   ECO for the kit update                      GDS          +0.239     0.000      +0.100      0         0      197,338
 r09   both levels from a clean clone              GDS          +0.239     0.000      +0.100      0         0      197,338
+r10   release run, both levels, release bars      GDS          +0.239     0.000      +0.100      0         0      197,338
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -29,8 +30,8 @@ corner, hold the worst of both modes at every corner (at the fast corner),
 overflow from global routing and DRC from the kit's deck.
 
 From r07 on, the timing uses the kit update's Liberty and extraction rules
-(``signoff/cma_eco.toml``); r09 gives the ECO's figures, and the frozen
-design's are those of r06. The area stays that of the synthesized netlist,
+(``signoff/cma_eco.toml``); r09 and r10 give the ECO's figures, and the
+frozen design's are those of r06, which r10 repeated. The area stays that of the synthesized netlist,
 which the ECO does not change.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
@@ -63,3 +64,8 @@ Records:
 * ``r09-release.rst``: ``make signoff`` from a clean clone, SIGNOFF PASS at
   both levels and every own check passed, with the verdict lines in
   ``r09-signoff-excerpt.txt``.
+* ``r10-release.rst``: release 1.0, ``make signoff SIGNOFF_ARGS=--release``
+  from a clean clone with the locked limits beside it, SIGNOFF PASS at both
+  levels with the lock check passed, the verdict lines in
+  ``r10-signoff-excerpt.txt`` and the worst path of each class in
+  ``r10-frozen-classes.txt`` and ``r10-eco-classes.txt``.

@@ -14,24 +14,25 @@ The block comes as two databases with the same outline, pins and logic: the
 frozen design, signed off with the installed kit, and the ECO that absorbs the
 kit update (banned delay and size-1 clock cells, 15% more capacitance on met1
 to met3), signed off with the updated kit against the same limits.
-Both are signed off: one `make signoff` run from a clean clone of commit
-205804e (run r09, `runs/r09-release.rst`) rebuilt both levels to GDS with
-their views and gave SIGNOFF PASS for `cma` (29 checks) and `cma_eco` (30
-checks), with every own check passed.
+Both are signed off and released as version 1.0: one `make signoff
+SIGNOFF_ARGS=--release` run from a clean clone of commit bdd3441, with the
+locked limits beside it (run r10, `runs/r10-release.rst`), rebuilt both
+levels to GDS with their views and gave SIGNOFF PASS for `cma` (30 checks) and
+`cma_eco` (31 checks) under the release bars, with the lock check passed and
+every own check passed.
 
 ## Targets and results
 
 The RTL is frozen at commit 86c9993 and the outline at 3655.68 x 1827.84 um.
-Run r09 repeated both layouts byte for byte and every recorded figure.
-Frozen figures come from run r06 (`runs/r06-clean-rebuild.rst`), the clean
-rebuild of the frozen design at commit 11409b8, whose layout is byte for byte
-that of r05. ECO figures come from run r08 (`runs/r08-eco.rst`), the ECO layout of
-commit f863a54 under the updated kit. The figures of the layout before the
-ECO under the updated kit are in run r07.
+Every figure below is that of run r10, the release run of commit bdd3441: its
+record check matched each figure recorded in `runs/signoff.csv`, and its
+routed DEFs are byte for byte those of the runs that first measured them (r06
+for the frozen design, r08 for the ECO, whose records give the detail). The
+figures of the layout before the ECO under the updated kit are in run r07.
 
-| Target | Specification | Frozen design (r06) | ECO (r08) | State |
+| Target | Specification | Frozen design (r10) | ECO (r10) | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r09) | SIGNOFF PASS, 30 checks passed (r08, r09) | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | met |
 | Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | met |
 | Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | met |
 | Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | met |
@@ -44,6 +45,7 @@ ECO under the updated kit are in run r07.
 | Changed standard cells | under 8% | | 18 of 29,902 (0.06%): 16 added, 2 resized | met |
 | Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | met |
 | Equivalence to the frozen netlist | proved | | 4,699 registers paired, both modes (`make check-eco-equiv`) | met |
+| Worst functional setup path by class, func, ss | no negative slack | SRAM write inputs +0.545 ns, register to register +0.860 ns, SRAM read +4.591 ns (`make path-classes`) | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | met |
 | Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | met |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | same RTL | met, 2 survivors listed in `tb/README.rst` |
@@ -98,6 +100,18 @@ input and requires the failure. Make `build/` a link to a folder outside the
 checkout if you want results to survive a clean clone. Every stage is redone
 when the content of its inputs changes.
 
+## Release 1.0
+
+Release 1.0 is the tag v1.0. It holds the frozen design and the ECO for the kit
+update, each as a routed database and GDS with its LEF abstract, timing models
+at ss, tt and ff, netlists with and without supplies, DEF, SPEF of each corner,
+SDC of both modes and the pin-order file, all built by `make signoff` (the
+views by `make views`, described in `doc/integration.rst`). The release run
+r10 built commit bdd3441 and signed both levels off under the release bars.
+The tag names the commit that adds that run's record, which differs from
+bdd3441 only in `runs/` and this README. The open items below stand for the
+release.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with the floorplan, clocking, the
@@ -117,3 +131,5 @@ when the content of its inputs changes.
 - The cell count is 19,574 against the estimate of about 34,000, at the
   largest accepted HITS_PER_FRAME; no logic was added to reach it.
 - Metal fill is not added: the rows carry filler cells only.
+- The timing models are for mode func only; scan shift is left to the
+  netlist, the SPEF and the shift SDC.
