@@ -4,9 +4,11 @@ Coincidence matrix accumulator: design review
 The specification was reviewed before any design work, from the requirements
 and the specification alone. Concrete cases were worked through it, and each
 fault was reported with a failing case. Rows R1 to R7 come from the first
-review and rows S1 to S5 from a second one. Each fix is part of the
-specification, and each row names the test or run that covers it. Later work
-that changes the architecture is reviewed in the same way.
+review and rows S1 to S5 from a second one. Rows F1 to F5 come from the
+review of the frame counter, revision 0x434D4102, against the requirements and
+the plan, before design work. Each fix is part of the specification, and each
+row names the test or run that covers it. Later work that changes the
+architecture is reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +151,54 @@ that changes the architecture is reviewed in the same way.
        memories, and a readout then gives a matrix and singles of the same
        frames. HOLD is cleared after the readout has ended.
      - HOLD sequence of testbench run readout_traffic.
+   * - F1
+     - Rebuilding the clk side of the register file, about 366 cells, counted
+       each of its cells twice, once removed and once added. The ECO then
+       changed 882 to 1,032 cells, 2.9 to 3.4% of the 29,918 cells of the ECO
+       layout, over the 2% budget.
+     - high
+     - The ECO is incremental. Every existing cell stays, and only the cells
+       that a comparison of the two syntheses shows as new or changed are
+       added or edited, about 1% of the layout.
+     - Goal changed_cells_pct of the sign-off configuration cma_frames, under
+       2%, and ``make eco-frames``.
+   * - F2
+     - An existing leaf of the clock tree arrives at about 3.28 ns at the slow
+       corner under the kit update. A clock gate hung on it, an sdlclkp_4
+       driving 32 flops, added at least 0.58 ns, for about 3.9 ns against the
+       3.5 ns cap. The same scheme for read_data put the earliest port register
+       0.6 ns after the mean, beyond the 0.5 ns skew bound.
+     - high
+     - The new gate hangs on a trunk tap, as the tree builder hung the existing
+       gates, with one clock buffer below it. Insertion delay and port skew are
+       checked after the new cells are placed, before routing.
+     - Insertion-delay check (``make own-checks-frames``) and the clocks check
+       of sign-off on cma_frames.
+   * - F3
+     - Equivalence with cma_eco could not hold in shift mode, since the chains
+       that gain flops shift other bits out. Nor could it hold on a read of
+       0x00, which returns the new ID, or of 0x18, which returns FRAMES.
+     - medium
+     - Equivalence is checked in func mode (scan_en = 0, test_mode = 0), with
+       scan_out left out and accesses to 0x00 and 0x18 masked.
+     - Masked equivalence run ``make check-frames-equiv``, and scan shift for
+       the chains.
+   * - F4
+     - A FRAMES that was never cleared gave a running total. After 1,000 frames
+       and then 500 more, two held readouts read 1,000 and 1,500, and the rates
+       from the second readout came out three times too low.
+     - medium
+     - The host sequence in the interface document reads FRAMES and then
+       clears it, both while the link is held.
+     - Testbench run frames, which takes two held readouts and reads and
+       clears FRAMES between them.
+   * - F5
+     - The 34 new flops, put on the tail of one chain, made it 691 flops long
+       against 657 or 658 for the others, and shift took 5% longer.
+     - low
+     - The new flops are spread over the tails of the seven clk chains, about
+       five on each.
+     - Scan shift check on the ECO layout (``make own-checks-frames``).
 
 The first review also corrected the pin description of the macros: csb1 lies on
 the right side and addr1[8:7] on the bottom edge.

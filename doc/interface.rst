@@ -6,7 +6,8 @@ The block ``cma`` takes time-tagged photon hits from the TDC readout datapath of
 region of interest and an arrival-time window, and adds a signed weight for each
 pair into a coincidence matrix of 16-bit counters. You read the matrix and the
 per-pixel singles over a stream port and set the block up over a register port.
-This document gives everything that is seen at the ports and registers.
+This document gives everything that is seen at the ports and registers. It
+describes revision 0x434D4102 of the block and says where revision 1.0 differs.
 
 Ports
 -----
@@ -132,12 +133,30 @@ STATUS.HELD then reads 1, and it falls when HOLD is cleared. The link stops
 only at a marker, so if your traffic has none, send an empty frame after
 setting HOLD. STATUS.IDLE reads 1 when no stored hit waits to be paired and no
 update or singles increment is still on its way to the memories. Beats that
-wait in the input buffer behind the held marker do not count. To read
-a matrix and singles that describe exactly the same frames, set HOLD, wait for
-HELD and IDLE, start a readout, and clear HOLD after the readout has ended
-(STATUS.BUSY low). A readout started during traffic contains every update
-exactly once over consecutive readouts, but its matrix words and its singles
-then cover different frames, because the singles words are read last.
+wait in the input buffer behind the held marker do not count.
+
+To read a matrix, singles and frame count that describe exactly the same
+frames, take these steps:
+
+1. Set CTRL.HOLD.
+2. Wait until STATUS.HELD and STATUS.IDLE both read 1.
+3. Start a readout by writing CTRL with HOLD and START set (0x00000003), and
+   take its words until STATUS.BUSY reads 0.
+4. Read FRAMES (0x18).
+5. Write FRAMES to clear it.
+6. Clear CTRL.HOLD.
+
+No marker is processed while HELD is set, so no marker is lost between the read
+and the clear of FRAMES, and the next count starts with the first marker after
+HOLD is cleared. If you leave out the clear, FRAMES gives a running total. After
+1,000 frames and then 500 more, two held readouts would read 1,000 and 1,500,
+and the rates from the second readout would come out three times too low.
+A block of revision 1.0 reads 0 at FRAMES, and the same steps give its matrix
+and singles.
+
+A readout started during traffic contains every update exactly once over
+consecutive readouts, but its matrix words and its singles then cover different
+frames, because the singles words are read last.
 
 Readout stream
 --------------
@@ -160,17 +179,21 @@ Registers
 
 Registers are 32 bits wide and are selected by ``reg_addr[15:2]``. Bits
 ``reg_addr[1:0]`` are ignored. An address that is not listed reads 0 and ignores
-writes. Bits that are not listed read 0.
+writes. Bits that are not listed read 0. The table gives revision 0x434D4102.
+A block of revision 1.0 reads 0x434D4101 at ID and has no FRAMES register, so it
+reads 0 at 0x18 and ignores writes there. Read ID first if your software has to
+work with both revisions.
 
 =======  ========  ======  ==============  ====================================================
 Address  Name      Access  Reset           Fields
 =======  ========  ======  ==============  ====================================================
-0x00     ID        R       0x434D4101      block identifier
+0x00     ID        R       0x434D4102      block identifier (0x434D4101 in revision 1.0)
 0x04     CTRL      R/W     0x00000000      [0] HOLD, [1] START (write 1 to start; reads 0)
 0x08     STATUS    R       0x0000000C      [0] BUSY, [1] HELD, [2] IDLE, [3] CLEARING
 0x0C     REGION    R/W     0x00000000      [5:0] COL0, [13:8] ROW0
 0x10     WINDOW    R/W     0x000003FF      [9:0] WINDOW, in time LSBs
 0x14     EXCESS    R/W     0x00000000      dropped hits, saturating at 0xFFFFFFFF; a write clears
+0x18     FRAMES    R/W     0x00000000      frame markers, saturating at 0xFFFFFFFF; a write clears
 =======  ========  ======  ==============  ====================================================
 
 REGION and WINDOW read back the last value written, which may not be in effect
@@ -179,6 +202,15 @@ STATUS reads 0x0000000C until the clearing ends and 0x00000004 when the block is
 then idle.
 A write to EXCESS clears it, and hits dropped in the cycle in which the write
 is carried out are counted after the clear, so a drop is never lost.
+
+FRAMES counts the frame markers that the block processes, at most one per clk
+cycle, so a beat with two markers adds two. A marker appears in FRAMES three clk
+cycles after it is processed, because the count passes through two registers on
+its way. A register access takes several cycles of each clock, so once you have
+read STATUS.HELD as 1, FRAMES already holds every marker processed before the
+link stopped. A write to FRAMES clears it whatever the data, and a marker
+processed in the cycle in which the write is carried out is counted after the
+clear, so a marker is never lost.
 
 Register handshake
 ------------------
@@ -205,9 +237,9 @@ block. Each can be asserted alone.
 
 rst_n alone: 
   tag_ready and rdo_valid fall at once. The pair generator, the queues, the
-  readout and the hit tables are emptied, and CTRL, REGION, WINDOW and EXCESS
-  return to their reset values. After release the block writes zero to every
-  matrix and singles word. STATUS.CLEARING is high meanwhile, and tag_ready
+  readout and the hit tables are emptied, and CTRL, REGION, WINDOW, EXCESS and
+  FRAMES return to their reset values. After release the block writes zero to
+  every matrix and singles word. STATUS.CLEARING is high meanwhile, and tag_ready
   rises and a readout can start only after it. The matrix and the singles
   therefore read as zeros after every rst_n, whatever they held before.
   The block leaves reset at the second rising edge of clk at which rst_n is
@@ -221,7 +253,8 @@ rst_n alone:
 reg_rst_n alone: 
   reg_ack falls at once, and no new access starts while reg_rst_n is low. An
   access that the clk domain had already seen is carried out once and is not
-  acknowledged. The core keeps accumulating and its registers keep their values.
+  acknowledged. The core keeps accumulating, FRAMES keeps counting markers, and
+  the other registers keep their values.
   If rst_n and reg_rst_n are both low, a seen access is dropped.
   The register side leaves reset at the second rising edge of reg_clk at which
   reg_rst_n is high. An access whose reg_req is already high at the first such
@@ -249,6 +282,7 @@ Case                                       Outcome
 two updates to one bin                     both are applied, in a free order
 update and read-clear of one word          the update is in exactly one of two consecutive readouts
 dropped hit and a write to EXCESS          the drop is counted after the clear
+frame marker and a write to FRAMES         the marker is counted after the clear
 write to REGION or WINDOW during a frame   takes effect at the next marker
 START during a readout                     ignored
 START during clearing after rst_n          the readout starts when the clearing ends
