@@ -559,6 +559,210 @@ check-eco-equiv-fault: $(ECO_DB)
 	@grep 'equivalence: FAIL' $(ECO_EQUIV_DIR)_fault/output.log
 	@echo "check-eco-equiv-fault: the swapped gate was caught"
 
+# Frame counter: a functional ECO on the ECO's routed layout, from a patch in eco/frames that make
+# applies to copies of the RTL, the testbench and the model; the frozen sources stay as they are
+FRAMES_DIR := $(BUILD)/frames
+FRAMES_SRC := $(FRAMES_DIR)/src
+FRAMES_PATCHES := eco/frames/rtl.patch eco/frames/tb.patch
+FRAMES_RUNS := +test=frames\ +seed=1
+FRAMES_DESIGN := $(FRAMES_SRC)/design.json
+FRAMES_NETLIST := $(FRAMES_DIR)/synth/cma.synth.v
+FRAMES_SOURCES = $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
+
+.PHONY: frames-sources frames-synth
+frames-sources: $(FRAMES_DESIGN)
+
+$(FRAMES_SRC)/inputs.sha: FORCE
+	$(call stamp,$(FRAMES_PATCHES) $(FRAMES_SOURCES) design.json flow/frames_design.py,$(FRAMES_RUNS))
+
+$(FRAMES_DESIGN): $(FRAMES_SRC)/inputs.sha
+	@rm -rf $(FRAMES_SRC)/rtl $(FRAMES_SRC)/tb $(FRAMES_SRC)/model
+	@mkdir -p $(FRAMES_SRC)
+	cp -r rtl tb model $(FRAMES_SRC)/
+	@for patch in $(FRAMES_PATCHES); do \
+	    echo "frames: applying $$patch"; \
+	    (cd $(FRAMES_SRC) && patch -p1 --no-backup-if-mismatch --quiet --forward) < $$patch \
+	        || { echo "error: $$patch does not apply"; exit 1; }; \
+	done
+	python3 flow/frames_design.py design.json $(FRAMES_SRC) --runs $(FRAMES_RUNS) --out $@
+
+# Synthesis of the patched copy, with the frozen design's script and settings
+$(FRAMES_DIR)/synth/rtl.f: $(FRAMES_DESIGN)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+$(FRAMES_DIR)/synth/inputs.sha: $(FRAMES_DIR)/synth/rtl.f $(MACRO_LIBS) $(MACRO_LEFS) FORCE
+	$(call stamp,$(FRAMES_DIR)/synth/rtl.f $(shell cat $(FRAMES_DIR)/synth/rtl.f 2>/dev/null) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS))
+
+$(FRAMES_NETLIST): $(FRAMES_DIR)/synth/inputs.sha | $(LOGS)
+	@echo "frames synthesis: log $(LOGS)/frames_synth.log"
+	@RTL_LIST=$(FRAMES_DIR)/synth/rtl.f SYNTH_DIR=$(@D) $(SYNTH_RUN) > $(LOGS)/frames_synth.log 2>&1 || { tail -30 $(LOGS)/frames_synth.log; exit 1; }
+	@if grep -F '$(SYNTH_FATAL)' $(LOGS)/frames_synth.log; then echo "error: constraints failed in synthesis"; rm -f $@; exit 1; fi
+	tclsh flow/count_cells.tcl $@ $(CELL_LEF) $(MACRO_LEFS) > $(@D)/cells_by_unit.txt
+
+frames-synth: $(FRAMES_NETLIST)
+
+# The patch: registers that are new or whose inputs changed between the two syntheses, realized on
+# the ECO's routed netlist with every existing net of equal function reused
+FRAMES_PATCH := $(FRAMES_DIR)/patch/patch.tcl
+.PHONY: frames-patch
+frames-patch: $(FRAMES_PATCH)
+
+$(FRAMES_PATCH): $(FRAMES_NETLIST) $(NETLIST) $(ECO_DB) flow/frames_patch.py
+	@mkdir -p $(@D)
+	python3 flow/frames_patch.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    --original $(NETLIST) --patched $(FRAMES_NETLIST) --layout $(ECO_DIR)/cma.v --layout-def $(ECO_DIR)/cma.def \
+	    --out $@.new --report $(@D)/patch.txt
+	@mv $@.new $@
+
+# The functional ECO on the ECO's routed database, under the updated kit
+FRAMES_LAYOUT := $(FRAMES_DIR)/layout
+FRAMES_DB := $(FRAMES_LAYOUT)/cma.odb
+FRAMES_GDS := $(FRAMES_LAYOUT)/cma.gds
+FRAMES_INPUTS = $(ECO_DB) $(FRAMES_PATCH) $(KIT_STAMP) $(SDC_FILES) flow/corners.tcl flow/eco_frames.tcl tools/tools.mk
+
+.PHONY: eco-frames eco-frames-finish
+eco-frames: $(FRAMES_DB)
+
+$(FRAMES_LAYOUT)/inputs.sha: $(ECO_DB) $(FRAMES_PATCH) $(KIT_STAMP) FORCE
+	$(call stamp,$(FRAMES_INPUTS))
+
+$(FRAMES_DB): $(FRAMES_LAYOUT)/inputs.sha | $(LOGS)
+	@mkdir -p $(@D)
+	@echo "eco-frames: log $(LOGS)/eco_frames.log"
+	@start=$$(date +%s); \
+	$(ECO_ENV) FRAMES_PATCH=$(FRAMES_PATCH) $(PNR_RUN) -log $(LOGS)/eco_frames.log flow/eco_frames.tcl > /dev/null \
+	    || { tail -30 $(LOGS)/eco_frames.log; exit 1; }; \
+	echo "eco-frames: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/eco_frames.time
+	@grep -h '^eco_frames' $(LOGS)/eco_frames.log | tail -12
+
+$(FRAMES_GDS): $(FRAMES_DB) flow/gds.py | $(LOGS)
+	@echo "frames layout: log $(LOGS)/frames_gds.log"
+	@$(GDS_RUN) -rd design=$(FRAMES_LAYOUT)/cma.def -rd tech=$(LAYER_TECH) \
+	    -rd lefs="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd out=$(FRAMES_LAYOUT)/cma.new.gds \
+	    > $(LOGS)/frames_gds.log 2>&1 || { tail -30 $(LOGS)/frames_gds.log; exit 1; }
+	@mv $(FRAMES_LAYOUT)/cma.new.gds $@
+
+$(FRAMES_LAYOUT)/cma.png: $(FRAMES_GDS) flow/picture.tcl | $(LOGS)
+	IMAGE=$@ DEF_FILE=$(FRAMES_LAYOUT)/cma.def $(VIEWER_RUN) -log $(LOGS)/picture_frames.log flow/picture.tcl > /dev/null
+
+eco-frames-finish: $(FRAMES_GDS) $(FRAMES_LAYOUT)/cma.png
+
+runs/frames.png: $(FRAMES_LAYOUT)/cma.png
+	convert $< -resize 50% $@
+
+# Own checks of the frame counter: the layout against the ECO's (no banned instance, SRAMs
+# unchanged, the divisor of the goal), its comparison with the ECO in mode func with the reads of
+# ID and FRAMES masked, the unit bench of the counter's saturation, and the scan, four-state and
+# insertion-delay checks on the patched RTL and layout with the updated kit
+FRAMES_CHECK_DIR := $(BUILD)/checks_frames
+FRAMES_RTL_FILES = $(shell cat $(FRAMES_DIR)/synth/rtl.f 2>/dev/null)
+FRAMES_CHECK_VARS = CHECK_DIR=$(FRAMES_CHECK_DIR) CHECK_NETLIST=$(FRAMES_LAYOUT)/cma.v CHECK_DEF=$(FRAMES_LAYOUT)/cma.def \
+    CLOCK_FAULT_CASE=tests/cases/clocks_sram_buffers.sed CLOCK_FAULT_LINES=21 \
+    CHECK_LIB_DIR=$(KIT_DIR)/lib CHECK_RULES_DIR=$(KIT_DIR)/rcx \
+    CHECK_TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CHECK_CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    RTL_FILES="$(FRAMES_RTL_FILES)"
+COMPARE_DIR := $(FRAMES_CHECK_DIR)/compare
+# Netlists for the comparison: cells without pins left out, and the revised netlist's module renamed
+COMPARE_NETLISTS = grep -v -E '^ sky130_fd_sc_hd__[a-z0-9_]+ [^ ]+ \(\);$$' $(ECO_DIR)/cma.v > $(1)/cma_reference.v && \
+    sed -e '1s/^module cma (/module cma_revised (/' -e '/^ sky130_fd_sc_hd__[a-z0-9_]* [^ ]* ();$$/d' $(2) > $(1)/cma_revised.v && \
+    grep -q '^module cma_revised (' $(1)/cma_revised.v
+# The bench comes first, since its own models of the sequential cells replace the kit's
+COMPARE_BUILD = verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
+    -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(1)/obj \
+    --top-module frames_compare_tb -o frames_compare_tb tests/frames_compare_tb.sv $(1)/cma_reference.v $(1)/cma_revised.v \
+    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(wildcard tb/models/*.v) > $(1)/build.log 2>&1 \
+    || { tail -20 $(1)/build.log; exit 1; }
+COMPARE_RUN = $(1)/obj/frames_compare_tb +verilator+rand+reset+2 +verilator+seed+1 +seed=1
+SATURATION_DIR := $(FRAMES_CHECK_DIR)/saturation
+SATURATION_BUILD = verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(1)/obj --top-module frames_saturation_tb -o frames_saturation_tb \
+    $(FRAMES_SRC)/rtl/cma_pkg.sv $(FRAMES_SRC)/rtl/cma_clock_gate.sv $(FRAMES_SRC)/rtl/cma_sync.sv $(1)/cma_register_file.sv \
+    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v tests/frames_saturation_tb.sv > $(1)/build.log 2>&1 \
+    || { tail -20 $(1)/build.log; exit 1; }
+
+.PHONY: own-checks-frames own-checks-frames-faults check-frames check-frames-fault check-frames-compare \
+    check-frames-compare-fault check-frames-saturation check-frames-saturation-fault
+own-checks-frames: $(FRAMES_GDS)
+	@failed=""; \
+	for check in check-frames check-frames-compare check-frames-saturation; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(FRAMES_CHECK_VARS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "own-checks-frames: failed:$$failed"; exit 1; fi
+
+own-checks-frames-faults: $(FRAMES_GDS)
+	@failed=""; \
+	for check in check-frames-fault check-frames-compare-fault check-frames-saturation-fault; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in check-scan-fault check-xprop-fault check-clocks-fault; do \
+	    $(MAKE) --no-print-directory $$check $(FRAMES_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-frames-faults: failed:$$failed"; exit 1; fi
+
+check-frames: $(FRAMES_DB)
+	@mkdir -p $(FRAMES_CHECK_DIR)
+	@python3 tests/check_eco.py $(ECO_DIR)/cma.def $(FRAMES_LAYOUT)/cma.def signoff/cma_frames.toml | tee $(FRAMES_CHECK_DIR)/check_frames.log
+
+# Show that the check fails on a layout with a turned SRAM and a banned clock buffer
+check-frames-fault: $(FRAMES_DB)
+	@mkdir -p $(FRAMES_CHECK_DIR)
+	sed -f tests/cases/floorplan_turned_macro.sed -f tests/cases/eco_banned_cell.sed $(FRAMES_LAYOUT)/cma.def > $(FRAMES_CHECK_DIR)/fault.def
+	@if python3 tests/check_eco.py $(ECO_DIR)/cma.def $(FRAMES_CHECK_DIR)/fault.def signoff/cma_frames.toml > $(FRAMES_CHECK_DIR)/fault.log; then \
+	    echo "error: the layout check passed a turned SRAM and a banned cell"; exit 1; fi
+	@grep '^FAIL banned' $(FRAMES_CHECK_DIR)/fault.log && grep '^FAIL macros' $(FRAMES_CHECK_DIR)/fault.log \
+	    || { echo "error: the layout check failed for another reason"; cat $(FRAMES_CHECK_DIR)/fault.log; exit 1; }
+	@echo "check-frames-fault: the turned SRAM and the banned cell were caught"
+
+# The layout netlist against the ECO's in mode func, on the same random stimulus, every output but
+# scan_out compared and the reads of ID and FRAMES masked
+check-frames-compare: $(FRAMES_DB)
+	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)
+	@$(call COMPARE_NETLISTS,$(COMPARE_DIR),$(FRAMES_LAYOUT)/cma.v)
+	@echo "check-frames-compare: building in $(COMPARE_DIR)"
+	@$(call COMPARE_BUILD,$(COMPARE_DIR))
+	$(call COMPARE_RUN,$(COMPARE_DIR)) | tee $(COMPARE_DIR)/run.log
+	@grep -v '^- ' $(COMPARE_DIR)/run.log | tail -1 | grep -qx 'PASS' || { echo "check-frames-compare: FAIL"; exit 1; }
+	@echo "check-frames-compare: pass"
+
+# Show that the comparison fails on the layout netlist with one NAND of a bank slice made a NOR
+check-frames-compare-fault: $(FRAMES_DB)
+	@rm -rf $(COMPARE_DIR)_fault && mkdir -p $(COMPARE_DIR)_fault
+	sed -f tests/cases/eco_swapped_gate.sed $(FRAMES_LAYOUT)/cma.v > $(COMPARE_DIR)_fault/swapped.v
+	@if cmp -s $(FRAMES_LAYOUT)/cma.v $(COMPARE_DIR)_fault/swapped.v; then echo "error: the swap changed nothing"; exit 1; fi
+	@$(call COMPARE_NETLISTS,$(COMPARE_DIR)_fault,$(COMPARE_DIR)_fault/swapped.v)
+	@$(call COMPARE_BUILD,$(COMPARE_DIR)_fault)
+	@if $(call COMPARE_RUN,$(COMPARE_DIR)_fault) > $(COMPARE_DIR)_fault/run.log 2>&1 \
+	    && grep -v '^- ' $(COMPARE_DIR)_fault/run.log | tail -1 | grep -qx 'PASS'; then \
+	    echo "error: the comparison passed a NAND made a NOR"; exit 1; fi
+	@grep -m1 -i 'mismatch' $(COMPARE_DIR)_fault/run.log
+	@echo "check-frames-compare-fault: the swapped gate was caught"
+
+# The counter's saturation, in a unit bench of the patched register file that sets the count near
+# the top, since the testbench can't reach it through 2^32 markers
+check-frames-saturation: $(FRAMES_DESIGN)
+	@rm -rf $(SATURATION_DIR) && mkdir -p $(SATURATION_DIR)
+	cp $(FRAMES_SRC)/rtl/cma_register_file.sv $(SATURATION_DIR)/
+	$(call SATURATION_BUILD,$(SATURATION_DIR))
+	$(SATURATION_DIR)/obj/frames_saturation_tb | tee $(SATURATION_DIR)/run.log
+	@grep -v '^- ' $(SATURATION_DIR)/run.log | tail -1 | grep -qx 'PASS' || { echo "check-frames-saturation: FAIL"; exit 1; }
+	@echo "check-frames-saturation: pass"
+
+
+# Show that the unit bench fails on a counter that wraps
+check-frames-saturation-fault: $(FRAMES_DESIGN)
+	@rm -rf $(SATURATION_DIR)_fault && mkdir -p $(SATURATION_DIR)_fault
+	sed -f tests/cases/frames_wrap.sed $(FRAMES_SRC)/rtl/cma_register_file.sv > $(SATURATION_DIR)_fault/cma_register_file.sv
+	@if cmp -s $(FRAMES_SRC)/rtl/cma_register_file.sv $(SATURATION_DIR)_fault/cma_register_file.sv; then echo "error: the edit changed nothing"; exit 1; fi
+	$(call SATURATION_BUILD,$(SATURATION_DIR)_fault)
+	@if $(SATURATION_DIR)_fault/obj/frames_saturation_tb > $(SATURATION_DIR)_fault/run.log 2>&1 \
+	    && grep -v '^- ' $(SATURATION_DIR)_fault/run.log | tail -1 | grep -qx 'PASS'; then \
+	    echo "error: the saturation bench passed a wrapping counter"; exit 1; fi
+	@grep -m1 '^FAIL' $(SATURATION_DIR)_fault/run.log
+	@echo "check-frames-saturation-fault: the wrapping counter was caught"
+
 # Hand-off views of the frozen design and of the ECO, each from its own routed database: the
 # database and GDS, the abstract, a timing model of each corner written in a session of its own,
 # the netlists with and without supplies, the DEF, the SPEF of each corner, the constraints of both
@@ -602,9 +806,10 @@ endef
 
 $(eval $(call LEVEL_VIEWS,frozen,$(ROUTE_DB),$(FINAL_GDS),$(CELL_LIB_DIR),$(RC_RULES_DIR)))
 $(eval $(call LEVEL_VIEWS,eco,$(ECO_DB),$(ECO_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx))
+$(eval $(call LEVEL_VIEWS,frames,$(FRAMES_DB),$(FRAMES_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx))
 
 .PHONY: views check-views check-views-fault
-views: $(VIEWS_DIR)/frozen/done $(VIEWS_DIR)/eco/done
+views: $(VIEWS_DIR)/frozen/done $(VIEWS_DIR)/eco/done $(VIEWS_DIR)/frames/done
 
 # Checks of the views: abstract, pin order and netlists against the layout, and port arcs of each
 # timing model against the layout's own timing at that corner
@@ -618,11 +823,13 @@ LAYOUT_VIEW_RUN = python3 tests/check_views.py --def $(VIEWS_DIR)/$(1)/cma.def -
 
 check-views: views
 	@mkdir -p $(VIEWS_DIR)/checks
-	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 156 \
+	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 234 \
 	    "frozen=$(call LAYOUT_VIEW_RUN,frozen,eco)" "eco=$(call LAYOUT_VIEW_RUN,eco,frozen)" \
+	    "frames=$(call LAYOUT_VIEW_RUN,frames,eco)" \
 	    $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95, \
 	        "frozen_$(corner)=$(call TIMING_VIEW_RUN,frozen,$(corner),$(CELL_LIB_DIR),frozen)" \
-	        "eco_$(corner)=$(call TIMING_VIEW_RUN,eco,$(corner),$(KIT_DIR)/lib,eco)")
+	        "eco_$(corner)=$(call TIMING_VIEW_RUN,eco,$(corner),$(KIT_DIR)/lib,eco)" \
+	        "frames_$(corner)=$(call TIMING_VIEW_RUN,frames,$(corner),$(KIT_DIR)/lib,frames)")
 
 # Show that the checks fail on an abstract with one pin moved and a netlist without one instance,
 # and on the slow timing model compared with the typical corner's timing
@@ -656,7 +863,7 @@ PATH_PART = TECH_LEF=$(3) CELL_LEF=$(4) LIBERTY=$(5)/sky130_fd_sc_hd__$(7).lib R
     $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(PATHS_DIR)/$(1)/$(8).log flow/path_classes.tcl > /dev/null
 PATH_LEVEL = $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ss_100C_1v60,setup) & pids="$$pids $$!"; \
     $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ff_n40C_1v95,hold) & pids="$$pids $$!"
-PATH_LEVELS = frozen eco
+PATH_LEVELS = frozen eco frames
 
 .PHONY: path-classes
 path-classes:
@@ -665,33 +872,49 @@ path-classes:
 	@pids=""; \
 	$(call PATH_LEVEL,frozen,$(FINAL_DIR)/cma.def,$(TECH_LEF),$(CELL_LEF),$(CELL_LIB_DIR),cma); \
 	$(call PATH_LEVEL,eco,$(ECO_DIR)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_eco); \
+	$(call PATH_LEVEL,frames,$(FRAMES_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_frames); \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed -ne 0 ]; then grep -h 'FAIL\|ERROR' $(PATHS_DIR)/*/*.log | head; echo "path-classes: a part failed"; exit 1; fi
 	python3 flow/path_table.py $(foreach level,$(PATH_LEVELS),$(level)=$(PATHS_DIR)/$(level)) --out $(PATHS_DIR)/classes.rst
 
-# Sign-off: both levels to GDS and their views, then the sign-off command on the frozen design and
-# on the ECO, and the project's own checks; every failure is reported before the target fails
+# Sign-off: the three levels to GDS and their views, then the sign-off command on the frozen
+# design, the ECO and the frame counter side by side, and the project's own checks; every failure
+# is reported before the target fails
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 5
+SIGNOFF_LEVELS := cma cma_eco cma_frames
 .PHONY: signoff
-signoff: finish eco-finish views
-	@status=0; \
-	signoff run signoff/cma.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	signoff run signoff/cma_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff_eco.log || status=1; \
-	for check in own-checks own-checks-eco check-sources check-kit check-views path-classes; do \
+signoff: finish eco-finish eco-frames-finish views
+	@status=0; pids=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    echo "signoff: $$level on $(SIGNOFF_JOBS) cores, log $(LOGS)/signoff_$$level.log"; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(LOGS)/signoff_$$level.log || { status=1; echo "signoff: no verdict for $$level"; }; \
+	done; \
+	for check in own-checks own-checks-eco own-checks-frames check-sources check-kit check-views path-classes; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
-	python3 flow/power_sources.py $(ECO_DIR)/cma.def $(SOURCES_FILE) --check || status=1; \
+	for layout in $(ECO_DIR) $(FRAMES_LAYOUT); do \
+	    python3 flow/power_sources.py $$layout/cma.def $(SOURCES_FILE) --check || status=1; \
+	done; \
 	exit $$status
 
 # Continuous integration: the bench and its checks, the flow through placement, the equivalence of
 # its netlist, the early sign-off of its layout, the floorplan check and the kit update's check, each
 # with its bad input; the count names the steps that ran, and the first failure stops the run
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS := signoff-ci place equiv early check-floorplan check-floorplan-fault check-kit check-kit-fault
+CI_STEPS := signoff-ci signoff-ci-frames place equiv early check-floorplan check-floorplan-fault check-kit check-kit-fault
 
-.PHONY: signoff-ci
+.PHONY: signoff-ci signoff-ci-frames
 signoff-ci:
 	signoff run signoff/cma.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+
+# The patches of the frame counter apply, and its testbench passes on the patched RTL with coverage
+signoff-ci-frames: frames-sources
+	signoff run signoff/cma_frames.toml -j $(THREADS) --only design,bench,coverage --out build/signoff/ci_frames
 
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

@@ -589,6 +589,70 @@ cover the banned instances, the macros, the equivalence with the frozen
 netlist, scan shift, four-state outputs and the insertion delay on the ECO's
 layout (``make own-checks-eco``).
 
+Frame counter
+-------------
+
+Revision 0x434D4102 adds FRAMES at 0x18, which counts the frame markers that
+the ingest processes, so that the host can turn the matrix and the singles
+into rates. The interface document gives the register and the host sequence.
+The change is made on the signed-off ECO layout as a functional ECO, while the
+frozen design and the ECO stay as they are and rebuild unchanged.
+
+The RTL, the testbench and its model are changed by patches in ``eco/frames``,
+which make applies to copies under the build folder (``make frames-sources``).
+The ingest registers its swap pulse in a new flop, and the register file's clk
+side, beside the west pins, registers it once more, so the wire across the
+band gets a whole cycle. The counter of 32 flops sits behind its own clock
+gate, enabled by a FRAMES write or the registered pulse, and is cleared by the
+core reset. A count appears in FRAMES three clk cycles after its marker.
+
+The ECO (``make eco-frames``) is incremental. The copy is synthesized with the
+frozen design's script, and ``flow/frames_patch.py`` compares that netlist
+with the synthesis of the frozen RTL by simulating both, and the ECO's routed
+netlist, on the same random words drawn bus by bus for every register and
+port. Registers that are new, or whose inputs compute another function, are
+the patch. Their input cones are taken from the new synthesis, and every gate
+whose function some net of the routed netlist already computes is replaced by
+that net, so only the new logic is added. Gates of the routed netlist that no
+longer drive anything are removed. The result is proved by the sign-off's
+equivalence and RTL checks on the configuration ``cma_frames``.
+
+The layout script adds the patch to the ECO's routed database. The new clock
+gate hangs on the trunk tap that feeds the register file's other gates and
+drives its 32 flops through one clkbuf_16, as the tree builder put a buffer
+below each of those gates; a gate on a leaf would add a leaf's delay and pass
+the insertion-delay limit. The two pulse flops take the leaf of the nearest
+ungated flop. The 34 new flops join the tails of chains 0 to 6, five at most on
+each. The new cells are spread for wire length with every other cell locked,
+then legalized. Slew, load, setup and hold are repaired on the patch's own
+cells and by buffers on its nets, with every other cell kept as it is, and only
+the nets whose pins changed are routed again.
+
+The frame counter must meet these limits, with all others as for the frozen
+design:
+
+==================================  ==============================================
+Item                                Limit
+==================================  ==============================================
+banned instances                    none
+changed standard cells              under 2% of the ECO layout's standard cells
+                                    without filler, tap and decap cells
+                                    (29,918), added, removed, resized and moved
+                                    counted together
+outline, pins, pin order            unchanged
+logic                               equivalent to the patched RTL; in mode func
+                                    with accesses to 0x00 and 0x18 masked,
+                                    every output but scan_out equal to the ECO's
+insertion delay                     3.5 ns at every corner
+==================================  ==============================================
+
+Its sign-off configuration (``signoff/cma_frames.toml``) includes the same
+locked limits, reads the updated kit's views, and compares the result with
+the ECO's layout. The own checks (``make own-checks-frames``) cover the
+banned instances, the macros, the masked equivalence with the ECO, the
+counter's saturation in a unit bench, scan shift with the new chain lengths,
+four-state outputs and the insertion delay.
+
 Rules settled in the design review
 ----------------------------------
 

@@ -77,8 +77,10 @@ of the placed netlist (`make equiv`), the early sign-off of the placed layout
 (`make early`), the floorplan and scan check with its bad-input case
 (`make check-floorplan check-floorplan-fault`), and the check of the kit
 update's copies with its bad-input cases (`make check-kit check-kit-fault`).
-These are eight steps; the last line counts those that passed, and the first
-failure stops the run and names the step.
+A second sign-off step runs `design`, `bench` and `coverage` on the frame
+counter's patched copy (`signoff/cma_frames.toml`), so that its patches apply
+and its testbench passes. These are nine steps; the last line counts those
+that passed, and the first failure stops the run and names the step.
 
 Other targets:
 
@@ -91,6 +93,8 @@ Other targets:
 | `make signoff` | both levels to GDS and their views, the sign-off command on `signoff/cma.toml` and `signoff/cma_eco.toml`, every own check and the path classes |
 | `make own-checks`, `make own-checks-eco` | scan shift, four-state outputs and insertion delay, and for the ECO also the comparison with the frozen layout and the equivalence with its netlist (see `tests/README.rst`) |
 | `make check-views`, `make check-sources`, `make wire-margin` | the checks of the views, of the supply feed points and of the wire margin |
+| `make frames-sources`, `make eco-frames`, `make eco-frames-finish` | the frame counter of revision 0x434D4102: the patched copies and their design description, the functional ECO on the ECO's routed database, and its GDS and picture |
+| `make own-checks-frames` | the frame counter's own checks: layout against the ECO's, the comparison with the ECO's netlist, the counter's saturation, scan shift, four-state outputs and insertion delay |
 | `make path-classes` | after a sign-off run, the worst path of each class in mode func (setup at ss, hold at ff) for both levels, timed on sign-off's own parasitics, as report lines and a table in `build/cma/paths` |
 | `make -f tb/bench.mk bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the slice and the register handshake |
@@ -99,6 +103,14 @@ Every check that the project writes has a `-fault` target that feeds it a bad
 input and requires the failure. Make `build/` a link to a folder outside the
 checkout if you want results to survive a clean clone. Every stage is redone
 when the content of its inputs changes.
+
+## Revision 0x434D4102
+
+Revision 0x434D4102 adds the frame counter FRAMES at 0x18 as a functional ECO
+on the ECO's routed database, signed off as a third level, `cma_frames`, while
+the frozen design and the ECO stay as released. The RTL and testbench changes
+are patches in `eco/frames`; the specification's section Frame counter gives
+the method. It is work in progress: its sign-off run is not yet recorded.
 
 ## Release 1.0
 
