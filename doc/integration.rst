@@ -9,17 +9,21 @@ floorplan is derived in the specification.
 
 The block comes in two signed-off databases with the same outline, pins and
 logic: the frozen design, and the ECO that absorbs the kit update. Use the ECO
-with the updated kit and the frozen design with the installed kit. Figures that
+with the updated kit and the frozen design with the installed kit. A third
+database, the frame counter, is revision 0x434D4102 of the block, built on the
+ECO with the updated kit; it has the same outline and pins and adds the
+register FRAMES (see the section Frame counter below). Figures that
 rest on the SRAM macros are estimates, because the kit gives only a typical
 timing model and no characterized power for them.
 
 Views
 -----
 
-``make views`` builds every view of both databases from a checkout, after
-``make`` and ``make eco`` have built the layouts. The views of the frozen design
-are in ``build/cma/views/frozen`` and those of the ECO in ``build/cma/views/eco``,
-with the same file names.
+``make views`` builds every view of the three databases from a checkout, after
+``make``, ``make eco`` and ``make eco-frames`` have built the layouts. The views
+of the frozen design are in ``build/cma/views/frozen``, those of the ECO in
+``build/cma/views/eco`` and those of the frame counter in
+``build/cma/views/frames``, with the same file names.
 
 =========================  ==========================================================================
 File                       Contents
@@ -38,8 +42,8 @@ File                       Contents
 
 The corners are ss_100C_1v60 (slow, maximum RC), tt_025C_1v80 (typical,
 nominal RC) and ff_n40C_1v95 (fast, minimum RC). The ECO's timing models and
-SPEF use the kit update's Liberty and extraction rules, the frozen design's
-those of the installed kit.
+SPEF use the kit update's Liberty and extraction rules, as do the frame
+counter's, and the frozen design's use those of the installed kit.
 
 Each timing model was written in a session with its corner alone loaded, from
 the functional constraints without the drivers on the ports, so that your
@@ -201,7 +205,9 @@ west edge. Chains 0 to 6 hold 632 flops each and are clocked by clk, and chain
 and test_mode high; scan_out is low while scan_en is low. In functional
 operation the chip must hold scan_en and test_mode low. The chains use mux
 flops, none inverts, and the clock gates pass the clock whenever scan_en is
-high. The ECO changes neither the chains nor their lengths.
+high. The ECO changes neither the chains nor their lengths. The frame counter
+adds 34 flops at the tails of chains 0 to 6, so its chains 0, 1 and 3 to 6
+hold 637 flops, chain 2 holds 636 and chain 7 still 98.
 
 Kit update and ECO
 ------------------
@@ -216,3 +222,22 @@ core reset synchronizer towards the mean clock arrival, and sized one hold
 buffer up for slew. It rerouted 41 nets and left the outline, macros, pins, pin order
 and logic as they were. Its netlist is proved equivalent to the frozen one,
 scan included.
+
+Frame counter
+-------------
+
+Revision 0x434D4102 adds FRAMES at 0x18, the count of the frame markers that
+the block has processed, and reads 0x434D4102 at ID; the interface document
+gives the register and the host sequence that reads matrix, singles and
+frame count of the same frames. Only the frame counter's database has it. It
+is a functional ECO on the ECO's routed database with the updated kit, and
+keeps the outline, the pins and their order. Its ports, protocols and port
+budgets are those of the ECO, and its views are built and checked as the
+other two.
+
+The change added 345 cells and removed 76 of the ECO's 29,918 standard cells,
+and left every other cell in place except 3 that legalization moved next to
+new ones (1.42% in all). The new clock gate hangs on the trunk tap that feeds
+the register file's other gates, with two clock buffers below it, as the
+EXCESS counter's gate has buffers below it. Of the scan chains, only the lengths change, as given above.
+

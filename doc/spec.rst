@@ -619,9 +619,10 @@ equivalence and RTL checks on the configuration ``cma_frames``.
 
 The layout script adds the patch to the ECO's routed database. The new clock
 gate hangs on the trunk tap that feeds the register file's other gates and
-drives its 32 flops through one clkbuf_16, as the tree builder put a buffer
-below each of those gates; a gate on a leaf would add a leaf's delay and pass
-the insertion-delay limit. The two pulse flops take the leaf of the nearest
+drives its 32 flops through two clkbuf_16, 16 flops each, as the tree builder
+put buffers below each of those gates. A gate on a leaf would add a leaf's
+delay and pass the insertion-delay limit, and one buffer for all 32 flops gave
+160 ps of clock slew at the typical corner, over the limit of 150 ps. The two pulse flops take the leaf of the nearest
 ungated flop. The 34 new flops join the tails of chains 0 to 6, five at most on
 each. The new cells are spread for wire length with every other cell locked,
 then legalized. Slew, load, setup and hold are repaired on the patch's own

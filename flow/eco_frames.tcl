@@ -275,9 +275,9 @@ foreach entry $patch_clocks {
     puts "eco_frames: $inst_name/$pin on [$net getName] ($kind)"
 }
 
-# Drive the counter's flops through one clock buffer below the new gate, as the tree builder
-# put a buffer below each of the register file's gates; the gate alone gave 0.59 ns of slew on
-# the 32 clock pins at the slow corner, over the 0.5 ns limit
+# Drive the counter's flops through a clock buffer below the new gate, as the tree builder put
+# buffers below each of the register file's gates; the gate alone gave 0.59 ns of slew on the 32
+# clock pins at the slow corner, over the 0.5 ns limit. The buffer is split in two once placed.
 set gate_net ""
 foreach entry $patch_clocks {
     lassign $entry inst_name pin kind net_name
@@ -421,6 +421,43 @@ foreach entry $patch_clocks {
     }
     [$inst findITerm $pin] connect $net
     puts "eco_frames: $inst_name/$pin on [$net getName] (leaf)"
+}
+
+# Split the counter's clock pins over two buffers, each at the middle of its half
+# With one clkbuf_16 the 32 clock pins saw 160 ps of slew at the typical corner, against the
+# limit of 150 ps, so the placed flops are cut in two along the longer side of their spread.
+if {$gate_net ne ""} {
+    set sinks {}
+    foreach iterm [$buffer_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set second_net [odb::dbNet_create $block "clknet_1_[$gate_net getName]"]
+    $second_net setSigType CLOCK
+    set second [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] "clkbuf_1_[$gate_net getName]"]
+    [$second findITerm A] connect $gate_net
+    [$second findITerm X] connect $second_net
+    foreach sink [lrange $sinks $half end] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $second_net
+    }
+    foreach {inst part} [list $buffer [lrange $sinks 0 [expr {$half - 1}]] $second [lrange $sinks $half end]] {
+        set px [lmap sink $part {lindex $sink 1}]
+        set py [lmap sink $part {lindex $sink 2}]
+        $inst setLocation [expr {int([tcl::mathop::+ {*}$px] / [llength $px])}] [expr {int([tcl::mathop::+ {*}$py] / [llength $py])}]
+        $inst setPlacementStatus PLACED
+    }
+    lappend new_insts $second
+    place_changed
+    puts "eco_frames: clock pins of the counter split [expr {$half}] and [expr {[llength $sinks] - $half}] over two buffers"
 }
 
 # Route the new nets globally and judge the placement: clock arrival first, then the slacks
