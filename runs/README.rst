@@ -20,6 +20,7 @@ r07   r05's layout under the kit update           timing       +0.172     0.000 
 r08   ECO for the kit update                      GDS          +0.239     0.000      +0.100      0         0      197,338
 r09   both levels from a clean clone              GDS          +0.239     0.000      +0.100      0         0      197,338
 r10   release run, both levels, release bars      GDS          +0.239     0.000      +0.100      0         0      197,338
+r11   frame counter, functional ECO, 6 trials     GDS          +0.235     0.000      +0.091      0         0      199,630
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -31,11 +32,14 @@ overflow from global routing and DRC from the kit's deck.
 
 From r07 on, the timing uses the kit update's Liberty and extraction rules
 (``signoff/cma_eco.toml``); r09 and r10 give the ECO's figures, and the
-frozen design's are those of r06, which r10 repeated. The area stays that of the synthesized netlist,
-which the ECO does not change.
+frozen design's are those of r06, which r10 repeated. The area stays that of
+the synthesized netlist, which the ECO does not change. r11 is the frame
+counter (``signoff/cma_frames.toml``), with sign-off's figures of its last
+trial and the area of the patched copy's synthesis.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
-ratio added after r06, and those of r08 for ``cma_eco``, written by
+ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
+trial for ``cma_frames``, written by
 ``signoff run ... --record``; the sign-off command compares later runs with
 it.
 
@@ -69,3 +73,6 @@ Records:
   levels with the lock check passed, the verdict lines in
   ``r10-signoff-excerpt.txt`` and the worst path of each class in
   ``r10-frozen-classes.txt`` and ``r10-eco-classes.txt``.
+* ``r11-frames-eco.rst``: the frame counter's functional ECO on the ECO's
+  layout, six trials with their causes and fixes, and the comparison with the
+  ECO that replaced an equivalence with no answer.

@@ -30,3 +30,19 @@ cma_eco,setup_slack_ns,0.239226
 cma_eco,synth_cells,19574
 cma_eco,timed_endpoints,20284
 cma_eco,wire_length_um,1.87251e+06
+cma_frames,bench_updates_per_cycle,6.11
+cma_frames,cell_area_um2,304715
+cma_frames,changed_cells_pct,1.41721
+cma_frames,core_area_um2,6.05223e+06
+cma_frames,die_area_um2,6.682e+06
+cma_frames,die_aspect_ratio,2
+cma_frames,excepted_endpoints,656
+cma_frames,exceptions,8
+cma_frames,hold_slack_ns,0.090718
+cma_frames,max_delays_ns,12.5
+cma_frames,period_ns,12.5
+cma_frames,power_mw,119.465
+cma_frames,setup_slack_ns,0.234703
+cma_frames,synth_cells,19780
+cma_frames,timed_endpoints,20490
+cma_frames,wire_length_um,1.90624e+06
