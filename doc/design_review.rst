@@ -170,7 +170,7 @@ architecture is reviewed in the same way.
        0.6 ns after the mean, beyond the 0.5 ns skew bound.
      - high
      - The new gate hangs on a trunk tap, as the tree builder hung the existing
-       gates, with one clock buffer below it. Insertion delay and port skew are
+       gates, with two clock buffers below it. Insertion delay and port skew are
        checked after the new cells are placed, before routing.
      - Insertion-delay check (``make own-checks-frames``) and the clocks check
        of sign-off on cma_frames.
@@ -179,10 +179,13 @@ architecture is reviewed in the same way.
        that gain flops shift other bits out. Nor could it hold on a read of
        0x00, which returns the new ID, or of 0x18, which returns FRAMES.
      - medium
-     - Equivalence is checked in func mode (scan_en = 0, test_mode = 0), with
-       scan_out left out and accesses to 0x00 and 0x18 masked.
-     - Masked equivalence run ``make check-frames-equiv``, and scan shift for
-       the chains.
+     - The comparison is made in func mode (scan_en = 0, test_mode = 0), with
+       scan_out left out and the reads of 0x00 and 0x18 masked. An equivalence
+       from reset gave no answer, so it is a simulation of both netlists on the
+       same stimulus, and the layout is proved equal to the patched RTL by
+       sign-off.
+     - Masked comparison ``make check-frames-compare``, sign-off's equivalence
+       and RTL checks on cma_frames, and scan shift for the chains.
    * - F4
      - A FRAMES that was never cleared gave a running total. After 1,000 frames
        and then 500 more, two held readouts read 1,000 and 1,500, and the rates

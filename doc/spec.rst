@@ -642,15 +642,15 @@ changed standard cells              under 2% of the ECO layout's standard cells
                                     counted together
 outline, pins, pin order            unchanged
 logic                               equivalent to the patched RTL; in mode func
-                                    with accesses to 0x00 and 0x18 masked,
-                                    every output but scan_out equal to the ECO's
+                                    with reads of 0x00 and 0x18 masked, every
+                                    output but scan_out equal to the ECO's
 insertion delay                     3.5 ns at every corner
 ==================================  ==============================================
 
 Its sign-off configuration (``signoff/cma_frames.toml``) includes the same
 locked limits, reads the updated kit's views, and compares the result with
 the ECO's layout. The own checks (``make own-checks-frames``) cover the
-banned instances, the macros, the masked equivalence with the ECO, the
+banned instances, the macros, the masked comparison with the ECO, the
 counter's saturation in a unit bench, scan shift with the new chain lengths,
 four-state outputs and the insertion delay.
 
