@@ -913,7 +913,8 @@ signoff-ci:
 	signoff run signoff/cma.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
 # The patches of the frame counter apply, and its testbench passes on the patched RTL with coverage
-signoff-ci-frames: frames-sources
+# The configuration's corners name the kit update's copies, which must exist to be read.
+signoff-ci-frames: frames-sources $(KIT_STAMP)
 	signoff run signoff/cma_frames.toml -j $(THREADS) --only design,bench,coverage --out build/signoff/ci_frames
 
 ci:
