@@ -21,6 +21,7 @@ r08   ECO for the kit update                      GDS          +0.239     0.000 
 r09   both levels from a clean clone              GDS          +0.239     0.000      +0.100      0         0      197,338
 r10   release run, both levels, release bars      GDS          +0.239     0.000      +0.100      0         0      197,338
 r11   frame counter, functional ECO, 6 trials     GDS          +0.235     0.000      +0.091      0         0      199,630
+r12   release run, three levels, release bars     GDS          +0.235     0.000      +0.091      0         0      199,630
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -35,7 +36,8 @@ From r07 on, the timing uses the kit update's Liberty and extraction rules
 frozen design's are those of r06, which r10 repeated. The area stays that of
 the synthesized netlist, which the ECO does not change. r11 is the frame
 counter (``signoff/cma_frames.toml``), with sign-off's figures of its last
-trial and the area of the patched copy's synthesis.
+trial and the area of the patched copy's synthesis, and r12 gives the frame
+counter's figures.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -76,3 +78,8 @@ Records:
 * ``r11-frames-eco.rst``: the frame counter's functional ECO on the ECO's
   layout, six trials with their causes and fixes, and the comparison with the
   ECO that replaced an equivalence with no answer.
+* ``r12-release.rst``: release 1.1, the three levels signed off side by side
+  under the release bars from a clean clone, the frame counter against the
+  ECO, the verdict lines in ``r12-signoff-excerpt.txt``, the frame counter's
+  worst path of each class in ``r12-frames-classes.txt`` and its picture
+  ``frames.png``.

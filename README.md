@@ -10,50 +10,58 @@ singles, and streams the matrix and singles out with clear-on-read.
 
 ![Routed layout of the ECO](runs/eco.png)
 
-The block comes as two databases with the same outline, pins and logic: the
-frozen design, signed off with the installed kit, and the ECO that absorbs the
+The block comes as three databases with the same outline and pins: the
+frozen design, signed off with the installed kit; the ECO that absorbs the
 kit update (banned delay and size-1 clock cells, 15% more capacitance on met1
-to met3), signed off with the updated kit against the same limits.
-Both are signed off and released as version 1.0: one `make signoff
+to met3), with the same logic, signed off with the updated kit against the
+same limits; and the frame counter, revision 0x434D4102, which adds the
+register FRAMES to the ECO by a functional ECO under the updated kit.
+The frozen design and the ECO are released as version 1.0: one `make signoff
 SIGNOFF_ARGS=--release` run from a clean clone of commit bdd3441, with the
 locked limits beside it (run r10, `runs/r10-release.rst`), rebuilt both
 levels to GDS with their views and gave SIGNOFF PASS for `cma` (30 checks) and
 `cma_eco` (31 checks) under the release bars, with the lock check passed and
-every own check passed.
+every own check passed. All three are released as version 1.1: the same
+command from a clean clone of commit 1499f10 (run r12,
+`runs/r12-release.rst`) gave SIGNOFF PASS for `cma` (30 checks), `cma_eco`
+(31) and `cma_frames` (31) under the release bars, and every own check passed.
 
 ## Targets and results
 
 The RTL is frozen at commit 86c9993 and the outline at 3655.68 x 1827.84 um.
-Every figure below is that of run r10, the release run of commit bdd3441: its
-record check matched each figure recorded in `runs/signoff.csv`, and its
-routed DEFs are byte for byte those of the runs that first measured them (r06
-for the frozen design, r08 for the ECO, whose records give the detail). The
-figures of the layout before the ECO under the updated kit are in run r07.
+The frozen design's and the ECO's figures are those of run r10, the release
+run of commit bdd3441: its record check matched each figure recorded in
+`runs/signoff.csv`, and its routed DEFs are byte for byte those of the runs
+that first measured them (r06 for the frozen design, r08 for the ECO, whose
+records give the detail). Run r12 repeated both layouts byte for byte. The
+frame counter's figures are those of run r12, the release run of commit
+1499f10, whose layout is byte for byte that of r11's last trial. The figures
+of the layout before the ECO under the updated kit are in run r07.
 
-| Target | Specification | Frozen design (r10) | ECO (r10) | State |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | met |
-| Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | met |
-| Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | met |
-| Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | met |
-| Hold, shift, ss / tt / ff | no negative slack | +0.410 / +0.191 / +0.095 ns | +0.360 / +0.192 / +0.100 ns | met |
-| Core clock insertion delay, plain late latency, SRAM clock pins included | 3.5 ns at every corner | 3.199 / 1.797 / 1.222 ns at ss / tt / ff (derated 3.359 at ss) | 3.367 / 1.895 / 1.281 ns (derated 3.536 at ss) | met |
-| Port-register skew, func, ss | 0.5 ns | 0.459 ns | 0.452 ns | met |
-| Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | met (SRAM power is the specification's 6 mW estimate) |
-| DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | met |
-| Banned cells of the kit update | none | none | none (`make check-eco`) | met |
-| Changed standard cells | under 8% | | 18 of 29,902 (0.06%): 16 added, 2 resized | met |
-| Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | met |
-| Equivalence to the frozen netlist | proved | | 4,699 registers paired, both modes (`make check-eco-equiv`) | met |
-| Worst functional setup path by class, func, ss | no negative slack | SRAM write inputs +0.545 ns, register to register +0.860 ns, SRAM read +4.591 ns (`make path-classes`) | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | met |
-| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | same RTL | met, 2 survivors listed in `tb/README.rst` |
-| Scan shift through every chain | each chain shifts | 8 chains: 7 of 632 flops on clk, 98 on reg_clk | the same 8 chains | met |
-| No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | 12 of 12 | met |
-| Setup margin of wire-dominated paths | 10% of the period | 30.4% under the update (`make wire-margin`, r07) | | met |
-| Hand-off views | built and checked | 156 view checks passed (`make check-views`) | same | met |
-| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 (r03) | same | nearest value in 12 to 24 |
+| Target | Specification | Frozen design (r10) | ECO (r10) | Frame counter (r12) | State |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | met |
+| Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | +0.235 / +1.121 / +1.464 ns | met |
+| Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | +0.370 / +1.384 / +1.791 ns | met |
+| Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | +0.428 / +0.174 / +0.091 ns | met |
+| Hold, shift, ss / tt / ff | no negative slack | +0.410 / +0.191 / +0.095 ns | +0.360 / +0.192 / +0.100 ns | +0.358 / +0.174 / +0.091 ns | met |
+| Core clock insertion delay, plain late latency, SRAM clock pins included | 3.5 ns at every corner | 3.199 / 1.797 / 1.222 ns at ss / tt / ff (derated 3.359 at ss) | 3.367 / 1.895 / 1.281 ns (derated 3.536 at ss) | 3.373 / 1.900 / 1.284 ns (`make own-checks-frames`) | met |
+| Port-register skew, func, ss | 0.5 ns | 0.459 ns | 0.452 ns | 0.445 ns | met |
+| Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | met (SRAM power is the specification's 6 mW estimate) |
+| DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | met |
+| Banned cells of the kit update | none | none | none (`make check-eco`) | none (`make check-frames`) | met |
+| Changed standard cells | under 8% (ECO), under 2% (frame counter) | | 18 of 29,902 (0.06%): 16 added, 2 resized | 424 of 29,918 (1.42%): 345 added, 76 removed, 3 moved | met |
+| Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | unchanged (sign-off `frozen`, `make check-frames`) | met |
+| Equivalence | to the frozen netlist (ECO), to the patched RTL (frame counter) | | 4,699 registers paired, both modes (`make check-eco-equiv`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the ECO in mode func with reads of ID and FRAMES masked, by simulation only (`make check-frames-compare`) | met; the masked comparison is a simulation |
+| Worst functional setup path by class, func, ss | no negative slack | SRAM write inputs +0.545 ns, register to register +0.860 ns, SRAM read +4.591 ns (`make path-classes`) | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | met |
+| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | 6.11 updates per cycle | met |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | 99.3% of lines, 98.1% of branches | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | same RTL | 93.3% (28 of 30), 100% (20 of 20) | met, 2 survivors listed in `tb/README.rst` |
+| Scan shift through every chain | each chain shifts | 8 chains: 7 of 632 flops on clk, 98 on reg_clk | the same 8 chains | chains 0, 1, 3 to 6 of 637 flops, chain 2 of 636, chain 7 of 98 | met |
+| No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | met |
+| Setup margin of wire-dominated paths | 10% of the period | 30.4% under the update (`make wire-margin`, r07) | | | met |
+| Hand-off views | built and checked | 156 view checks passed (`make check-views`) | same | 234 view checks passed for the three levels | met |
+| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 (r03) | same | 19,780 synthesized | nearest value in 12 to 24 |
 
 The insertion-delay limit holds the plain latency, without the 5% OCV derate,
 as the specification explains in its section Clock tree. The derated figure
@@ -108,9 +116,19 @@ when the content of its inputs changes.
 
 Revision 0x434D4102 adds the frame counter FRAMES at 0x18 as a functional ECO
 on the ECO's routed database, signed off as a third level, `cma_frames`, while
-the frozen design and the ECO stay as released. The RTL and testbench changes
-are patches in `eco/frames`; the specification's section Frame counter gives
-the method. It is work in progress: its sign-off run is not yet recorded.
+the frozen design and the ECO stay as released and rebuild unchanged. The RTL
+and testbench changes are patches in `eco/frames`; the specification's
+section Frame counter gives the method, run r11 the trials and run r12 the
+sign-off. Its layout is in `runs/frames.png`.
+
+## Release 1.1
+
+Release 1.1 is the tag v1.1. It holds the three databases, the frozen design,
+the ECO for the kit update and the frame counter, each with the same views as
+in release 1.0, all built by `make signoff`. The release run r12 built commit
+1499f10 and signed the three levels off under the release bars. The tag names
+the commit that adds that run's record, which differs from 1499f10 only in
+`runs/` and this README. Release 1.0's tag and figures stay as they are.
 
 ## Release 1.0
 
@@ -145,3 +163,10 @@ release.
 - Metal fill is not added: the rows carry filler cells only.
 - The timing models are for mode func only; scan shift is left to the
   netlist, the SPEF and the shift SDC.
+- The frame counter's equality with the ECO in mode func, with the reads of
+  ID and FRAMES masked, rests on a simulation of one seed
+  (`make check-frames-compare`): an equivalence from reset gave no answer
+  (run r11). Its layout is proved equal to the patched RTL by sign-off.
+- FRAMES at 0xFFFFFFFF is reached only in the unit bench of the register
+  file; the testbench leaves the saturation branches of FRAMES and EXCESS
+  uncovered.
