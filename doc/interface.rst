@@ -210,7 +210,8 @@ its way. A register access takes several cycles of each clock, so once you have
 read STATUS.HELD as 1, FRAMES already holds every marker processed before the
 link stopped. A write to FRAMES clears it whatever the data, and a marker
 processed in the cycle in which the write is carried out is counted after the
-clear, so a marker is never lost.
+clear, so a marker is never lost. So is a marker processed one or two cycles
+before the write, which is still on its way to the count.
 
 Register handshake
 ------------------
