@@ -97,13 +97,13 @@ Other targets:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the frozen flow stage by stage, each saving its database under `build/cma/`; `make` alone runs them all to GDS |
 | `make kit` | the kit update's run-time copies of the kit's views under `build/cma/kit` |
 | `make eco`, `make eco-finish` | the ECO on the frozen routed database, and its GDS and picture |
-| `make views` | the hand-off views of both databases under `build/cma/views` (see `doc/integration.rst`) |
-| `make signoff` | both levels to GDS and their views, the sign-off command on `signoff/cma.toml` and `signoff/cma_eco.toml`, every own check and the path classes |
+| `make views` | the hand-off views of the three databases under `build/cma/views` (see `doc/integration.rst`) |
+| `make signoff` | the three levels to GDS and their views, the sign-off command on `signoff/cma.toml`, `signoff/cma_eco.toml` and `signoff/cma_frames.toml` side by side, every own check and the path classes (about 70 minutes) |
 | `make own-checks`, `make own-checks-eco` | scan shift, four-state outputs and insertion delay, and for the ECO also the comparison with the frozen layout and the equivalence with its netlist (see `tests/README.rst`) |
 | `make check-views`, `make check-sources`, `make wire-margin` | the checks of the views, of the supply feed points and of the wire margin |
 | `make frames-sources`, `make eco-frames`, `make eco-frames-finish` | the frame counter of revision 0x434D4102: the patched copies and their design description, the functional ECO on the ECO's routed database, and its GDS and picture |
 | `make own-checks-frames` | the frame counter's own checks: layout against the ECO's, the comparison with the ECO's netlist, the counter's saturation, scan shift, four-state outputs and insertion delay |
-| `make path-classes` | after a sign-off run, the worst path of each class in mode func (setup at ss, hold at ff) for both levels, timed on sign-off's own parasitics, as report lines and a table in `build/cma/paths` |
+| `make path-classes` | after a sign-off run, the worst path of each class in mode func (setup at ss, hold at ff) for the three levels, timed on sign-off's own parasitics, as report lines and a table in `build/cma/paths` |
 | `make -f tb/bench.mk bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the slice and the register handshake |
 
