@@ -118,6 +118,7 @@ uncovered. The timing models are for mode func only, as in release 1.0.
 Release
 -------
 
-Release 1.1 is the tag v1.1. It names the commit that adds this record, which
-differs from the built commit 1499f10 only in ``runs/`` and the README.
-Release 1.0's tag and records stay as they are.
+Release 1.1 is commit a3a9ca3, which adds this record and differs from the
+built commit 1499f10 only in ``runs/`` and the README. It is also tagged v1.1,
+but a clone of the repository need not carry the tag, so the commit names it.
+Release 1.0's commit and records stay as they are.

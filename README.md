@@ -123,23 +123,25 @@ sign-off. Its layout is in `runs/frames.png`.
 
 ## Release 1.1
 
-Release 1.1 is the tag v1.1. It holds the three databases, the frozen design,
+Release 1.1 is commit a3a9ca3 (`git checkout a3a9ca3`; it is also tagged v1.1
+where the tags were fetched). It holds the three databases, the frozen design,
 the ECO for the kit update and the frame counter, each with the same views as
 in release 1.0, all built by `make signoff`. The release run r12 built commit
-1499f10 and signed the three levels off under the release bars. The tag names
-the commit that adds that run's record, which differs from 1499f10 only in
-`runs/` and this README. Release 1.0's tag and figures stay as they are.
+1499f10 and signed the three levels off under the release bars. Commit a3a9ca3
+adds that run's record and differs from 1499f10 only in `runs/` and this
+README. Release 1.0's commit and figures stay as they are.
 
 ## Release 1.0
 
-Release 1.0 is the tag v1.0. It holds the frozen design and the ECO for the kit
+Release 1.0 is commit 31f725c (`git checkout 31f725c`; it is also tagged v1.0
+where the tags were fetched). It holds the frozen design and the ECO for the kit
 update, each as a routed database and GDS with its LEF abstract, timing models
 at ss, tt and ff, netlists with and without supplies, DEF, SPEF of each corner,
 SDC of both modes and the pin-order file, all built by `make signoff` (the
 views by `make views`, described in `doc/integration.rst`). The release run
 r10 built commit bdd3441 and signed both levels off under the release bars.
-The tag names the commit that adds that run's record, which differs from
-bdd3441 only in `runs/` and this README. The open items below stand for the
+Commit 31f725c adds that run's record and differs from bdd3441 only in `runs/`
+and this README. The open items below stand for the
 release.
 
 ## Documents
