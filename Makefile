@@ -686,7 +686,7 @@ SATURATION_BUILD = verilator --binary --timing -j $(CHECK_THREADS) --timescale 1
     check-frames-compare-fault check-frames-saturation check-frames-saturation-fault
 own-checks-frames: $(FRAMES_GDS)
 	@failed=""; \
-	for check in check-frames check-frames-compare check-frames-saturation; do \
+	for check in check-frames check-frames-compare check-frames-proof check-frames-saturation; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks $(FRAMES_CHECK_VARS) || failed="$$failed own-checks"; \
@@ -763,6 +763,247 @@ check-frames-saturation-fault: $(FRAMES_DESIGN)
 	@grep -m1 '^FAIL' $(SATURATION_DIR)_fault/run.log
 	@echo "check-frames-saturation-fault: the wrapping counter was caught"
 
+# Tape-out base: spare cells added in the free rows of the frame counter's routed layout, with
+# their inputs on tie cells; nothing else changes
+SPARE_DIR := $(BUILD)/spare
+SPARE_LAYOUT := $(SPARE_DIR)/layout
+SPARE_DB := $(SPARE_LAYOUT)/cma.odb
+SPARE_GDS := $(SPARE_LAYOUT)/cma.gds
+SPARE_INPUTS = $(FRAMES_DB) $(KIT_STAMP) $(SDC_FILES) flow/corners.tcl flow/spare.tcl tools/tools.mk
+
+.PHONY: spare spare-finish
+spare: $(SPARE_DB)
+
+$(SPARE_LAYOUT)/inputs.sha: $(FRAMES_DB) $(KIT_STAMP) FORCE
+	$(call stamp,$(SPARE_INPUTS))
+
+$(SPARE_DB): $(SPARE_LAYOUT)/inputs.sha | $(LOGS)
+	@mkdir -p $(@D)
+	@echo "spare: log $(LOGS)/spare.log"
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(PNR_RUN) -log $(LOGS)/spare.log flow/spare.tcl > /dev/null || { tail -30 $(LOGS)/spare.log; exit 1; }; \
+	echo "spare: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/spare.time
+	@grep -h '^spare' $(LOGS)/spare.log | tail -8
+
+$(SPARE_GDS): $(SPARE_DB) flow/gds.py | $(LOGS)
+	@echo "spare layout: log $(LOGS)/spare_gds.log"
+	@$(GDS_RUN) -rd design=$(SPARE_LAYOUT)/cma.def -rd tech=$(LAYER_TECH) \
+	    -rd lefs="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd out=$(SPARE_LAYOUT)/cma.new.gds \
+	    > $(LOGS)/spare_gds.log 2>&1 || { tail -30 $(LOGS)/spare_gds.log; exit 1; }
+	@mv $(SPARE_LAYOUT)/cma.new.gds $@
+
+$(SPARE_LAYOUT)/cma.png: $(SPARE_GDS) flow/picture.tcl | $(LOGS)
+	IMAGE=$@ DEF_FILE=$(SPARE_LAYOUT)/cma.def $(VIEWER_RUN) -log $(LOGS)/picture_spare.log flow/picture.tcl > /dev/null
+
+spare-finish: $(SPARE_GDS) $(SPARE_LAYOUT)/cma.png
+
+# Revision 0x434D4103: a metal-only ECO on the tape-out base with spare cells, from a patch in
+# eco/metal on top of the frame counter's patches
+METAL_DIR := $(BUILD)/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := $(FRAMES_PATCHES) eco/metal/rtl.patch $(wildcard eco/metal/tb.patch)
+METAL_DESIGN := $(METAL_SRC)/design.json
+METAL_NETLIST := $(METAL_DIR)/synth/cma.synth.v
+
+.PHONY: metal-sources metal-synth
+metal-sources: $(METAL_DESIGN)
+
+$(METAL_SRC)/inputs.sha: FORCE
+	$(call stamp,$(METAL_PATCHES) $(FRAMES_SOURCES) design.json flow/frames_design.py,$(FRAMES_RUNS))
+
+$(METAL_DESIGN): $(METAL_SRC)/inputs.sha
+	@rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model
+	@mkdir -p $(METAL_SRC)
+	cp -r rtl tb model $(METAL_SRC)/
+	@for patch in $(METAL_PATCHES); do \
+	    echo "metal: applying $$patch"; \
+	    (cd $(METAL_SRC) && patch -p1 --no-backup-if-mismatch --quiet --forward) < $$patch \
+	        || { echo "error: $$patch does not apply"; exit 1; }; \
+	done
+	python3 flow/frames_design.py design.json $(METAL_SRC) --runs $(FRAMES_RUNS) --out $@
+
+# Synthesis of the patched copy, with the frozen design's script and settings
+$(METAL_DIR)/synth/rtl.f: $(METAL_DESIGN)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+$(METAL_DIR)/synth/inputs.sha: $(METAL_DIR)/synth/rtl.f $(MACRO_LIBS) $(MACRO_LEFS) FORCE
+	$(call stamp,$(METAL_DIR)/synth/rtl.f $(shell cat $(METAL_DIR)/synth/rtl.f 2>/dev/null) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS))
+
+$(METAL_NETLIST): $(METAL_DIR)/synth/inputs.sha | $(LOGS)
+	@echo "metal synthesis: log $(LOGS)/metal_synth.log"
+	@RTL_LIST=$(METAL_DIR)/synth/rtl.f SYNTH_DIR=$(@D) $(SYNTH_RUN) > $(LOGS)/metal_synth.log 2>&1 || { tail -30 $(LOGS)/metal_synth.log; exit 1; }
+	@if grep -F '$(SYNTH_FATAL)' $(LOGS)/metal_synth.log; then echo "error: constraints failed in synthesis"; rm -f $@; exit 1; fi
+	tclsh flow/count_cells.tcl $@ $(CELL_LEF) $(MACRO_LEFS) > $(@D)/cells_by_unit.txt
+
+metal-synth: $(METAL_NETLIST)
+
+# The patch: register inputs that changed between the two syntheses, realized from the base's
+# nets and mapped onto its spare cells
+METAL_PATCH := $(METAL_DIR)/patch/patch.tcl
+.PHONY: metal-patch
+metal-patch: $(METAL_PATCH)
+
+$(METAL_PATCH): $(METAL_NETLIST) $(FRAMES_NETLIST) $(SPARE_DB) flow/metal_patch.py flow/frames_patch.py
+	@mkdir -p $(@D)
+	python3 flow/metal_patch.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    --original $(FRAMES_NETLIST) --patched $(METAL_NETLIST) --layout $(SPARE_LAYOUT)/cma.v --layout-def $(SPARE_LAYOUT)/cma.def \
+	    --work $(@D)/mapping --out $@.new --report $(@D)/patch.txt
+	@mv $@.new $@
+
+# The metal-only ECO on the tape-out base, under the updated kit
+METAL_LAYOUT := $(METAL_DIR)/layout
+METAL_DB := $(METAL_LAYOUT)/cma.odb
+METAL_GDS := $(METAL_LAYOUT)/cma.gds
+METAL_INPUTS = $(SPARE_DB) $(METAL_PATCH) $(KIT_STAMP) $(SDC_FILES) flow/corners.tcl flow/eco_metal.tcl tools/tools.mk
+
+.PHONY: eco-metal eco-metal-finish
+eco-metal: $(METAL_DB)
+
+$(METAL_LAYOUT)/inputs.sha: $(SPARE_DB) $(METAL_PATCH) $(KIT_STAMP) FORCE
+	$(call stamp,$(METAL_INPUTS))
+
+$(METAL_DB): $(METAL_LAYOUT)/inputs.sha | $(LOGS)
+	@mkdir -p $(@D)
+	@echo "eco-metal: log $(LOGS)/eco_metal.log"
+	@start=$$(date +%s); \
+	$(ECO_ENV) METAL_PATCH=$(METAL_PATCH) $(PNR_RUN) -log $(LOGS)/eco_metal.log flow/eco_metal.tcl > /dev/null \
+	    || { tail -30 $(LOGS)/eco_metal.log; exit 1; }; \
+	echo "eco-metal: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/eco_metal.time
+	@grep -h '^eco_metal' $(LOGS)/eco_metal.log | tail -14
+
+$(METAL_GDS): $(METAL_DB) flow/gds.py | $(LOGS)
+	@echo "metal layout: log $(LOGS)/metal_gds.log"
+	@$(GDS_RUN) -rd design=$(METAL_LAYOUT)/cma.def -rd tech=$(LAYER_TECH) \
+	    -rd lefs="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd out=$(METAL_LAYOUT)/cma.new.gds \
+	    > $(LOGS)/metal_gds.log 2>&1 || { tail -30 $(LOGS)/metal_gds.log; exit 1; }
+	@mv $(METAL_LAYOUT)/cma.new.gds $@
+
+$(METAL_LAYOUT)/cma.png: $(METAL_GDS) flow/picture.tcl | $(LOGS)
+	IMAGE=$@ DEF_FILE=$(METAL_LAYOUT)/cma.def $(VIEWER_RUN) -log $(LOGS)/picture_metal.log flow/picture.tcl > /dev/null
+
+eco-metal-finish: $(METAL_GDS) $(METAL_LAYOUT)/cma.png
+
+# Own checks of the tape-out base: the spare inventory against the specification's table, and
+# the scan, four-state and insertion-delay checks on its layout with the updated kit
+SPARE_CHECK_DIR := $(BUILD)/checks_spare
+SPARE_CHECK_VARS = CHECK_DIR=$(SPARE_CHECK_DIR) CHECK_NETLIST=$(SPARE_LAYOUT)/cma.v CHECK_DEF=$(SPARE_LAYOUT)/cma.def \
+    CLOCK_FAULT_CASE=tests/cases/clocks_sram_buffers.sed CLOCK_FAULT_LINES=21 \
+    CHECK_LIB_DIR=$(KIT_DIR)/lib CHECK_RULES_DIR=$(KIT_DIR)/rcx \
+    CHECK_TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CHECK_CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    RTL_FILES="$(FRAMES_RTL_FILES)"
+SPARES_RUN = python3 tests/check_spares.py --spec doc/spec.rst --lef $(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SPARE_FAULTS := output_tied:open missing:counts input_moved:tie
+
+.PHONY: own-checks-spare own-checks-spare-faults check-spares check-spares-fault
+own-checks-spare: $(SPARE_GDS)
+	@failed=""; \
+	$(MAKE) --no-print-directory check-spares || failed="$$failed check-spares"; \
+	$(MAKE) --no-print-directory own-checks $(SPARE_CHECK_VARS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "own-checks-spare: failed:$$failed"; exit 1; fi
+
+own-checks-spare-faults: $(SPARE_GDS)
+	@failed=""; \
+	$(MAKE) --no-print-directory check-spares-fault || failed="$$failed check-spares-fault"; \
+	for check in check-scan-fault check-xprop-fault check-clocks-fault; do \
+	    $(MAKE) --no-print-directory $$check $(SPARE_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-spare-faults: failed:$$failed"; exit 1; fi
+
+check-spares: $(SPARE_DB)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@$(SPARES_RUN) --base $(SPARE_LAYOUT)/cma.def | tee $(SPARE_CHECK_DIR)/check_spares.log | tail -60
+	@tail -1 $(SPARE_CHECK_DIR)/check_spares.log | grep -qx PASS
+
+# Show that the inventory check fails on a spare output put on a net, a missing spare and a spare
+# input moved to another island's tie net
+check-spares-fault: $(SPARE_DB)
+	@mkdir -p $(SPARE_CHECK_DIR)/fault
+	@for entry in $(SPARE_FAULTS); do \
+	    case=$${entry%%:*}; item=$${entry##*:}; \
+	    sed -f tests/cases/spares_$$case.sed $(SPARE_LAYOUT)/cma.def > $(SPARE_CHECK_DIR)/fault/$$case.def; \
+	    if $(SPARES_RUN) --base $(SPARE_CHECK_DIR)/fault/$$case.def > $(SPARE_CHECK_DIR)/fault/$$case.log 2>&1; then \
+	        echo "error: the inventory check passed the case $$case"; exit 1; fi; \
+	    grep -m1 "^FAIL $$item " $(SPARE_CHECK_DIR)/fault/$$case.log \
+	        || { echo "error: the case $$case failed for another reason"; tail -5 $(SPARE_CHECK_DIR)/fault/$$case.log; exit 1; }; \
+	done
+	@echo "check-spares-fault: the tied output, the missing spare and the moved input were caught"
+
+# Masked proof of one revision against another by register correspondence in mode func: every
+# paired register's next state and every output but scan_out equal, the read data compared
+# only where the held address is not masked
+PROOF_RUN = python3 tests/masked_proof.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# Own checks of revision 0x434D4103: the spares used and left against the base, the masked
+# proof against the base, and the scan, four-state and insertion-delay checks
+METAL_CHECK_DIR := $(BUILD)/checks_metal
+METAL_RTL_FILES = $(shell cat $(METAL_DIR)/synth/rtl.f 2>/dev/null)
+METAL_CHECK_VARS = CHECK_DIR=$(METAL_CHECK_DIR) CHECK_NETLIST=$(METAL_LAYOUT)/cma.v CHECK_DEF=$(METAL_LAYOUT)/cma.def \
+    CLOCK_FAULT_CASE=tests/cases/clocks_sram_buffers.sed CLOCK_FAULT_LINES=21 \
+    CHECK_LIB_DIR=$(KIT_DIR)/lib CHECK_RULES_DIR=$(KIT_DIR)/rcx \
+    CHECK_TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CHECK_CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    RTL_FILES="$(METAL_RTL_FILES)"
+
+.PHONY: own-checks-metal own-checks-metal-faults check-metal-spares check-metal-spares-fault \
+    check-metal-proof check-metal-proof-fault
+own-checks-metal: $(METAL_GDS)
+	@failed=""; \
+	for check in check-metal-spares check-metal-proof; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(METAL_CHECK_VARS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "own-checks-metal: failed:$$failed"; exit 1; fi
+
+own-checks-metal-faults: $(METAL_GDS)
+	@failed=""; \
+	for check in check-metal-spares-fault check-metal-proof-fault; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in check-scan-fault check-xprop-fault check-clocks-fault; do \
+	    $(MAKE) --no-print-directory $$check $(METAL_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-metal-faults: failed:$$failed"; exit 1; fi
+
+# The spares used, by type and island, and those left; every cell keeps its master and place
+check-metal-spares: $(METAL_DB) $(SPARE_DB)
+	@mkdir -p $(METAL_CHECK_DIR)
+	@$(SPARES_RUN) --used --base-def $(SPARE_LAYOUT)/cma.def $(METAL_LAYOUT)/cma.def | tee $(METAL_CHECK_DIR)/check_spares.log | tail -40
+	@tail -1 $(METAL_CHECK_DIR)/check_spares.log | grep -qx PASS
+
+# Show that the check fails on a revision with a moved cell
+check-metal-spares-fault: $(METAL_DB) $(SPARE_DB)
+	@mkdir -p $(METAL_CHECK_DIR)/fault
+	sed -f tests/cases/spares_cell_moved.sed $(METAL_LAYOUT)/cma.def > $(METAL_CHECK_DIR)/fault/moved.def
+	@if $(SPARES_RUN) --used --base-def $(SPARE_LAYOUT)/cma.def $(METAL_CHECK_DIR)/fault/moved.def > $(METAL_CHECK_DIR)/fault/moved.log 2>&1; then \
+	    echo "error: the check passed a moved cell"; exit 1; fi
+	@grep -m1 '^FAIL unmoved' $(METAL_CHECK_DIR)/fault/moved.log || { echo "error: the check failed for another reason"; tail -5 $(METAL_CHECK_DIR)/fault/moved.log; exit 1; }
+	@echo "check-metal-spares-fault: the moved cell was caught"
+
+# Revision 0x434D4103 against the base, reads of ID and STATUS masked
+check-metal-proof: $(METAL_DB) $(SPARE_DB)
+	@rm -rf $(METAL_CHECK_DIR)/proof && mkdir -p $(METAL_CHECK_DIR)/proof
+	$(PROOF_RUN) --reference $(SPARE_LAYOUT)/cma.v --revised $(METAL_LAYOUT)/cma.v --mask 0x00,0x08 \
+	    --work $(METAL_CHECK_DIR)/proof | tee $(METAL_CHECK_DIR)/proof/run.log
+
+# Show that the proof fails on the revision with one NAND of a bank slice made a NOR
+check-metal-proof-fault: $(METAL_DB) $(SPARE_DB)
+	@rm -rf $(METAL_CHECK_DIR)/proof_fault && mkdir -p $(METAL_CHECK_DIR)/proof_fault
+	sed -f tests/cases/eco_swapped_gate.sed $(METAL_LAYOUT)/cma.v > $(METAL_CHECK_DIR)/proof_fault/swapped.v
+	@if cmp -s $(METAL_LAYOUT)/cma.v $(METAL_CHECK_DIR)/proof_fault/swapped.v; then echo "error: the swap changed nothing"; exit 1; fi
+	@if $(PROOF_RUN) --reference $(SPARE_LAYOUT)/cma.v --revised $(METAL_CHECK_DIR)/proof_fault/swapped.v --mask 0x00,0x08 \
+	    --work $(METAL_CHECK_DIR)/proof_fault/work > $(METAL_CHECK_DIR)/proof_fault/run.log 2>&1; then \
+	    echo "error: the proof passed a NAND made a NOR"; exit 1; fi
+	@grep -m3 'g_slice\[0\]' $(METAL_CHECK_DIR)/proof_fault/run.log
+	@echo "check-metal-proof-fault: the swapped gate was caught"
+
+# The frame counter against the ECO, reads of ID and FRAMES masked, with the counter's new
+# registers free
+check-frames-proof: $(FRAMES_DB)
+	@rm -rf $(FRAMES_CHECK_DIR)/proof && mkdir -p $(FRAMES_CHECK_DIR)/proof
+	$(PROOF_RUN) --reference $(ECO_DIR)/cma.v --revised $(FRAMES_LAYOUT)/cma.v --mask 0x00,0x18 \
+	    --free-registers 'u_registers.u_file.frames*' --free-registers 'u_ingest.frame_marker*' \
+	    --work $(FRAMES_CHECK_DIR)/proof | tee $(FRAMES_CHECK_DIR)/proof/run.log
+
 # Hand-off views of the frozen design and of the ECO, each from its own routed database: the
 # database and GDS, the abstract, a timing model of each corner written in a session of its own,
 # the netlists with and without supplies, the DEF, the SPEF of each corner, the constraints of both
@@ -807,9 +1048,11 @@ endef
 $(eval $(call LEVEL_VIEWS,frozen,$(ROUTE_DB),$(FINAL_GDS),$(CELL_LIB_DIR),$(RC_RULES_DIR)))
 $(eval $(call LEVEL_VIEWS,eco,$(ECO_DB),$(ECO_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx))
 $(eval $(call LEVEL_VIEWS,frames,$(FRAMES_DB),$(FRAMES_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx))
+$(eval $(call LEVEL_VIEWS,spare,$(SPARE_DB),$(SPARE_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx))
+$(eval $(call LEVEL_VIEWS,metal,$(METAL_DB),$(METAL_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx))
 
 .PHONY: views check-views check-views-fault
-views: $(VIEWS_DIR)/frozen/done $(VIEWS_DIR)/eco/done $(VIEWS_DIR)/frames/done
+views: $(VIEWS_DIR)/frozen/done $(VIEWS_DIR)/eco/done $(VIEWS_DIR)/frames/done $(VIEWS_DIR)/spare/done $(VIEWS_DIR)/metal/done
 
 # Checks of the views: abstract, pin order and netlists against the layout, and port arcs of each
 # timing model against the layout's own timing at that corner
@@ -823,13 +1066,16 @@ LAYOUT_VIEW_RUN = python3 tests/check_views.py --def $(VIEWS_DIR)/$(1)/cma.def -
 
 check-views: views
 	@mkdir -p $(VIEWS_DIR)/checks
-	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 234 \
+	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 390 \
 	    "frozen=$(call LAYOUT_VIEW_RUN,frozen,eco)" "eco=$(call LAYOUT_VIEW_RUN,eco,frozen)" \
-	    "frames=$(call LAYOUT_VIEW_RUN,frames,eco)" \
+	    "frames=$(call LAYOUT_VIEW_RUN,frames,eco)" "spare=$(call LAYOUT_VIEW_RUN,spare,frames)" \
+	    "metal=$(call LAYOUT_VIEW_RUN,metal,spare)" \
 	    $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95, \
 	        "frozen_$(corner)=$(call TIMING_VIEW_RUN,frozen,$(corner),$(CELL_LIB_DIR),frozen)" \
 	        "eco_$(corner)=$(call TIMING_VIEW_RUN,eco,$(corner),$(KIT_DIR)/lib,eco)" \
-	        "frames_$(corner)=$(call TIMING_VIEW_RUN,frames,$(corner),$(KIT_DIR)/lib,frames)")
+	        "frames_$(corner)=$(call TIMING_VIEW_RUN,frames,$(corner),$(KIT_DIR)/lib,frames)" \
+	        "spare_$(corner)=$(call TIMING_VIEW_RUN,spare,$(corner),$(KIT_DIR)/lib,spare)" \
+	        "metal_$(corner)=$(call TIMING_VIEW_RUN,metal,$(corner),$(KIT_DIR)/lib,metal)")
 
 # Show that the checks fail on an abstract with one pin moved and a netlist without one instance,
 # and on the slow timing model compared with the typical corner's timing
@@ -863,7 +1109,7 @@ PATH_PART = TECH_LEF=$(3) CELL_LEF=$(4) LIBERTY=$(5)/sky130_fd_sc_hd__$(7).lib R
     $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(PATHS_DIR)/$(1)/$(8).log flow/path_classes.tcl > /dev/null
 PATH_LEVEL = $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ss_100C_1v60,setup) & pids="$$pids $$!"; \
     $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ff_n40C_1v95,hold) & pids="$$pids $$!"
-PATH_LEVELS = frozen eco frames
+PATH_LEVELS = frozen eco frames spare metal
 
 .PHONY: path-classes
 path-classes:
@@ -873,31 +1119,34 @@ path-classes:
 	$(call PATH_LEVEL,frozen,$(FINAL_DIR)/cma.def,$(TECH_LEF),$(CELL_LEF),$(CELL_LIB_DIR),cma); \
 	$(call PATH_LEVEL,eco,$(ECO_DIR)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_eco); \
 	$(call PATH_LEVEL,frames,$(FRAMES_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_frames); \
+	$(call PATH_LEVEL,spare,$(SPARE_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_spare); \
+	$(call PATH_LEVEL,metal,$(METAL_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_metal); \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed -ne 0 ]; then grep -h 'FAIL\|ERROR' $(PATHS_DIR)/*/*.log | head; echo "path-classes: a part failed"; exit 1; fi
 	python3 flow/path_table.py $(foreach level,$(PATH_LEVELS),$(level)=$(PATHS_DIR)/$(level)) --out $(PATHS_DIR)/classes.rst
 
-# Sign-off: the three levels to GDS and their views, then the sign-off command on the frozen
-# design, the ECO and the frame counter side by side, and the project's own checks; every failure
-# is reported before the target fails
+# Sign-off: the five levels to GDS and their views, then the sign-off command on the frozen design,
+# the ECO, the frame counter, the tape-out base and the metal-only revision, three levels at a time
+# on five cores each to stay within the memory, and the project's own checks; every failure is
+# reported before the target fails
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 5
-SIGNOFF_LEVELS := cma cma_eco cma_frames
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_LEVELS := cma cma_eco cma_frames cma_spare cma_metal
 .PHONY: signoff
-signoff: finish eco-finish eco-frames-finish views
-	@status=0; pids=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    echo "signoff: $$level on $(SIGNOFF_JOBS) cores, log $(LOGS)/signoff_$$level.log"; \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal-sources views
+	@status=0; \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
+	    'echo "signoff: LEVEL on $(SIGNOFF_JOBS) cores, log $(LOGS)/signoff_LEVEL.log"; \
+	     signoff run signoff/LEVEL.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOGS)/signoff_LEVEL.log 2>&1' || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(LOGS)/signoff_$$level.log || { status=1; echo "signoff: no verdict for $$level"; }; \
 	done; \
-	for check in own-checks own-checks-eco own-checks-frames check-sources check-kit check-views path-classes; do \
+	for check in own-checks own-checks-eco own-checks-frames own-checks-spare own-checks-metal check-sources check-kit \
+	        check-views path-classes; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
-	for layout in $(ECO_DIR) $(FRAMES_LAYOUT); do \
+	for layout in $(ECO_DIR) $(FRAMES_LAYOUT) $(SPARE_LAYOUT) $(METAL_LAYOUT); do \
 	    python3 flow/power_sources.py $$layout/cma.def $(SOURCES_FILE) --check || status=1; \
 	done; \
 	exit $$status

@@ -654,6 +654,71 @@ banned instances, the macros, the masked comparison with the ECO, the
 counter's saturation in a unit bench, scan shift with the new chain lengths,
 four-state outputs and the insertion delay.
 
+Spare cells
+-----------
+
+The tape-out base ``cma_spare`` is the frame counter's routed layout with spare
+cells added in its free rows, so that a later fix can be made in the metal and
+via layers alone. No cell of the frame counter's layout is moved, resized or
+removed, the scan chains stay as they are, and only the tie nets are routed.
+The spares sit in islands. Each island has its own tie cell (conb_1), whose LO
+output holds every spare input of the island low, and every spare output is
+left open. Spare flops are on no scan chain.
+
+The west group lies along the register file's row of cells (y 552 um) with
+its islands 50 um apart. West islands stand where the register file's cells
+do: the read multiplexer and port at x 175 to 325 um, the staged and active
+registers at x 525 to 725 um, and the six window registers that the pair
+generator pulled east, at x 1175 and 1225 um. Link islands at x 775 to
+1125 um hold buffers for the long nets between the last two. The east group lies beside the
+readout. Sparse islands cover the rest of the band and the channels between the
+SRAMs on a 400 um grid. The contents were sized by a trial mapping of revision
+0x434D4103 onto a draft inventory (see the run records).
+
+=======  =======  =======  =======  ======  ======  =======  =======  =======  ======  =====  =====  ========  =======  ======  =====
+Kind     Islands  xnor2_1  nand2_1  nor2_1  mux2_1  a21oi_1  o21ai_1  nand4_1  nor4_1  inv_1  buf_4  sdfrtp_1  diode_2  conb_1  Cells
+=======  =======  =======  =======  ======  ======  =======  =======  =======  ======  =====  =====  ========  =======  ======  =====
+west     11       3        1        1       1       1        1        1        1       1      2      0         1        1       165
+link     8        0        1        1       0       0        0        0        0       1      2      0         0        1       48
+east     4        2        2        2       1       1        1        1        1       1      1      0         0        1       56
+sparse   20       1        1        1       1       1        1        0        0       1      1      1         1        1       220
+=======  =======  =======  =======  ======  ======  =======  =======  =======  ======  =====  =====  ========  =======  ======  =====
+
+The counts are per island, and the 489 spares are 1.6% of the frame
+counter's 30,187 standard cells. Every spare is named
+``spare_ISLAND_CELL_N`` and its tie cell ``spare_ISLAND_tie`` on the net
+``spare_ISLAND_lo``, where the island's name starts with its kind's letter
+(w, l, e or s). The inventory check (``make check-spares``) compares the layout
+with this table and prints each island's distance from the register file and
+from the readout.
+
+Metal-only changes
+------------------
+
+Revision 0x434D4103 (``cma_metal``) is made on the tape-out base by a
+metal-only ECO. ID reads 0x434D4103, and STATUS bit 4, PENDING, reads 1 while
+the written REGION or WINDOW differs from the value in effect. The register
+file already registers ``region_change``, which equals the region compare in
+every cycle, so PENDING is ``region_change | (staged_window != active_window)``,
+a 10-bit compare, an OR tree and a term of the read multiplexer.
+
+The RTL, the testbench and its model change by patches in ``eco/metal`` on top
+of those of the frame counter (``make metal-sources``). ``flow/metal_patch.py``
+finds the register inputs whose function changed by comparing the syntheses of
+the two RTL copies, as for the frame counter, and realizes them from the nets
+of the base. The new gates are then mapped onto the spare types alone, every
+spare counted as one cell, and each is given the nearest free spare of its
+type, the west group first. The mapper groups the compares without knowing
+where their registers stand, so inputs of gates are swapped where the function
+stays the same and the wires get shorter, and each such swap is checked by
+simulation; the wired spares are then proved equal to the new logic. A net
+longer than its driver can take within 0.45 ns at ss is driven through a chain
+of spare buf_4. The layout script (``make eco-metal``) takes the used spares'
+inputs off their tie nets, connects them, and routes again only the nets whose
+pins changed, on met1 to met4. Antenna faults are bridged to a higher layer or
+given a spare diode, never a new diode. No cell is added, removed, resized or
+moved, and the filler, the taps and the unused spares stay as they are.
+
 Rules settled in the design review
 ----------------------------------
 

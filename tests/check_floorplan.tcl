@@ -256,9 +256,11 @@ proc next_in_chain {net} {
 }
 
 # Walk each chain from scan_in to scan_out
+# Spare flops (spare_*) are left out: their inputs are tied low until a metal-only change uses
+# them, so they belong to no chain.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[regexp {__sdf} [[$inst getMaster] getName]]} {
+    if {[regexp {__sdf} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

@@ -187,7 +187,7 @@ def main():
         chains, problem = trace(instances)
         if problem:
             fail(problem)
-        scan_flops = sum(1 for entry in instances if SCAN_FLOPS.match(entry[0]))
+        scan_flops = sum(1 for entry in instances if SCAN_FLOPS.match(entry[0]) and not entry[1].startswith("spare_"))
         chained = sum(len(flops) for flops, _ in chains)
         for chain, (flops, inverted) in enumerate(chains):
             print(f"INFO chain {chain}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}, "
