@@ -18,6 +18,12 @@ EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_RUN = $(EQUIV_SCRIPT)
 EQUIV_FILES := $(EQUIV_SCRIPT) tools/remove_ports.py
 
+# Mapping of a small module onto a library, and the equivalence of two combinational modules,
+# with the placeholders in braces filled in by the calling script
+SPARE_MAP_COMMAND = $(SYNTH) --top {top} --lib {lib} --threads 4 -o {out} {source}
+COMBINATIONAL_PROVE_COMMAND = $(EQUIV) {golden} {candidate} --top {top} --top2 {top2} --lib {lib} --paired --threads 4
+MASKED_PROVE_COMMAND = $(EQUIV) {golden} {candidate} --top {top} --top2 {top2} --paired --report {report} --threads 8 --wall {timeout}
+
 # Views and pictures come from the open tools
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -threads $(THREADS)
