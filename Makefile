@@ -844,10 +844,11 @@ METAL_PATCH := $(METAL_DIR)/patch/patch.tcl
 .PHONY: metal-patch
 metal-patch: $(METAL_PATCH)
 
-$(METAL_PATCH): $(METAL_NETLIST) $(FRAMES_NETLIST) $(SPARE_DB) flow/metal_patch.py flow/frames_patch.py
-	@mkdir -p $(@D)
+$(METAL_PATCH): $(METAL_NETLIST) $(FRAMES_NETLIST) $(SPARE_DB) flow/metal_patch.py flow/frames_patch.py tools/tools.mk
+	@rm -rf $(@D)/mapping && mkdir -p $(@D)
 	python3 flow/metal_patch.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	    --original $(FRAMES_NETLIST) --patched $(METAL_NETLIST) --layout $(SPARE_LAYOUT)/cma.v --layout-def $(SPARE_LAYOUT)/cma.def \
+	    --map-command '$(SPARE_MAP_COMMAND)' --prove-command '$(COMBINATIONAL_PROVE_COMMAND)' \
 	    --work $(@D)/mapping --out $@.new --report $(@D)/patch.txt
 	@mv $@.new $@
 
@@ -932,7 +933,8 @@ check-spares-fault: $(SPARE_DB)
 # Masked proof of one revision against another by register correspondence in mode func: every
 # paired register's next state and every output but scan_out equal, the read data compared
 # only where the held address is not masked
-PROOF_RUN = python3 tests/masked_proof.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+PROOF_RUN = python3 tests/masked_proof.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    --prove-command '$(MASKED_PROVE_COMMAND)'
 
 # Own checks of revision 0x434D4103: the spares used and left against the base, the masked
 # proof against the base, and the scan, four-state and insertion-delay checks
@@ -1155,9 +1157,10 @@ signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal
 # its netlist, the early sign-off of its layout, the floorplan check and the kit update's check, each
 # with its bad input; the count names the steps that ran, and the first failure stops the run
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS := signoff-ci signoff-ci-frames place equiv early check-floorplan check-floorplan-fault check-kit check-kit-fault
+CI_STEPS := signoff-ci signoff-ci-frames signoff-ci-metal place equiv early check-floorplan check-floorplan-fault \
+    check-kit check-kit-fault
 
-.PHONY: signoff-ci signoff-ci-frames
+.PHONY: signoff-ci signoff-ci-frames signoff-ci-metal
 signoff-ci:
 	signoff run signoff/cma.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
@@ -1165,6 +1168,10 @@ signoff-ci:
 # The configuration's corners name the kit update's copies, which must exist to be read.
 signoff-ci-frames: frames-sources $(KIT_STAMP)
 	signoff run signoff/cma_frames.toml -j $(THREADS) --only design,bench,coverage --out build/signoff/ci_frames
+
+# The same for revision 0x434D4103, whose patches apply on top of the frame counter's
+signoff-ci-metal: metal-sources $(KIT_STAMP)
+	signoff run signoff/cma_metal.toml -j $(THREADS) --only design,bench,coverage --out build/signoff/ci_metal
 
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

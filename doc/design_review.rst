@@ -6,7 +6,9 @@ and the specification alone. Concrete cases were worked through it, and each
 fault was reported with a failing case. Rows R1 to R7 come from the first
 review and rows S1 to S5 from a second one. Rows F1 to F5 come from the
 review of the frame counter, revision 0x434D4102, against the requirements and
-the plan, before design work. Each fix is part of the specification, and each
+the plan, before design work, and rows M1 and M2 from the review of release
+1.2, the spare cells and the metal-only revision 0x434D4103, on the same terms.
+Each fix is part of the specification, and each
 row names the test or run that covers it. Later work that changes the
 architecture is reviewed in the same way.
 
@@ -202,6 +204,32 @@ architecture is reviewed in the same way.
      - The new flops are spread over the tails of the seven clk chains, about
        five on each.
      - Scan shift check on the ECO layout (``make own-checks-frames``).
+   * - M1
+     - PENDING as a 22-bit compare of the staged and active region and window
+       needs 22 XOR-type gates. With one xnor2 in each spare island they spread
+       up to 0.8 mm from the register block. At ss under the update an
+       xnor2_1 drives about 12 fF and a sdfrtp_1 Q about 37 fF within the
+       0.5 ns transition, so a 600 um net (about 120 fF) fails, and the
+       metal-only rule leaves no buffer or resize to repair it.
+     - high
+     - PENDING is ``region_change | (staged_window != active_window)``, since
+       ``region_change`` already equals the region compare in every cycle,
+       which leaves a 10-bit compare. The spares have a dense west group along
+       the register file's row, an XOR may also be built from a mux2 and an
+       inverter, a nor2 and an a21oi, or a nand2 and an o21ai, and the group was
+       sized by a trial mapping with a slew and load estimate.
+     - The trial and final estimates in runs r13 and r14, and the electrical
+       and slack checks of ``signoff run`` on ``cma_metal``.
+   * - M2
+     - The first spare inventory contradicted itself: an island of 17 cells
+       was called about twelve, and a 200 um grid over the band gave about
+       1,330 cells (4.4%) against 450 (1.5%).
+     - One inventory, derived from the trial mapping, given once as a table in
+       the specification (section Spare cells) with the islands' kinds,
+       places and counts.
+     - ``make check-spares`` on ``cma_spare``, which compares the layout with
+       that table and prints each island's distance from the register file and
+       the readout.
 
 The first review also corrected the pin description of the macros: csb1 lies on
 the right side and addr1[8:7] on the bottom edge.

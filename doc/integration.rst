@@ -12,18 +12,22 @@ logic: the frozen design, and the ECO that absorbs the kit update. Use the ECO
 with the updated kit and the frozen design with the installed kit. A third
 database, the frame counter, is revision 0x434D4102 of the block, built on the
 ECO with the updated kit; it has the same outline and pins and adds the
-register FRAMES (see the section Frame counter below). Figures that
+register FRAMES (see the section Frame counter below). The tape-out base is
+the frame counter's database with 500 spare cells in its free rows, and a
+fifth database, revision 0x434D4103, is a metal-only change on that base (see
+the section Tape-out base and metal-only changes). Figures that
 rest on the SRAM macros are estimates, because the kit gives only a typical
 timing model and no characterized power for them.
 
 Views
 -----
 
-``make views`` builds every view of the three databases from a checkout, after
-``make``, ``make eco`` and ``make eco-frames`` have built the layouts. The views
-of the frozen design are in ``build/cma/views/frozen``, those of the ECO in
-``build/cma/views/eco`` and those of the frame counter in
-``build/cma/views/frames``, with the same file names.
+``make views`` builds every view of the five databases from a checkout, after
+``make``, ``make eco``, ``make eco-frames``, ``make spare`` and ``make
+eco-metal`` have built the layouts. The views of the frozen design are in
+``build/cma/views/frozen``, and those of the ECO, the frame counter, the
+tape-out base and revision 0x434D4103 in ``eco``, ``frames``, ``spare`` and
+``metal`` beside it, with the same file names.
 
 =========================  ==========================================================================
 File                       Contents
@@ -42,8 +46,8 @@ File                       Contents
 
 The corners are ss_100C_1v60 (slow, maximum RC), tt_025C_1v80 (typical,
 nominal RC) and ff_n40C_1v95 (fast, minimum RC). The ECO's timing models and
-SPEF use the kit update's Liberty and extraction rules, as do the frame
-counter's, and the frozen design's use those of the installed kit.
+SPEF use the kit update's Liberty and extraction rules, as do those of the
+three later databases, and the frozen design's use those of the installed kit.
 
 Each timing model was written in a session with its corner alone loaded, from
 the functional constraints without the drivers on the ports, so that your
@@ -207,7 +211,9 @@ operation the chip must hold scan_en and test_mode low. The chains use mux
 flops, none inverts, and the clock gates pass the clock whenever scan_en is
 high. The ECO changes neither the chains nor their lengths. The frame counter
 adds 34 flops at the tails of chains 0 to 6, so its chains 0, 1 and 3 to 6
-hold 637 flops, chain 2 holds 636 and chain 7 still 98.
+hold 637 flops, chain 2 holds 636 and chain 7 still 98. The tape-out base and
+revision 0x434D4103 keep these chains; their 20 spare flops are on no chain,
+with every input tied low.
 
 Kit update and ECO
 ------------------
@@ -240,4 +246,43 @@ and left every other cell in place except 3 that legalization moved next to
 new ones (1.42% in all). The new clock gate hangs on the trunk tap that feeds
 the register file's other gates, with two clock buffers below it, as the
 EXCESS counter's gate has buffers below it. Of the scan chains, only the lengths change, as given above.
+
+Tape-out base and metal-only changes
+------------------------------------
+
+Tape out ``cma_spare`` (views in ``build/cma/views/spare``) if you want to be
+able to fix the block later in the metal and via layers alone, or
+``cma_metal``, revision 0x434D4103, which has the same base layers. The base is
+the frame counter's routed layout with 500 spare cells (1.7% of its 30,187
+standard cells, tie cells included) in 43 islands: a west group along the register file's row, an
+east group beside the readout, and sparse islands on a 400 um grid over the
+rest of the band and the channels. The specification's section Spare cells
+gives the contents of each kind of island and the naming. Every spare input is
+tied low by its island's tie cell and every output is open, so the spares add
+no function, and the spare flops are on no scan chain. No cell of the frame
+counter's layout moved, and only the 43 tie nets were routed.
+
+A metal-only change is made as revision 0x434D4103 was:
+
+1. Write the RTL, model and testbench change as patches in a folder under
+   ``eco/``, on top of those already there, and let make apply them to a copy
+   (``make metal-sources`` for this revision).
+2. ``make metal-patch`` synthesizes the copy, finds the register inputs whose
+   function changed, and maps the new logic onto the spare types, each gate on
+   the nearest free spare of its type, with chains of spare buf_4 on long nets.
+   Its report (``build/cma/metal/patch/patch.txt``) lists the spares used and
+   the estimated load of every new net.
+3. ``make eco-metal`` connects the spares on the base's routed database and
+   routes again only the nets whose pins changed. It stops with an error if any
+   cell was added, removed, resized or moved.
+4. Sign it off with a configuration like ``signoff/cma_metal.toml``, whose
+   ``[frozen]`` table keeps the base layers, pins, pin order and outline, and
+   whose goal allows no changed cell, and run the own checks (``make
+   own-checks-metal``): the spares used and left against the base, the masked
+   proof against the base, scan shift, four-state outputs and insertion delay.
+
+Revision 0x434D4103 used 33 spares (10 xnor2, 3 nand4, 2 nor2, one a21oi,
+3 inverters and 14 buf_4, all in the west group) and rerouted 69 nets. Its
+ports, protocols, port budgets and scan chains are those of the frame
+counter.
 

@@ -7,7 +7,8 @@ region of interest and an arrival-time window, and adds a signed weight for each
 pair into a coincidence matrix of 16-bit counters. You read the matrix and the
 per-pixel singles over a stream port and set the block up over a register port.
 This document gives everything that is seen at the ports and registers. It
-describes revision 0x434D4102 of the block and says where revision 1.0 differs.
+describes revision 0x434D4103 of the block and says where revisions 0x434D4102
+and 1.0 differ.
 
 Ports
 -----
@@ -179,17 +180,18 @@ Registers
 
 Registers are 32 bits wide and are selected by ``reg_addr[15:2]``. Bits
 ``reg_addr[1:0]`` are ignored. An address that is not listed reads 0 and ignores
-writes. Bits that are not listed read 0. The table gives revision 0x434D4102.
-A block of revision 1.0 reads 0x434D4101 at ID and has no FRAMES register, so it
-reads 0 at 0x18 and ignores writes there. Read ID first if your software has to
-work with both revisions.
+writes. Bits that are not listed read 0. The table gives revision 0x434D4103.
+A block of revision 0x434D4102 or older reads 0 at STATUS bit 4. A block of
+revision 1.0 reads 0x434D4101 at ID and has no FRAMES register, so it reads 0
+at 0x18 and ignores writes there. Read ID first if your software has to work
+with several revisions.
 
 =======  ========  ======  ==============  ====================================================
 Address  Name      Access  Reset           Fields
 =======  ========  ======  ==============  ====================================================
-0x00     ID        R       0x434D4102      block identifier (0x434D4101 in revision 1.0)
+0x00     ID        R       0x434D4103      block identifier (0x434D4102, 0x434D4101 before)
 0x04     CTRL      R/W     0x00000000      [0] HOLD, [1] START (write 1 to start; reads 0)
-0x08     STATUS    R       0x0000000C      [0] BUSY, [1] HELD, [2] IDLE, [3] CLEARING
+0x08     STATUS    R       0x0000000C      [0] BUSY, [1] HELD, [2] IDLE, [3] CLEARING, [4] PENDING
 0x0C     REGION    R/W     0x00000000      [5:0] COL0, [13:8] ROW0
 0x10     WINDOW    R/W     0x000003FF      [9:0] WINDOW, in time LSBs
 0x14     EXCESS    R/W     0x00000000      dropped hits, saturating at 0xFFFFFFFF; a write clears
@@ -197,7 +199,18 @@ Address  Name      Access  Reset           Fields
 =======  ========  ======  ==============  ====================================================
 
 REGION and WINDOW read back the last value written, which may not be in effect
-yet. STATUS.CLEARING is high while the memories are being cleared after rst_n, so
+yet. STATUS.PENDING reads 1 while either differs from the value in effect, and
+falls when the marker that takes them into effect is processed. It is taken in
+the clk cycle in which the read is carried out: a write carried out in cycle t
+is seen by reads from cycle t+1 on, and a marker processed in cycle s puts the
+written values into effect for reads from cycle s+1 on. A write carried out in
+the cycle in which a marker is processed comes after that marker, which takes
+the values written before it into effect, so PENDING then stays 1 if the new
+value differs. Writing the value that is already in effect leaves PENDING at
+0. No marker is processed while STATUS.HELD is 1, so a value written while the
+link is held stays pending until the first marker after HOLD is cleared.
+PENDING is 0 after rst_n, and reg_rst_n alone leaves it as it is.
+STATUS.CLEARING is high while the memories are being cleared after rst_n, so
 STATUS reads 0x0000000C until the clearing ends and 0x00000004 when the block is
 then idle.
 A write to EXCESS clears it, and hits dropped in the cycle in which the write

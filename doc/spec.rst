@@ -678,14 +678,14 @@ SRAMs on a 400 um grid. The contents were sized by a trial mapping of revision
 =======  =======  =======  =======  ======  ======  =======  =======  =======  ======  =====  =====  ========  =======  ======  =====
 Kind     Islands  xnor2_1  nand2_1  nor2_1  mux2_1  a21oi_1  o21ai_1  nand4_1  nor4_1  inv_1  buf_4  sdfrtp_1  diode_2  conb_1  Cells
 =======  =======  =======  =======  ======  ======  =======  =======  =======  ======  =====  =====  ========  =======  ======  =====
-west     11       3        1        1       1       1        1        1        1       1      2      0         1        1       165
+west     11       3        1        1       1       1        1        1        1       1      3      0         1        1       176
 link     8        0        1        1       0       0        0        0        0       1      2      0         0        1       48
 east     4        2        2        2       1       1        1        1        1       1      1      0         0        1       56
 sparse   20       1        1        1       1       1        1        0        0       1      1      1         1        1       220
 =======  =======  =======  =======  ======  ======  =======  =======  =======  ======  =====  =====  ========  =======  ======  =====
 
-The counts are per island, and the 489 spares are 1.6% of the frame
-counter's 30,187 standard cells. Every spare is named
+The counts are per island, and the 500 spares, tie cells included, are 1.7%
+of the frame counter's 30,187 standard cells. Every spare is named
 ``spare_ISLAND_CELL_N`` and its tie cell ``spare_ISLAND_tie`` on the net
 ``spare_ISLAND_lo``, where the island's name starts with its kind's letter
 (w, l, e or s). The inventory check (``make check-spares``) compares the layout

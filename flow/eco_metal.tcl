@@ -136,7 +136,7 @@ proc report_new_nets {tag} {
                 report_slews -scenes func_slow -digits 3 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" >> $file
             }
         }
-        report_net -scene func_slow -digits 2 $name >> $file
+        report_net -scene func_slow -digits 4 $name >> $file
     }
     puts "eco_metal: $tag slew and load of the new nets in $file"
 }

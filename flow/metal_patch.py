@@ -2,8 +2,8 @@
 
 import argparse
 import math
-import os
 import re
+import shutil
 import subprocess
 import sys
 from collections import defaultdict
@@ -21,7 +21,8 @@ PREFIX = "sky130_fd_sc_hd__"
 
 # Wire estimate for the slew check before routing
 # 0.3 fF/um is what global routing estimated for the trial's long nets under the update; a long
-# net gets a spare buffer once its load passes what its driver takes within 0.45 ns at ss.
+# net gets a spare buffer once its load passes what its driver takes within 0.45 ns at ss, on
+# the slower edge of its slowest arc with 0.3 ns at the input.
 WIRE_FF_PER_UM = 0.3
 TAP_DISTANCE = 40
 
@@ -48,21 +49,27 @@ def liberty_subset(text, cells):
 
 
 def max_load(text, cell, pin, slew_ns):
-    """Load in fF at which the output transition reaches slew_ns, for an input slew of 0.2 ns"""
+    """Load in fF at which the slower output transition of any arc reaches slew_ns, at 0.3 ns in"""
     body = re.search(r'\n\s*cell\s*\(\s*"?' + cell + r'"?\s*\)\s*\{(.*?)\n\s*cell\s*\(', text, re.S).group(1)
-    pin_body = body[body.index(f'pin ("{pin}")') if f'pin ("{pin}")' in body else body.index(f"pin ({pin})"):]
-    table = re.search(r"rise_transition\s*\(\s*\"?\w+\"?\s*\)\s*\{(.*?)\}", pin_body, re.S).group(1)
-    index_1 = [float(value) for value in re.search(r'index_1\s*\(\s*"([^"]*)"', table).group(1).split(",")]
-    index_2 = [float(value) for value in re.search(r'index_2\s*\(\s*"([^"]*)"', table).group(1).split(",")]
-    rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', table.split("values", 1)[1])]
-    row = min(range(len(index_1)), key=lambda position: abs(index_1[position] - 0.2))
-    values = rows[row]
-    for position in range(1, len(values)):
-        if values[position] >= slew_ns:
-            low, high = values[position - 1], values[position]
-            fraction = (slew_ns - low) / (high - low)
-            return 1000 * (index_2[position - 1] + fraction * (index_2[position] - index_2[position - 1]))
-    return 1000 * index_2[-1]
+    pin_body = re.split(r'\n\s*pin\s*\(', body[re.search(r'\bpin\s*\(\s*"?' + pin + r'"?\s*\)', body).end():])[0]
+    loads = []
+    for table in re.findall(r"(?:rise|fall)_transition\s*\(\s*\"?\w+\"?\s*\)\s*\{(.*?)\}", pin_body, re.S):
+        index_1 = [float(value) for value in re.search(r'index_1\s*\(\s*"([^"]*)"', table).group(1).split(",")]
+        index_2 = [float(value) for value in re.search(r'index_2\s*\(\s*"([^"]*)"', table).group(1).split(",")]
+        rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', table.split("values", 1)[1])]
+        row = min(range(len(index_1)), key=lambda position: abs(index_1[position] - 0.3))
+        values = rows[row]
+        load = index_2[-1]
+        for position in range(1, len(values)):
+            if values[position] >= slew_ns:
+                low, high = values[position - 1], values[position]
+                fraction = (slew_ns - low) / (high - low)
+                load = index_2[position - 1] + fraction * (index_2[position] - index_2[position - 1])
+                break
+        loads.append(1000 * load)
+    if not loads:
+        raise SystemExit(f"metal_patch: no transition table for {cell}/{pin}")
+    return min(loads)
 
 
 def verilog_function(liberty_text, master, pin, operand):
@@ -110,10 +117,35 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the mapping")
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--map-command", required=True,
+                        help="synthesis command with {top}, {lib}, {source} and {out} to fill in")
+    parser.add_argument("--prove-command", required=True,
+                        help="equivalence command with {golden}, {candidate}, {top}, {top2} and {lib} to fill in")
     args = parser.parse_args()
-    work = Path(args.work)
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     liberty_text = Path(args.liberty).read_text()
+
+    # Write the spare types' library: every spare counts as one cell, so the mapper spends spares
+    # rather than area; the buffer is there because the mapper needs one, and costs ten
+    subset = liberty_subset(liberty_text, {PREFIX + cell for cell in MAPPED_TYPES + [BUFFER_TYPE]})
+    subset = re.sub(r"(\n\s*area\s*:\s*)[\d.]+", r"\g<1>1.0", subset)
+    subset = re.sub(r'(cell\s*\(\s*"?' + PREFIX + BUFFER_TYPE + r'"?\s*\)\s*\{.*?\barea\s*:\s*)1\.0', r"\g<1>10.0", subset, flags=re.S)
+    spare_library = work / "spare_types.lib"
+    spare_library.write_text(subset)
+
+    def equal(golden, golden_top, candidate, candidate_top, tag):
+        """Prove two modules equal, in a folder of its own"""
+        folder = work / "proofs" / tag
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
+        command = args.prove_command.format(golden=golden, candidate=candidate, top=golden_top,
+                                            top2=candidate_top, lib=spare_library)
+        result = subprocess.run(command, shell=True, cwd=folder, capture_output=True, text=True)
+        (folder / "output.log").write_text(result.stdout + result.stderr)
+        if result.returncode not in (0, 1):
+            raise SystemExit(f"metal_patch: the equivalence run {tag} gave no answer (exit {result.returncode}); see {folder}")
+        return result.returncode == 0
 
     # Read the netlists and simulate them on shared random leaves
     print("metal_patch: reading the Liberty and the netlists")
@@ -242,16 +274,14 @@ def main():
         term_lines, term_wire, term_leaves = cone_verilog(patched, liberty_text, net, "t", leaf_name)
         leaves = sorted({leaf_name(key) for key in new_leaves | old_leaves | term_leaves})
         term = f"~{term_wire}" if inverted else term_wire
-        lines = [f"module rectified ({', '.join(leaves)}, same);"] + [f"  input {leaf};" for leaf in leaves]
-        lines += ["  output same;"] + new_lines + old_lines + term_lines
-        lines.append(f"  assign same = {new_wire} == ({old_wire} {'|' if operation == 'or' else '&'} {term});")
-        lines.append("endmodule")
-        path = work / "rectified.v"
-        path.write_text("\n".join(lines) + "\n")
-        result = subprocess.run(["yosys", "-q", "-l", str(work / "rectified.log"), "-p",
-                                 f"read_verilog {path}; proc; flatten; sat -verify -prove same 1 rectified"],
-                                capture_output=True, text=True, env={**os.environ, "TMPDIR": "/tmp"})
-        return result.returncode == 0
+        header = [f"  input {leaf};" for leaf in leaves] + ["  output value;"]
+        new_module = [f"module new_function ({', '.join(leaves)}, value);"] + header + new_lines
+        new_module += [f"  assign value = {new_wire};", "endmodule"]
+        old_module = [f"module rectified ({', '.join(leaves)}, value);"] + header + old_lines + term_lines
+        old_module += [f"  assign value = {old_wire} {'|' if operation == 'or' else '&'} {term};", "endmodule"]
+        (work / "new_function.v").write_text("\n".join(new_module) + "\n")
+        (work / "rectified.v").write_text("\n".join(old_module) + "\n")
+        return equal(work / "new_function.v", "new_function", work / "rectified.v", "rectified", "rectified")
 
     targets = {}
     for name, pin, index in changed_pins:
@@ -296,19 +326,11 @@ def main():
             lines.append(f"  assign out_{i} = {signal(target)};")
     lines.append("endmodule")
     (work / "patch.v").write_text("\n".join(lines) + "\n")
-    # Every spare counts as one cell, so the mapper spends spares rather than area; the buffer is
-    # there because the mapper needs one, and costs ten
-    subset = liberty_subset(liberty_text, {PREFIX + cell for cell in MAPPED_TYPES + [BUFFER_TYPE]})
-    subset = re.sub(r"(\n\s*area\s*:\s*)[\d.]+", r"\g<1>1.0", subset)
-    subset = re.sub(r'(cell\s*\(\s*"?' + PREFIX + BUFFER_TYPE + r'"?\s*\)\s*\{.*?\barea\s*:\s*)1\.0', r"\g<1>10.0", subset, flags=re.S)
-    (work / "spare_types.lib").write_text(subset)
-    script = (f"read_verilog {work}/patch.v; synth -top patch -flatten -noabc; "
-              f"abc -liberty {work}/spare_types.lib -script +strash;&get,-n;&dch,-f;&nf,-a;&put; opt_clean -purge; "
-              f"write_verilog -noattr -noexpr {work}/mapped.v; stat")
-    result = subprocess.run(["yosys", "-q", "-l", str(work / "map.log"), "-p", script], capture_output=True, text=True,
-                            env={**os.environ, "TMPDIR": "/tmp"})
+    command = args.map_command.format(top="patch", lib=spare_library, source=work / "patch.v", out=work / "mapped.v")
+    result = subprocess.run(command, shell=True, capture_output=True, text=True)
+    (work / "map.log").write_text(result.stdout + result.stderr)
     if result.returncode:
-        raise SystemExit(f"metal_patch: mapping failed:\n{result.stderr[-2000:]}")
+        raise SystemExit(f"metal_patch: mapping failed; see {work}/map.log")
 
     # Read the mapped gates back
     mapped = common.Netlist(str(work / "mapped.v"), cells)
@@ -448,16 +470,11 @@ def main():
         lines += [f"  output out_{i};" for i in range(len(target_list))]
         lines += [f"  wire {name};" for name in wires.values()]
         (work / f"{tag}.v").write_text("\n".join(lines + body + ["endmodule"]) + "\n")
-        script = (f"read_liberty {work}/spare_types.lib; read_verilog {work}/patch.v {work}/{tag}.v; "
-                  f"hierarchy -check; flatten; miter -equiv -flatten -make_assert patch wired miter; "
-                  f"hierarchy -top miter; sat -verify -prove-asserts -enable_undef miter")
-        result = subprocess.run(["yosys", "-q", "-l", str(work / f"{tag}.log"), "-p", script], capture_output=True,
-                                text=True, env={**os.environ, "TMPDIR": "/tmp"})
-        return result.returncode == 0
+        return equal(work / "patch.v", "patch", work / f"{tag}.v", "wired", tag)
 
     reference = evaluate()
     if not prove("mapped"):
-        raise SystemExit(f"metal_patch: the mapped gates differ from the patched logic; see {work}/mapped.log")
+        raise SystemExit(f"metal_patch: the mapped gates differ from the patched logic; see {work}/proofs/mapped")
     for gate in sorted(gate_pins):
         assigned[gate] = choose(gate)
 
@@ -622,13 +639,8 @@ def main():
     lines += [f"  output {name};" for name in outputs.values()]
     lines += [f"  wire {name};" for name in wires.values()]
     (work / "wired.v").write_text("\n".join(lines + body + ["endmodule"]) + "\n")
-    script = (f"read_liberty {work}/spare_types.lib; read_verilog {work}/patch.v {work}/wired.v; "
-              f"hierarchy -check; flatten; miter -equiv -flatten -make_assert patch wired miter; "
-              f"hierarchy -top miter; sat -verify -prove-asserts -enable_undef miter")
-    result = subprocess.run(["yosys", "-q", "-l", str(work / "prove.log"), "-p", script], capture_output=True, text=True,
-                            env={**os.environ, "TMPDIR": "/tmp"})
-    if result.returncode:
-        raise SystemExit(f"metal_patch: the wired spares differ from the patched logic; see {work}/prove.log")
+    if not equal(work / "patch.v", "patch", work / "wired.v", "wired", "wired"):
+        raise SystemExit(f"metal_patch: the wired spares differ from the patched logic; see {work}/proofs/wired")
     print("metal_patch: the wired spares are proved equal to the patched synthesis's logic")
 
     # Report the spares used and the estimates

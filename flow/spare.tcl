@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # and the west row's link islands give its long nets buffers every 50 um; the sparse islands give
 # any other fix a few gates, a scan flop with reset and a diode.
 set kinds [dict create \
-    west {xnor2_1 3 nand2_1 1 nor2_1 1 mux2_1 1 a21oi_1 1 o21ai_1 1 nand4_1 1 nor4_1 1 inv_1 1 buf_4 2 diode_2 1} \
+    west {xnor2_1 3 nand2_1 1 nor2_1 1 mux2_1 1 a21oi_1 1 o21ai_1 1 nand4_1 1 nor4_1 1 inv_1 1 buf_4 3 diode_2 1} \
     link {buf_4 2 inv_1 1 nand2_1 1 nor2_1 1} \
     east {xnor2_1 2 nand2_1 2 nor2_1 2 mux2_1 1 a21oi_1 1 o21ai_1 1 nand4_1 1 nor4_1 1 inv_1 1 buf_4 1} \
     sparse {nand2_1 1 nor2_1 1 inv_1 1 xnor2_1 1 mux2_1 1 a21oi_1 1 o21ai_1 1 buf_4 1 sdfrtp_1 1 diode_2 1}]
@@ -26,6 +26,8 @@ set kinds [dict create \
 # read multiplexer at x 175 um to the six window registers that the pair generator pulled east to
 # x 1.2 mm. A trial mapping of PENDING put its compares at both ends of that row, 0.5 mm apart,
 # and a buf_4 drives only about 350 um there at ss under the update, so the row is covered whole.
+# Each west island has three buf_4, since the window registers' end of the row needed five for
+# the long nets' first stages and for taps on the flops' outputs.
 # East: beside the readout's cells (x 2.3 to 2.6 mm, y 634 um). Sparse: a 400 um grid over the
 # band between the SRAM rows and in the channels between the SRAMs, away from the two groups.
 set islands {}

@@ -1,8 +1,10 @@
 """Masked register-correspondence proof"""
 
 import argparse
+import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -215,11 +217,10 @@ class Aig:
                 state[variable] = (state[left >> 1] ^ (left & 1)) & (state[right >> 1] ^ (right & 1))
         return state
 
-    def write_aiger(self, path, outputs):
-        """Write the cone of the outputs as binary AIGER; return the original variable of each input."""
-        # Collect the cone
+    def cone(self, literals):
+        """Inputs and and gates that the literals read, each in the order of the graph."""
         needed = bytearray(len(self.left))
-        stack = [literal >> 1 for literal in outputs]
+        stack = [literal >> 1 for literal in literals]
         while stack:
             variable = stack.pop()
             if variable == 0 or needed[variable]:
@@ -228,41 +229,58 @@ class Aig:
             if self.left[variable] is not None:
                 stack.append(self.left[variable] >> 1)
                 stack.append(self.right[variable] >> 1)
-
-        # Number inputs before gates
         inputs = [v for v in range(1, len(self.left)) if needed[v] and self.left[v] is None]
         gates = [v for v in range(1, len(self.left)) if needed[v] and self.left[v] is not None]
-        index = {0: 0}
-        for number, variable in enumerate(inputs + gates, start=1):
-            index[variable] = number
+        return inputs, gates
 
-        def renumber(literal):
-            return 2 * index[literal >> 1] + (literal & 1)
 
-        def encode(value):
-            data = bytearray()
-            while value >= 0x80:
-                data.append((value & 0x7F) | 0x80)
-                value >>= 7
-            data.append(value)
-            return data
+# Verilog of one side
 
-        # Encode the gates
-        body = bytearray()
+def port_name(text):
+    """Legible name of a graph input or a point, such as state.u_core.count[3]."""
+    return text.replace(" ", ".", 1)
+
+
+def escaped(text):
+    return "\\" + text + " "
+
+
+def write_side(path, module, aig, input_names, inputs, outputs):
+    """Write one side's points as a module of and gates; each output is (name, literal, condition)."""
+    conditions = []
+    for _, _, condition in outputs:
+        if condition != TRUE and condition not in conditions:
+            conditions.append(condition)
+    _, gates = aig.cone([literal for _, literal, _ in outputs] + conditions)
+    masks = {condition: "masked" if k == 0 else f"masked_{k}" for k, condition in enumerate(conditions)}
+
+    def expression(literal):
+        if literal in (FALSE, TRUE):
+            return f"1'b{literal}"
+        variable = literal >> 1
+        text = escaped(input_names[variable]) if aig.left[variable] is None else f"n{variable}"
+        return "~" + text if literal & 1 else text
+
+    with open(path, "w") as handle:
+        handle.write(f"// {module} side of the open points\n")
+        ports = [escaped(input_names[variable]) for variable in inputs] + [escaped(name) for name, _, _ in outputs]
+        handle.write(f"module {module} (\n  " + ",\n  ".join(ports) + ");\n")
+        handle.writelines(f"  input {escaped(input_names[variable])};\n" for variable in inputs)
+        handle.writelines(f"  output {escaped(name)};\n" for name, _, _ in outputs)
+        handle.writelines(f"  wire n{variable};\n" for variable in gates)
+        handle.writelines(f"  wire {name};\n" for name in masks.values())
         for variable in gates:
-            lhs = 2 * index[variable]
-            first, second = renumber(self.left[variable]), renumber(self.right[variable])
-            if first < second:
-                first, second = second, first
-            body += encode(lhs - first) + encode(first - second)
-        with open(path, "wb") as handle:
-            handle.write(f"aig {len(inputs) + len(gates)} {len(inputs)} 0 {len(outputs)} {len(gates)}\n".encode())
-            handle.write("".join(f"{renumber(literal)}\n" for literal in outputs).encode())
-            handle.write(body)
-            handle.write("".join(f"i{k} v{k}\n" for k in range(len(inputs))).encode())
-            handle.write("".join(f"o{k} p{k}\n" for k in range(len(outputs))).encode())
-            handle.write(b"c\n")
-        return inputs, len(gates)
+            handle.write(f"  assign n{variable} = {expression(aig.left[variable])} & "
+                         f"{expression(aig.right[variable])};\n")
+        for condition, name in masks.items():
+            handle.write(f"  assign {name} = {expression(condition ^ 1)};\n")
+        for name, literal, condition in outputs:
+            value = expression(literal)
+            if condition != TRUE:
+                value = f"{masks[condition]} ? 1'b0 : {value}"
+            handle.write(f"  assign {escaped(name)} = {value};\n")
+        handle.write("endmodule\n")
+    return len(gates)
 
 
 # Liberty
@@ -1020,60 +1038,91 @@ def mask_condition(statement, flops, options):
 
 # Proof
 
-def prove(aig, points, work, label, timeout):
-    """Prove every point's miter false; return (status, failing points, structural count, sent count)."""
-    for suffix in ("aig", "cex", "abc.log"):
-        stale = os.path.join(work, f"{label}.{suffix}")
-        if os.path.exists(stale):
-            os.remove(stale)
+def prove_command(options, golden, candidate, report):
+    """The prover's command with the placeholders filled in."""
+    fields = {"golden": golden, "candidate": candidate, "top": "reference", "top2": "revised",
+              "report": report, "timeout": str(options.timeout)}
+    try:
+        return shlex.split(options.prove_command.format_map({k: shlex.quote(v) for k, v in fields.items()}))
+    except (KeyError, IndexError, ValueError) as error:
+        raise CheckError(f"--prove-command: cannot fill in {error}") from None
 
+
+def prove(aig, points, work, label, options):
+    """Prove every point's miter false; return (status, failing points or reason, structural count, sent count)."""
     # Drop points equal by structure
-    miters = []
-    for name, reference, revised, condition in points:
-        miters.append((name, aig.conjoin(condition, aig.exclusive(reference, revised))))
-    open_points = [(name, literal) for name, literal in miters if literal != FALSE]
+    miters = [(name, reference, revised, condition, aig.conjoin(condition, aig.exclusive(reference, revised)))
+              for name, reference, revised, condition in points]
+    open_points = [miter for miter in miters if miter[4] != FALSE]
     structural = len(points) - len(open_points)
+    sent = len(open_points)
     if not open_points:
         return "proved", [], structural, 0
 
-    # Put the disjunction of all miters first, so that an answer about the first output covers every point
-    outputs = [literal for _, literal in open_points]
-    union = FALSE
-    for literal in outputs:
-        union = aig.disjoin(union, literal)
-    path = os.path.join(work, f"{label}.aig")
-    inputs, gates = aig.write_aiger(path, [union] + outputs)
-    progress(f"{label}: {len(open_points)} points to ABC, {len(inputs)} inputs, {gates} and gates, {path}")
+    # Lay out the folder, with the modules one folder away from the run
+    folder = os.path.realpath(os.path.join(work, label))
+    sources = os.path.join(folder, "in")
+    run_folder = os.path.join(folder, "run")
+    golden = os.path.join(sources, "reference.v")
+    candidate = os.path.join(sources, "revised.v")
+    report_path = os.path.join(run_folder, "report.json")
+    log_path = os.path.join(folder, "prove.log")
+    os.makedirs(sources, exist_ok=True)
+    os.makedirs(run_folder, exist_ok=True)
+    for stale in (golden, candidate, report_path, log_path):
+        if os.path.exists(stale):
+            os.remove(stale)
 
-    # Run ABC
-    counterexample_path = os.path.join(work, f"{label}.cex")
-    script = f"read_aiger {path}; print_stats; iprove; write_cex -n {counterexample_path}"
-    log_path = os.path.join(work, f"{label}.abc.log")
+    # Write both sides over the same inputs
+    input_names = {literal >> 1: port_name(name) for name, literal in aig.inputs.items()}
+    inputs, _ = aig.cone([literal for point in open_points for literal in point[1:4]])
+    gates = 0
+    for path, module, side in ((golden, "reference", 1), (candidate, "revised", 2)):
+        outputs = [(port_name(point[0]), point[side], point[3]) for point in open_points]
+        gates += write_side(path, module, aig, input_names, inputs, outputs)
+    progress(f"{label}: {sent} points to prove, {len(inputs)} inputs, {gates} and gates, {sources}")
+
+    # Run the prover
+    command = prove_command(options, golden, candidate, report_path)
+    progress(f"{label}: {' '.join(command)}")
+
+    # Leave the prover a minute past the budget that the command may pass it
     with open(log_path, "w") as log:
         try:
-            subprocess.run(["yosys-abc", "-c", script], stdout=log, stderr=subprocess.STDOUT,
-                           timeout=timeout, check=False)
+            completed = subprocess.run(command, cwd=run_folder, stdout=log, stderr=subprocess.STDOUT,
+                                       timeout=options.timeout + 60, check=False)
         except subprocess.TimeoutExpired:
-            return "undecided", [f"ABC did not finish in {timeout} s"], structural, len(open_points)
-    with open(log_path) as handle:
-        text = handle.read()
-    if re.search(r"^UNSATISFIABLE", text, re.M):
-        return "proved", [], structural, len(open_points)
-    if not re.search(r"^SATISFIABLE", text, re.M):
-        return "undecided", [f"ABC gave no answer, see {log_path}"], structural, len(open_points)
+            return "undecided", [f"the prover did not finish in {options.timeout + 60} s"], structural, sent
+    code = completed.returncode
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+        comparison = report["comparison"]
+        compared = comparison["compare_points_compared"]
+        differences = comparison["differences"]
+    except (OSError, ValueError, KeyError, TypeError):
+        return "undecided", [f"the prover exited with {code} and left no report, see {log_path}"], structural, sent
+    if code not in (0, 1):
+        return "undecided", [f"the prover exited with {code}, see {log_path}"], structural, sent
 
-    # Name the points that the counterexample separates
-    values = {}
-    with open(counterexample_path) as handle:
-        for line in handle:
-            match = re.match(r"^v(\d+)@0=([01])", line.strip())
-            if match:
-                values[inputs[int(match.group(1))]] = int(match.group(2))
-    state = aig.simulate(values)
-    failing = [name for name, literal in open_points if state[literal >> 1] ^ (literal & 1)]
+    # A pass counts only if every point written was compared
+    if code == 0:
+        if compared != sent:
+            reason = f"the prover compared {compared} of {sent} points, see {report_path}"
+            return "undecided", [reason], structural, sent
+        return "proved", [], structural, sent
+
+    # Name the points that the reported witnesses separate in the graph
+    # A witness may leave out inputs that do not matter to its point; they are taken as 0.
+    failing = set()
+    for difference in differences:
+        witness = difference.get("witness") or {}
+        state = aig.simulate({variable: 1 if witness.get(input_names[variable]) == 1 else 0 for variable in inputs})
+        failing.update(name for name, _, _, _, miter in open_points if state[miter >> 1] ^ (miter & 1))
     if not failing:
-        return "undecided", ["ABC's counterexample shows no difference"], structural, len(open_points)
-    return "disproved", failing, structural, len(open_points)
+        reason = f"the prover reports a difference that no witness shows in the graph, see {report_path}"
+        return "undecided", [reason], structural, sent
+    return "disproved", [point[0] for point in open_points if point[0] in failing], structural, sent
 
 
 def taint_closure(statement, seed, flop_points, macro_points, outputs):
@@ -1119,7 +1168,11 @@ def main():
     parser.add_argument("--held-address", default="u_registers.u_port.held_addr[15:2]")
     parser.add_argument("--constant", action="append", default=["scan_en=0", "test_mode=0"])
     parser.add_argument("--skip-outputs", default="scan_out*")
-    parser.add_argument("--timeout", type=int, default=600, help="seconds for each ABC run")
+    parser.add_argument("--prove-command", required=True,
+                        help="command that proves two combinational modules equivalent, exiting 0 when they are "
+                             "and 1 when they differ, with {golden}, {candidate}, {top}, {top2}, {report} "
+                             "and {timeout} filled in")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each proof")
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
     start = time.time()
@@ -1158,6 +1211,7 @@ def run(options, start):
             raise CheckError(f"the masked address {text} does not fit in {prefix}[{msb}:{lsb}]")
         options.mask_words.append(address >> lsb)
     skipped = [glob_pattern(options.skip_outputs)]
+    prove_command(options, "reference.v", "revised.v", "report.json")
 
     # Read the inputs
     library = read_liberty(options.liberty)
@@ -1226,9 +1280,9 @@ def run(options, start):
     # Prove both
     results = {}
     for label, aig, points in (("A", statement.aig, points_a), ("B", statement_b.aig, points_b)):
-        results[label] = prove(aig, points, options.work, label, options.timeout)
+        results[label] = prove(aig, points, options.work, label, options)
         verdict, failing, structural, sent = results[label]
-        progress(f"{label}: {verdict}, {structural} points equal by structure, {sent} sent to ABC "
+        progress(f"{label}: {verdict}, {structural} points equal by structure, {sent} sent to the prover "
                  f"({time.time() - start:.1f} s)")
 
     # Report
