@@ -883,7 +883,24 @@ $(METAL_GDS): $(METAL_DB) flow/gds.py | $(LOGS)
 $(METAL_LAYOUT)/cma.png: $(METAL_GDS) flow/picture.tcl | $(LOGS)
 	IMAGE=$@ DEF_FILE=$(METAL_LAYOUT)/cma.def $(VIEWER_RUN) -log $(LOGS)/picture_metal.log flow/picture.tcl > /dev/null
 
-eco-metal-finish: $(METAL_GDS) $(METAL_LAYOUT)/cma.png
+# Pictures of the spares and the new nets, whole and along the west row
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(METAL_LAYOUT)/spares.png: $(METAL_DB) flow/picture_spares.py
+	$(PICTURE_PYTHON) flow/picture_spares.py $(METAL_LAYOUT)/cma.def $@
+
+$(METAL_LAYOUT)/spares_west.png: $(METAL_DB) flow/picture_spares.py
+	$(PICTURE_PYTHON) flow/picture_spares.py $(METAL_LAYOUT)/cma.def $@ --window 50 420 1300 680
+
+eco-metal-finish: $(METAL_GDS) $(METAL_LAYOUT)/cma.png $(METAL_LAYOUT)/spares.png $(METAL_LAYOUT)/spares_west.png
+
+runs/metal.png: $(METAL_LAYOUT)/cma.png
+	convert $< -resize 50% $@
+
+runs/metal_spares.png: $(METAL_LAYOUT)/spares.png
+	cp $< $@
+
+runs/metal_spares_west.png: $(METAL_LAYOUT)/spares_west.png
+	cp $< $@
 
 # Own checks of the tape-out base: the spare inventory against the specification's table, and
 # the scan, four-state and insertion-delay checks on its layout with the updated kit

@@ -673,7 +673,7 @@ generator pulled east, at x 1175 and 1225 um. Link islands at x 775 to
 1125 um hold buffers for the long nets between the last two. The east group lies beside the
 readout. Sparse islands cover the rest of the band and the channels between the
 SRAMs on a 400 um grid. The contents were sized by a trial mapping of revision
-0x434D4103 onto a draft inventory (see the run records).
+0x434D4103 onto a draft inventory (run r13).
 
 =======  =======  =======  =======  ======  ======  =======  =======  =======  ======  =====  =====  ========  =======  ======  =====
 Kind     Islands  xnor2_1  nand2_1  nor2_1  mux2_1  a21oi_1  o21ai_1  nand4_1  nor4_1  inv_1  buf_4  sdfrtp_1  diode_2  conb_1  Cells
@@ -718,6 +718,34 @@ inputs off their tie nets, connects them, and routes again only the nets whose
 pins changed, on met1 to met4. Antenna faults are bridged to a higher layer or
 given a spare diode, never a new diode. No cell is added, removed, resized or
 moved, and the filler, the taps and the unused spares stay as they are.
+
+Both levels are signed off against the same locked limits as the frame
+counter, under the updated kit, with these targets of their own:
+
+==================================  ==============================================
+Item                                Target
+==================================  ==============================================
+``cma_spare``: cells of the frame   logic and place of every cell unchanged, the
+counter's layout                    spares excepted by name; netlist equal to the
+                                    frame counter's synthesis
+``cma_spare``: inventory            as the table above, every spare input on its
+                                    island's tie net, no spare output connected
+``cma_metal``: base layers          every cell, fill included, with its master,
+                                    place and orientation; no cell added, removed,
+                                    resized or moved
+``cma_metal``: logic                equal to the synthesis of the patched RTL; in
+                                    mode func every register paired with
+                                    ``cma_spare`` and every output but scan_out
+                                    equal to it, except on reads of 0x00 and 0x08
+both: outline, pins, pin order      unchanged
+both: scan, outputs after reset     every chain shifts, no unknown control output
+both: insertion delay, port skew    3.5 ns at every corner, 0.5 ns
+==================================  ==============================================
+
+The own checks are ``make own-checks-spare`` (inventory, scan shift, four-state
+outputs, insertion delay) and ``make own-checks-metal`` (the spares used and
+left, the masked proof against ``cma_spare``, scan shift, four-state outputs,
+insertion delay).
 
 Rules settled in the design review
 ----------------------------------
