@@ -254,8 +254,9 @@ Tape out ``cma_spare`` (views in ``build/cma/views/spare``) if you want to be
 able to fix the block later in the metal and via layers alone, or
 ``cma_metal``, revision 0x434D4103, which has the same base layers. The base is
 the frame counter's routed layout with 500 spare cells (1.7% of its 30,187
-standard cells, tie cells included) in 43 islands: a west group along the register file's row, an
-east group beside the readout, and sparse islands on a 400 um grid over the
+standard cells, tie cells included) in 43 islands: a west group along the
+register file's row, an east group beside the readout, and sparse islands on
+a 400 um grid over the
 rest of the band and the channels. The specification's section Spare cells
 gives the contents of each kind of island and the naming. Every spare input is
 tied low by its island's tie cell and every output is open, so the spares add
@@ -281,8 +282,13 @@ A metal-only change is made as revision 0x434D4103 was:
    own-checks-metal``): the spares used and left against the base, the masked
    proof against the base, scan shift, four-state outputs and insertion delay.
 
-Revision 0x434D4103 used 33 spares (10 xnor2, 3 nand4, 2 nor2, one a21oi,
-3 inverters and 14 buf_4, all in the west group) and rerouted 69 nets. Its
-ports, protocols, port budgets and scan chains are those of the frame
-counter.
+Revision 0x434D4103 used 36 spares (10 xnor2, 3 nand4, 2 nor2, one a21oi,
+3 inverters and 17 buf_4, all in the west group) and rerouted 72 nets; 421
+spares are left, 31 diodes and 20 flops among them. Neither the spares nor
+the change moved the timing that you see: both levels keep the frame
+counter's setup slack at ss (+0.234 ns), hold slack at ff (+0.091 ns),
+insertion delay (3.373 ns at ss), port-register skew (0.445 ns), power of the
+workload (119.5 mW) and IR drop (0.48% VDD, 0.46% VSS), within a millivolt and
+a few picoseconds (runs r13 and r14). The ports, protocols, port budgets and
+scan chains of both are those of the frame counter.
 
