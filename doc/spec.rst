@@ -705,19 +705,25 @@ a 10-bit compare, an OR tree and a term of the read multiplexer.
 The RTL, the testbench and its model change by patches in ``eco/metal`` on top
 of those of the frame counter (``make metal-sources``). ``flow/metal_patch.py``
 finds the register inputs whose function changed by comparing the syntheses of
-the two RTL copies, as for the frame counter, and realizes them from the nets
-of the base. The new gates are then mapped onto the spare types alone, every
-spare counted as one cell, and each is given the nearest free spare of its
-type, the west group first. The mapper groups the compares without knowing
-where their registers stand, so inputs of gates are swapped where the function
-stays the same and the wires get shorter, and each such swap is checked by
-simulation; the wired spares are then proved equal to the new logic. A net
-longer than its driver can take within 0.45 ns at ss is driven through a chain
-of spare buf_4. The layout script (``make eco-metal``) takes the used spares'
-inputs off their tie nets, connects them, and routes again only the nets whose
-pins changed, on met1 to met4. Antenna faults are bridged to a higher layer or
-given a spare diode, never a new diode. No cell is added, removed, resized or
-moved, and the filler, the taps and the unused spares stay as they are.
+the two RTL copies, as for the frame counter. Each keeps its old input where
+the new function only adds to it (old input OR a net of the new synthesis) or
+only takes from it (AND), which is found by simulation and proved by the
+equivalence checker; otherwise the input's cone is rebuilt from the new
+synthesis. The new gates are mapped onto the spare types alone by synthesis,
+every spare counted as one cell, and each is given the nearest free spare of
+its type, the west group first. The mapper groups the compares without knowing
+where their registers stand, so inputs of gates are swapped where that
+shortens the wires, each swap proved to keep the function. A net longer than
+its driver can take within 0.45 ns at ss is driven through a chain of spare
+buf_4, and a far branch of an existing net is tapped through a spare buf_4
+where that loads the net less. The wired spares are proved equal to the new
+logic. The layout script (``make eco-metal``) takes the used spares' inputs off
+their tie nets, connects them, and routes again only the nets whose pins
+changed, on met1 to met4. Antenna faults are bridged to a higher layer, never
+given a new diode; one that bridging leaves stops the script, to be given a
+spare diode in the patch. Revision 0x434D4103 had none. No cell is added,
+removed, resized or moved, and the filler, the taps and the unused spares stay
+as they are.
 
 Both levels are signed off against the same locked limits as the frame
 counter, under the updated kit, with these targets of their own:

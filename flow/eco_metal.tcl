@@ -168,6 +168,11 @@ if {$antennas > 0} {
     puts "eco_metal: $antennas antenna violations after bridging"
 }
 
+# Stop on a fault that bridging left: it needs a spare diode on the net, named in the patch
+if {$antennas > 0} {
+    error "eco_metal: $antennas antenna violations remain; give the nets in $stage_dir/antenna.rpt a spare diode"
+}
+
 # Count the changes: a metal-only change adds, removes, resizes and moves nothing
 set changed 0
 foreach inst [$block getInsts] {
