@@ -46,3 +46,34 @@ cma_frames,setup_slack_ns,0.234703
 cma_frames,synth_cells,19780
 cma_frames,timed_endpoints,20490
 cma_frames,wire_length_um,1.90624e+06
+cma_metal,base_cells_changed,0
+cma_metal,bench_updates_per_cycle,6.11
+cma_metal,cell_area_um2,308108
+cma_metal,core_area_um2,6.05223e+06
+cma_metal,die_area_um2,6.682e+06
+cma_metal,die_aspect_ratio,2
+cma_metal,excepted_endpoints,656
+cma_metal,exceptions,8
+cma_metal,hold_slack_ns,0.090679
+cma_metal,max_delays_ns,12.5
+cma_metal,period_ns,12.5
+cma_metal,power_mw,119.469
+cma_metal,setup_slack_ns,0.233929
+cma_metal,synth_cells,19769
+cma_metal,timed_endpoints,20490
+cma_metal,wire_length_um,1.91068e+06
+cma_spare,bench_updates_per_cycle,6.11
+cma_spare,cell_area_um2,308108
+cma_spare,core_area_um2,6.05223e+06
+cma_spare,die_area_um2,6.682e+06
+cma_spare,die_aspect_ratio,2
+cma_spare,excepted_endpoints,656
+cma_spare,exceptions,8
+cma_spare,hold_slack_ns,0.090763
+cma_spare,max_delays_ns,12.5
+cma_spare,period_ns,12.5
+cma_spare,power_mw,119.467
+cma_spare,setup_slack_ns,0.233682
+cma_spare,synth_cells,19780
+cma_spare,timed_endpoints,20490
+cma_spare,wire_length_um,1.90786e+06
