@@ -1145,12 +1145,13 @@ path-classes:
 	python3 flow/path_table.py $(foreach level,$(PATH_LEVELS),$(level)=$(PATHS_DIR)/$(level)) --out $(PATHS_DIR)/classes.rst
 
 # Sign-off: the five levels to GDS and their views, then the sign-off command on the frozen design,
-# the ECO, the frame counter, the tape-out base and the metal-only revision, all five side by side
-# on three cores each (a run peaks at a few GB), and the project's own checks; every failure is
-# reported before the target fails
+# the ECO, the frame counter, the tape-out base and the metal-only revision, three levels at a time
+# on five cores each, and the project's own checks; every failure is reported before the target fails
+# A sign-off run peaks near 7 GB with its DRC deck beside it at 3 to 4 GB, so five side by side ran
+# out of the 47 GB and lost two runs to the kernel; three fit.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 3
-SIGNOFF_PARALLEL ?= 5
+SIGNOFF_JOBS ?= 5
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_LEVELS := cma cma_eco cma_frames cma_spare cma_metal
 .PHONY: signoff
 signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal-sources views
