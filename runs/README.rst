@@ -22,6 +22,8 @@ r09   both levels from a clean clone              GDS          +0.239     0.000 
 r10   release run, both levels, release bars      GDS          +0.239     0.000      +0.100      0         0      197,338
 r11   frame counter, functional ECO, 6 trials     GDS          +0.235     0.000      +0.091      0         0      199,630
 r12   release run, three levels, release bars     GDS          +0.235     0.000      +0.091      0         0      199,630
+r13   tape-out base, 500 spares, 7 trials         GDS          +0.234     0.000      +0.091      0         0      199,630
+r14   revision 0x434D4103, metal-only ECO         GDS          +0.234     0.000      +0.091      0         0      199,414
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -37,11 +39,15 @@ frozen design's are those of r06, which r10 repeated. The area stays that of
 the synthesized netlist, which the ECO does not change. r11 is the frame
 counter (``signoff/cma_frames.toml``), with sign-off's figures of its last
 trial and the area of the patched copy's synthesis, and r12 gives the frame
-counter's figures.
+counter's figures. r13 is the tape-out base (``signoff/cma_spare.toml``),
+whose synthesized netlist is the frame counter's, and r14 revision 0x434D4103
+(``signoff/cma_metal.toml``) with the area of its patched copy's synthesis; the
+spares are not in the area column.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
-trial for ``cma_frames``, written by
+trial for ``cma_frames``, those of r13 for ``cma_spare`` and those of r14
+for ``cma_metal``, written by
 ``signoff run ... --record``; the sign-off command compares later runs with
 it.
 
@@ -83,3 +89,9 @@ Records:
   ECO, the verdict lines in ``r12-signoff-excerpt.txt``, the frame counter's
   worst path of each class in ``r12-frames-classes.txt`` and its picture
   ``frames.png``.
+* ``r13-spare-cells.rst``: the tape-out base, seven trials of the spare
+  inventory with their causes and fixes, the inventory check and the trial's
+  estimates against the extracted loads.
+* ``r14-metal-eco.rst``: revision 0x434D4103 by a metal-only ECO, the patch,
+  the table against the base, the worst paths and the checks, with the
+  pictures ``metal.png``, ``metal_spares.png`` and ``metal_spares_west.png``.
