@@ -10,21 +10,27 @@ singles, and streams the matrix and singles out with clear-on-read.
 
 ![Routed layout of the ECO](runs/eco.png)
 
-The block comes as three databases with the same outline and pins: the
+The block comes as five databases with the same outline and pins: the
 frozen design, signed off with the installed kit; the ECO that absorbs the
 kit update (banned delay and size-1 clock cells, 15% more capacitance on met1
 to met3), with the same logic, signed off with the updated kit against the
-same limits; and the frame counter, revision 0x434D4102, which adds the
-register FRAMES to the ECO by a functional ECO under the updated kit.
+same limits; the frame counter, revision 0x434D4102, which adds the
+register FRAMES to the ECO by a functional ECO under the updated kit; the
+tape-out base, the frame counter with 500 spare cells in its free rows; and
+revision 0x434D4103, which adds STATUS.PENDING and a new ID to the base by a
+metal-only ECO on its spare cells.
 The frozen design and the ECO are released as version 1.0: one `make signoff
 SIGNOFF_ARGS=--release` run from a clean clone of commit bdd3441, with the
 locked limits beside it (run r10, `runs/r10-release.rst`), rebuilt both
 levels to GDS with their views and gave SIGNOFF PASS for `cma` (30 checks) and
 `cma_eco` (31 checks) under the release bars, with the lock check passed and
-every own check passed. All three are released as version 1.1: the same
+every own check passed. The first three are released as version 1.1: the same
 command from a clean clone of commit 1499f10 (run r12,
 `runs/r12-release.rst`) gave SIGNOFF PASS for `cma` (30 checks), `cma_eco`
 (31) and `cma_frames` (31) under the release bars, and every own check passed.
+The tape-out base (`cma_spare`) and revision 0x434D4103 (`cma_metal`) were
+signed off in the working build (runs r13 and r14); release 1.2, which holds
+all five, waits for its release run (see Release 1.2 below).
 
 ## Targets and results
 
@@ -36,32 +42,36 @@ that first measured them (r06 for the frozen design, r08 for the ECO, whose
 records give the detail). Run r12 repeated both layouts byte for byte. The
 frame counter's figures are those of run r12, the release run of commit
 1499f10, whose layout is byte for byte that of r11's last trial. The figures
-of the layout before the ECO under the updated kit are in run r07.
+of the tape-out base and revision 0x434D4103 are those of runs r13 and r14 in
+the working build, with the layouts that commit 0a4572d builds; its release
+run r15 was still running when this was written. The figures of the layout
+before the ECO under the updated kit are in run r07.
 
-| Target | Specification | Frozen design (r10) | ECO (r10) | Frame counter (r12) | State |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | met |
-| Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | +0.235 / +1.121 / +1.464 ns | met |
-| Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | +0.370 / +1.384 / +1.791 ns | met |
-| Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | +0.428 / +0.174 / +0.091 ns | met |
-| Hold, shift, ss / tt / ff | no negative slack | +0.410 / +0.191 / +0.095 ns | +0.360 / +0.192 / +0.100 ns | +0.358 / +0.174 / +0.091 ns | met |
-| Core clock insertion delay, plain late latency, SRAM clock pins included | 3.5 ns at every corner | 3.199 / 1.797 / 1.222 ns at ss / tt / ff (derated 3.359 at ss) | 3.367 / 1.895 / 1.281 ns (derated 3.536 at ss) | 3.373 / 1.900 / 1.284 ns (`make own-checks-frames`) | met |
-| Port-register skew, func, ss | 0.5 ns | 0.459 ns | 0.452 ns | 0.445 ns | met |
-| Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | met (SRAM power is the specification's 6 mW estimate) |
-| DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | met |
-| Banned cells of the kit update | none | none | none (`make check-eco`) | none (`make check-frames`) | met |
-| Changed standard cells | under 8% (ECO), under 2% (frame counter) | | 18 of 29,902 (0.06%): 16 added, 2 resized | 424 of 29,918 (1.42%): 345 added, 76 removed, 3 moved | met |
-| Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | unchanged (sign-off `frozen`, `make check-frames`) | met |
-| Equivalence | to the frozen netlist (ECO), to the patched RTL (frame counter) | | 4,699 registers paired, both modes (`make check-eco-equiv`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the ECO in mode func with reads of ID and FRAMES masked, by simulation only (`make check-frames-compare`) | met; the masked comparison is a simulation |
-| Worst functional setup path by class, func, ss | no negative slack | SRAM write inputs +0.545 ns, register to register +0.860 ns, SRAM read +4.591 ns (`make path-classes`) | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | met |
-| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | 6.11 updates per cycle | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | 99.3% of lines, 98.1% of branches | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | same RTL | 93.3% (28 of 30), 100% (20 of 20) | met, 2 survivors listed in `tb/README.rst` |
-| Scan shift through every chain | each chain shifts | 8 chains: 7 of 632 flops on clk, 98 on reg_clk | the same 8 chains | chains 0, 1, 3 to 6 of 637 flops, chain 2 of 636, chain 7 of 98 | met |
-| No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | met |
-| Setup margin of wire-dominated paths | 10% of the period | 30.4% under the update (`make wire-margin`, r07) | | | met |
-| Hand-off views | built and checked | 156 view checks passed (`make check-views`) | same | 234 view checks passed for the three levels | met |
-| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 (r03) | same | 19,780 synthesized | nearest value in 12 to 24 |
+| Target | Specification | Frozen design (r10) | ECO (r10) | Frame counter (r12) | Tape-out base (r13) | Revision 0x434D4103 (r14) | State |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF FAIL only on the record check, 30 checks passed; its figures were then recorded | SIGNOFF PASS, 30 checks passed, figures recorded | met |
+| Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | +0.235 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | met |
+| Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | +0.370 / +1.384 / +1.791 ns | +0.369 / +1.384 / +1.791 ns | +0.370 / +1.384 / +1.791 ns | met |
+| Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | met |
+| Hold, shift, ss / tt / ff | no negative slack | +0.410 / +0.191 / +0.095 ns | +0.360 / +0.192 / +0.100 ns | +0.358 / +0.174 / +0.091 ns | +0.364 / +0.174 / +0.091 ns | +0.363 / +0.174 / +0.091 ns | met |
+| Core clock insertion delay, plain late latency, SRAM clock pins included | 3.5 ns at every corner | 3.199 / 1.797 / 1.222 ns at ss / tt / ff (derated 3.359 at ss) | 3.367 / 1.895 / 1.281 ns (derated 3.536 at ss) | 3.373 / 1.900 / 1.284 ns (`make own-checks-frames`) | 3.373 / 1.900 / 1.284 ns (`make own-checks-spare`) | 3.373 / 1.900 / 1.284 ns (`make own-checks-metal`) | met |
+| Port-register skew, func, ss | 0.5 ns | 0.459 ns | 0.452 ns | 0.445 ns | 0.445 ns | 0.445 ns | met |
+| Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | met (SRAM power is the specification's 6 mW estimate) |
+| DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | met |
+| Banned cells of the kit update | none | none | none (`make check-eco`) | none (`make check-frames`) | none: the spares are of allowed types | none: no cell added | met |
+| Changed standard cells | under 8% (ECO), under 2% (frame counter) | | 18 of 29,902 (0.06%): 16 added, 2 resized | 424 of 29,918 (1.42%): 345 added, 76 removed, 3 moved | 500 spares added (469 counted by sign-off, the 31 diodes as physical cells); no cell of the frame counter changed (sign-off `frozen`: logic and placement) | 0 added, removed, resized or moved (goal `base_cells_changed` = 0); 36 spares connected, 77 nets rerouted | met |
+| Spare cells | about 1.5% of the frame counter's cells, in islands as the specification's table, inputs tied, outputs open | | | | 500 (1.7%) in 43 islands, as the table (`make check-spares`) | 36 used, 421 left, every other spare still tied and open (`make check-metal-spares`) | met; 500 against about 450, for the reason in run r13 |
+| Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | unchanged (sign-off `frozen`, `make check-frames`) | unchanged (sign-off `frozen`) | unchanged, base layers too (sign-off `frozen`) | met |
+| Equivalence | to the frozen netlist (ECO), to the patched RTL (frame counter) | | 4,699 registers paired, both modes (`make check-eco-equiv`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the ECO in mode func with reads of ID and FRAMES masked, by simulation (`make check-frames-compare`) and by proof (`make check-frames-proof`) | proved equal to the frame counter's synthesis (sign-off `equiv`, `rtl`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the base in mode func with reads of ID and STATUS masked, by proof (`make check-metal-proof`) | met; the masked comparison is a simulation |
+| Worst functional setup path by class, func, ss | no negative slack | SRAM write inputs +0.545 ns, register to register +0.860 ns, SRAM read +4.591 ns (`make path-classes`) | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.565 ns | met |
+| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | 6.11 updates per cycle | 6.11 updates per cycle | 6.11 updates per cycle | met |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | same RTL | 93.3% (28 of 30), 100% (20 of 20) | 93.3% (28 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | met, 2 survivors listed in `tb/README.rst` |
+| Scan shift through every chain | each chain shifts | 8 chains: 7 of 632 flops on clk, 98 on reg_clk | the same 8 chains | chains 0, 1, 3 to 6 of 637 flops, chain 2 of 636, chain 7 of 98 | the frame counter's chains; the 20 spare flops on none | the frame counter's chains | met |
+| No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | met |
+| Setup margin of wire-dominated paths | 10% of the period | 30.4% under the update (`make wire-margin`, r07) | | |  |  | met |
+| Hand-off views | built and checked | 156 view checks passed (`make check-views`) | same | 234 view checks passed for the three levels | 390 view checks passed for the five levels | same | met |
+| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 (r03) | same | 19,780 synthesized | the frame counter's 19,780, and 500 spares | 19,769 synthesized | nearest value in 12 to 24 |
 
 The insertion-delay limit holds the plain latency, without the 5% OCV derate,
 as the specification explains in its section Clock tree. The derated figure
@@ -85,10 +95,11 @@ of the placed netlist (`make equiv`), the early sign-off of the placed layout
 (`make early`), the floorplan and scan check with its bad-input case
 (`make check-floorplan check-floorplan-fault`), and the check of the kit
 update's copies with its bad-input cases (`make check-kit check-kit-fault`).
-A second sign-off step runs `design`, `bench` and `coverage` on the frame
-counter's patched copy (`signoff/cma_frames.toml`), so that its patches apply
-and its testbench passes. These are nine steps; the last line counts those
-that passed, and the first failure stops the run and names the step.
+Two more sign-off steps run `design`, `bench` and `coverage` on the frame
+counter's patched copy (`signoff/cma_frames.toml`) and on that of revision
+0x434D4103 (`signoff/cma_metal.toml`), so that their patches apply and their
+testbenches pass. These are ten steps; the last line counts those that
+passed, and the first failure stops the run and names the step.
 
 Other targets:
 
@@ -97,13 +108,16 @@ Other targets:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the frozen flow stage by stage, each saving its database under `build/cma/`; `make` alone runs them all to GDS |
 | `make kit` | the kit update's run-time copies of the kit's views under `build/cma/kit` |
 | `make eco`, `make eco-finish` | the ECO on the frozen routed database, and its GDS and picture |
-| `make views` | the hand-off views of the three databases under `build/cma/views` (see `doc/integration.rst`) |
-| `make signoff` | the three levels to GDS and their views, the sign-off command on `signoff/cma.toml`, `signoff/cma_eco.toml` and `signoff/cma_frames.toml` side by side, every own check and the path classes (about 70 minutes) |
+| `make views` | the hand-off views of the five databases under `build/cma/views` (see `doc/integration.rst`) |
+| `make signoff` | the five levels to GDS and their views, the sign-off command on `signoff/cma.toml`, `signoff/cma_eco.toml`, `signoff/cma_frames.toml`, `signoff/cma_spare.toml` and `signoff/cma_metal.toml` three at a time on five cores each, every own check and the path classes (about two hours, see run r15) |
 | `make own-checks`, `make own-checks-eco` | scan shift, four-state outputs and insertion delay, and for the ECO also the comparison with the frozen layout and the equivalence with its netlist (see `tests/README.rst`) |
 | `make check-views`, `make check-sources`, `make wire-margin` | the checks of the views, of the supply feed points and of the wire margin |
 | `make frames-sources`, `make eco-frames`, `make eco-frames-finish` | the frame counter of revision 0x434D4102: the patched copies and their design description, the functional ECO on the ECO's routed database, and its GDS and picture |
-| `make own-checks-frames` | the frame counter's own checks: layout against the ECO's, the comparison with the ECO's netlist, the counter's saturation, scan shift, four-state outputs and insertion delay |
-| `make path-classes` | after a sign-off run, the worst path of each class in mode func (setup at ss, hold at ff) for the three levels, timed on sign-off's own parasitics, as report lines and a table in `build/cma/paths` |
+| `make own-checks-frames` | the frame counter's own checks: layout against the ECO's, the comparison with the ECO's netlist by simulation and by the masked proof, the counter's saturation, scan shift, four-state outputs and insertion delay |
+| `make spare`, `make spare-finish` | the tape-out base: spare cells on the frame counter's routed database, and its GDS and picture |
+| `make metal-sources`, `make metal-patch`, `make eco-metal`, `make eco-metal-finish` | revision 0x434D4103: the patched copies, the patch mapped onto the spares, the metal-only ECO on the base, and its GDS and pictures |
+| `make own-checks-spare`, `make own-checks-metal` | the spare inventory against the specification's table; the spares used and left and the masked proof against the base; scan shift, four-state outputs and insertion delay for both |
+| `make path-classes` | after a sign-off run, the worst path of each class in mode func (setup at ss, hold at ff) for the five levels, timed on sign-off's own parasitics, as report lines and a table in `build/cma/paths` |
 | `make -f tb/bench.mk bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the slice and the register handshake |
 
@@ -120,6 +134,27 @@ the frozen design and the ECO stay as released and rebuild unchanged. The RTL
 and testbench changes are patches in `eco/frames`; the specification's
 section Frame counter gives the method, run r11 the trials and run r12 the
 sign-off. Its layout is in `runs/frames.png`.
+
+## The tape-out base and revision 0x434D4103
+
+The tape-out base `cma_spare` is the frame counter's routed database with 500
+spare cells in 43 islands, every input tied low and every output open; no
+other cell moved (run r13, which also sized the inventory by a trial mapping).
+Tape it out if you want to fix the block later in metal alone. Revision
+0x434D4103, `cma_metal`, is such a fix: STATUS bit 4, PENDING, reads 1 while a
+written REGION or WINDOW is not yet in effect, and ID reads 0x434D4103. Its
+RTL and testbench changes are patches in `eco/metal`, its logic is mapped onto
+36 of the spares, and only connections and wires changed (run r14). The
+specification's sections Spare cells and Metal-only changes give the method,
+and the integration notes the steps of a further change. Its layout is in
+`runs/metal.png`, and the spares and the new nets in `runs/metal_spares.png`.
+
+## Release 1.2
+
+Release 1.2 will hold the five databases, each with its views, built by `make
+signoff`. Its release run r15 from a clean clone of commit 0a4572d, with the
+locked limits beside it, was running when this README was written; until its
+record lands, release 1.2 is not signed off.
 
 ## Release 1.1
 
@@ -165,10 +200,25 @@ release.
 - Metal fill is not added: the rows carry filler cells only.
 - The timing models are for mode func only; scan shift is left to the
   netlist, the SPEF and the shift SDC.
-- The frame counter's equality with the ECO in mode func, with the reads of
-  ID and FRAMES masked, rests on a simulation of one seed
-  (`make check-frames-compare`): an equivalence from reset gave no answer
-  (run r11). Its layout is proved equal to the patched RTL by sign-off.
+- The masked comparisons are one-step proofs by register correspondence
+  (`tests/masked_proof.py`): the frame counter against the ECO, with its 34
+  new registers free, and revision 0x434D4103 against the tape-out base, both
+  proved in about 20 s (`make check-frames-proof`, `make check-metal-proof`).
+  A one-step proof from a common state of the paired registers says nothing
+  of reset, of scan mode or of the crossings' timing; those rest on sign-off's
+  equivalence, RTL and crossing checks and on the scan and four-state checks.
+  The equivalence checker could not state the comparison itself, so the script
+  builds it and hands it only the combinational points (see
+  [tools/](tools/README.rst)). The frame counter's simulated comparison of one
+  seed (`make check-frames-compare`) stays beside the proof.
+- The spare inventory has 500 cells against the plan's about 450, because the
+  trial mapping needed the west group to reach the window registers at
+  x 1.2 mm and a third buffer in each west island (run r13).
+- An antenna fault that bridging to a higher layer leaves stops the
+  metal-only ECO, and a spare diode must then be named in the patch by hand;
+  revision 0x434D4103 had no antenna fault, so that path has not been used.
+- The testbench's run `frames` finds no sweep phase at 10 or 15 ns with some
+  seeds and then fails; sign-off runs it at 12.5 ns (`tb/README.rst`).
 - FRAMES at 0xFFFFFFFF is reached only in the unit bench of the register
   file; the testbench leaves the saturation branches of FRAMES and EXCESS
   uncovered.
