@@ -24,6 +24,7 @@ r11   frame counter, functional ECO, 6 trials     GDS          +0.235     0.000 
 r12   release run, three levels, release bars     GDS          +0.235     0.000      +0.091      0         0      199,630
 r13   tape-out base, 500 spares, 7 trials         GDS          +0.234     0.000      +0.091      0         0      199,630
 r14   revision 0x434D4103, metal-only ECO         GDS          +0.234     0.000      +0.091      0         0      199,414
+r15   release run, five levels, release bars      GDS          +0.234     0.000      +0.091      0         0      199,414
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -42,7 +43,8 @@ trial and the area of the patched copy's synthesis, and r12 gives the frame
 counter's figures. r13 is the tape-out base (``signoff/cma_spare.toml``),
 whose synthesized netlist is the frame counter's, and r14 revision 0x434D4103
 (``signoff/cma_metal.toml``) with the area of its patched copy's synthesis; the
-spares are not in the area column.
+spares are not in the area column. r15 gives revision 0x434D4103's figures,
+the same as r14's.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -95,3 +97,7 @@ Records:
 * ``r14-metal-eco.rst``: revision 0x434D4103 by a metal-only ECO, the patch,
   the table against the base, the worst paths and the checks, with the
   pictures ``metal.png``, ``metal_spares.png`` and ``metal_spares_west.png``.
+* ``r15-release.rst``: release 1.2, the five levels signed off three at a
+  time under the release bars from a clean clone, after a first attempt that
+  ran out of memory, with the class table of all five levels and revision
+  0x434D4103's worst paths in ``r15-classes.txt``.

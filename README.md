@@ -28,9 +28,11 @@ every own check passed. The first three are released as version 1.1: the same
 command from a clean clone of commit 1499f10 (run r12,
 `runs/r12-release.rst`) gave SIGNOFF PASS for `cma` (30 checks), `cma_eco`
 (31) and `cma_frames` (31) under the release bars, and every own check passed.
-The tape-out base (`cma_spare`) and revision 0x434D4103 (`cma_metal`) were
-signed off in the working build (runs r13 and r14); release 1.2, which holds
-all five, waits for its release run (see Release 1.2 below).
+All five are released as version 1.2: the same command from a clean clone of
+commit 0a4572d (run r15, `runs/r15-release.rst`) gave SIGNOFF PASS for `cma`
+(30 checks), `cma_eco`, `cma_frames`, `cma_spare` and `cma_metal` (31 each)
+under the release bars, with the lock and record checks passed at every
+level, and every own check passed.
 
 ## Targets and results
 
@@ -42,14 +44,14 @@ that first measured them (r06 for the frozen design, r08 for the ECO, whose
 records give the detail). Run r12 repeated both layouts byte for byte. The
 frame counter's figures are those of run r12, the release run of commit
 1499f10, whose layout is byte for byte that of r11's last trial. The figures
-of the tape-out base and revision 0x434D4103 are those of runs r13 and r14 in
-the working build, with the layouts that commit 0a4572d builds; its release
-run r15 was still running when this was written. The figures of the layout
-before the ECO under the updated kit are in run r07.
+of the tape-out base and revision 0x434D4103 are those of run r15, the release
+run of commit 0a4572d, whose layouts are byte for byte those of runs r13 and
+r14, and r15 repeated the three earlier layouts byte for byte. The figures
+of the layout before the ECO under the updated kit are in run r07.
 
-| Target | Specification | Frozen design (r10) | ECO (r10) | Frame counter (r12) | Tape-out base (r13) | Revision 0x434D4103 (r14) | State |
+| Target | Specification | Frozen design (r10) | ECO (r10) | Frame counter (r12) | Tape-out base (r15) | Revision 0x434D4103 (r15) | State |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF FAIL only on the record check, 30 checks passed; its figures were then recorded | SIGNOFF PASS, 30 checks passed, figures recorded | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | met |
 | Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | +0.235 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | met |
 | Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | +0.370 / +1.384 / +1.791 ns | +0.369 / +1.384 / +1.791 ns | +0.370 / +1.384 / +1.791 ns | met |
 | Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | met |
@@ -62,7 +64,7 @@ before the ECO under the updated kit are in run r07.
 | Changed standard cells | under 8% (ECO), under 2% (frame counter) | | 18 of 29,902 (0.06%): 16 added, 2 resized | 424 of 29,918 (1.42%): 345 added, 76 removed, 3 moved | 500 spares added (469 counted by sign-off, the 31 diodes as physical cells); no cell of the frame counter changed (sign-off `frozen`: logic and placement) | 0 added, removed, resized or moved (goal `base_cells_changed` = 0); 36 spares connected, 77 nets rerouted | met |
 | Spare cells | about 1.5% of the frame counter's cells, in islands as the specification's table, inputs tied, outputs open | | | | 500 (1.7%) in 43 islands, as the table (`make check-spares`) | 36 used, 421 left, every other spare still tied and open (`make check-metal-spares`) | met; 500 against about 450, for the reason in run r13 |
 | Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | unchanged (sign-off `frozen`, `make check-frames`) | unchanged (sign-off `frozen`) | unchanged, base layers too (sign-off `frozen`) | met |
-| Equivalence | to the frozen netlist (ECO), to the patched RTL (frame counter) | | 4,699 registers paired, both modes (`make check-eco-equiv`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the ECO in mode func with reads of ID and FRAMES masked, by simulation (`make check-frames-compare`) and by proof (`make check-frames-proof`) | proved equal to the frame counter's synthesis (sign-off `equiv`, `rtl`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the base in mode func with reads of ID and STATUS masked, by proof (`make check-metal-proof`) | met; the masked comparison is a simulation |
+| Equivalence | to the frozen netlist (ECO), to the patched RTL (frame counter) | | 4,699 registers paired, both modes (`make check-eco-equiv`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the ECO in mode func with reads of ID and FRAMES masked, by simulation (`make check-frames-compare`) and, since r15, by proof (`make check-frames-proof`) | proved equal to the frame counter's synthesis (sign-off `equiv`, `rtl`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the base in mode func with reads of ID and STATUS masked, by proof (`make check-metal-proof`) | met; the masked comparison is a simulation |
 | Worst functional setup path by class, func, ss | no negative slack | SRAM write inputs +0.545 ns, register to register +0.860 ns, SRAM read +4.591 ns (`make path-classes`) | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.565 ns | met |
 | Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | 6.11 updates per cycle | 6.11 updates per cycle | 6.11 updates per cycle | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | met |
@@ -109,7 +111,7 @@ Other targets:
 | `make kit` | the kit update's run-time copies of the kit's views under `build/cma/kit` |
 | `make eco`, `make eco-finish` | the ECO on the frozen routed database, and its GDS and picture |
 | `make views` | the hand-off views of the five databases under `build/cma/views` (see `doc/integration.rst`) |
-| `make signoff` | the five levels to GDS and their views, the sign-off command on `signoff/cma.toml`, `signoff/cma_eco.toml`, `signoff/cma_frames.toml`, `signoff/cma_spare.toml` and `signoff/cma_metal.toml` three at a time on five cores each, every own check and the path classes (about two hours, see run r15) |
+| `make signoff` | the five levels to GDS and their views, the sign-off command on `signoff/cma.toml`, `signoff/cma_eco.toml`, `signoff/cma_frames.toml`, `signoff/cma_spare.toml` and `signoff/cma_metal.toml` three at a time on five cores each, every own check and the path classes (108 minutes in run r15) |
 | `make own-checks`, `make own-checks-eco` | scan shift, four-state outputs and insertion delay, and for the ECO also the comparison with the frozen layout and the equivalence with its netlist (see `tests/README.rst`) |
 | `make check-views`, `make check-sources`, `make wire-margin` | the checks of the views, of the supply feed points and of the wire margin |
 | `make frames-sources`, `make eco-frames`, `make eco-frames-finish` | the frame counter of revision 0x434D4102: the patched copies and their design description, the functional ECO on the ECO's routed database, and its GDS and picture |
@@ -151,10 +153,15 @@ and the integration notes the steps of a further change. Its layout is in
 
 ## Release 1.2
 
-Release 1.2 will hold the five databases, each with its views, built by `make
-signoff`. Its release run r15 from a clean clone of commit 0a4572d, with the
-locked limits beside it, was running when this README was written; until its
-record lands, release 1.2 is not signed off.
+Release 1.2 is the commit that adds the record of run r15; the next commit
+names its hash here, and it is also tagged v1.2 where the tags were fetched.
+It holds the five databases, the frozen design, the ECO for the kit update,
+the frame counter, the tape-out base `cma_spare` and revision 0x434D4103
+`cma_metal`, each with the same views as in release 1.0, all built by `make
+signoff`. The release run r15 built commit 0a4572d and signed the five levels
+off under the release bars. The release commit differs from 0a4572d only in
+`runs/` and this README. The earlier releases' commits and figures stay as
+they are.
 
 ## Release 1.1
 
