@@ -67,9 +67,8 @@ report lines of revision 0x434D4103's worst paths, are in ``r15-classes.txt``.
 Release
 -------
 
-Release 1.2 is the commit that adds this record, which the README's section
-Release 1.2 names; it differs from the built commit 0a4572d only in ``runs/``
-and the README. It holds the five
+Release 1.2 is commit 6b7cc08, which adds this record and differs from the
+built commit 0a4572d only in ``runs/`` and the README. It holds the five
 databases, each with its GDS and views as in release 1.1: the frozen design,
 the ECO, the frame counter, the tape-out base ``cma_spare`` and revision
 0x434D4103 ``cma_metal``. It is also tagged v1.2, but a clone of the

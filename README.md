@@ -153,8 +153,8 @@ and the integration notes the steps of a further change. Its layout is in
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds the record of run r15; the next commit
-names its hash here, and it is also tagged v1.2 where the tags were fetched.
+Release 1.2 is commit 6b7cc08 (`git checkout 6b7cc08`; it is also tagged v1.2
+where the tags were fetched), which adds the record of run r15.
 It holds the five databases, the frozen design, the ECO for the kit update,
 the frame counter, the tape-out base `cma_spare` and revision 0x434D4103
 `cma_metal`, each with the same views as in release 1.0, all built by `make
