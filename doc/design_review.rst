@@ -224,6 +224,7 @@ architecture is reviewed in the same way.
      - The first spare inventory contradicted itself: an island of 17 cells
        was called about twelve, and a 200 um grid over the band gave about
        1,330 cells (4.4%) against 450 (1.5%).
+     - medium
      - One inventory, derived from the trial mapping, given once as a table in
        the specification (section Spare cells) with the islands' kinds,
        places and counts.
