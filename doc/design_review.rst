@@ -8,6 +8,8 @@ review and rows S1 to S5 from a second one. Rows F1 to F5 come from the
 review of the frame counter, revision 0x434D4102, against the requirements and
 the plan, before design work, and rows M1 and M2 from the review of release
 1.2, the spare cells and the metal-only revision 0x434D4103, on the same terms.
+Rows G1 to G4 come from the review of release 1.3, the 100 MHz grade
+``cma_fast``, against the requirements and the plan, before design work.
 Each fix is part of the specification, and each
 row names the test or run that covers it. Later work that changes the
 architecture is reviewed in the same way.
@@ -231,6 +233,52 @@ architecture is reviewed in the same way.
      - ``make check-spares`` on ``cma_spare``, which compares the layout with
        that table and prints each island's distance from the register file and
        the readout.
+   * - G1
+     - An extra slice stage leaves the same-word add loop at one cycle: two
+       updates of one word selected at t and t+1 make the path from the result
+       register through the forward multiplexer and the +2/-1 step back to it
+       one cycle long with any number of stages. At 80 MHz it is the worst core
+       path (+0.765 ns), 7.56 ns of it in eight fa_2 carries, so at 10 ns it is
+       about -1.74 ns.
+     - high
+     - The step is a parallel-prefix increment by 2 and decrement by 1 (bit i
+       of +2 flips when bits i-1 to 1 are all one, bit i of -1 when bits i-1 to
+       0 are all zero), with saturation from the same terms; the slice pipeline
+       stays as released.
+     - The trial at 10 ns (run r16) and the placed classes after the change
+       (run r17); sign-off's slack on ``cma_fast``; the step's unit bench
+       (``make check-fast-step``) and the locked testbench's back-to-back and
+       saturation runs on the grade's RTL.
+   * - G2
+     - A fifth slice stage broke the requirement of at most 4 cycles from the
+       queue head to the write, with the forward, saturating add and write in
+       one cycle.
+     - high
+     - The released 4-cycle slice is kept; with the prefix step the
+       select-to-din0 path estimates at about +3.4 ns at 10 ns.
+     - The specification's slice table for the grade (unchanged), the locked
+       testbench, and the SRAM write-input class on ``cma_fast``.
+   * - G3
+     - In mode func every chain ends on a gate with scan_en, so scan_out is
+       constant and the scan-port class is set by the chain heads:
+       scan_in[4] to ``u_reset_core.stage2``/SCD goes to about -0.26 ns at
+       10 ns (an early clock, 2.72 ns against a mean of 3.44 ns, and 0.80 ns of
+       SCD setup), and the heads on read_data[18] and read_word[0] to about
+       -0.20 and -0.19 ns.
+     - medium
+     - Each clk chain starts with a flop without asynchronous reset, clocked
+       near the mean arrival, and the reset synchronizers stay off the chain
+       heads.
+     - The scan-port class at placement and on ``cma_fast``, and the scan shift
+       check on the grade's layout.
+   * - G4
+     - A registered rdo_ready breaks the transfer rule: the word is taken twice
+       or lost when ready toggles, which the readout_traffic run would show.
+     - medium
+     - rdo_ready drives only the output register's load; a two-word prefetch
+       beside the east pins only if the trial shows the path short.
+     - The readout-input class in the trial and on ``cma_fast``, and the
+       locked testbench's readout_traffic run on the grade.
 
 The first review also corrected the pin description of the macros: csb1 lies on
 the right side and addr1[8:7] on the bottom edge.

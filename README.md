@@ -61,10 +61,10 @@ of the layout before the ECO under the updated kit are in run r07.
 | Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | met (SRAM power is the specification's 6 mW estimate) |
 | DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | met |
 | Banned cells of the kit update | none | none | none (`make check-eco`) | none (`make check-frames`) | none: the spares are of allowed types | none: no cell added | met |
-| Changed standard cells | under 8% (ECO), under 2% (frame counter) | | 18 of 29,902 (0.06%): 16 added, 2 resized | 424 of 29,918 (1.42%): 345 added, 76 removed, 3 moved | 500 spares added (469 counted by sign-off, the 31 diodes as physical cells); no cell of the frame counter changed (sign-off `frozen`: logic and placement) | 0 added, removed, resized or moved (goal `base_cells_changed` = 0); 36 spares connected, 77 nets rerouted | met |
+| Changed standard cells | under 8% (ECO), under 2% (frame counter) | | 18 of 29,902 (0.06%): 16 added, 2 resized | 424 of 29,918 (1.42%): 345 added, 76 removed, 3 moved | 500 spares added (469 counted by sign-off, the 31 diodes as physical cells); no cell of the frame counter changed (sign-off `frozen`: logic and placement) | 0 added, removed, resized or moved (goal `base_cells_changed` = 0); 36 spares connected, 72 nets rerouted (run r14) | met |
 | Spare cells | about 1.5% of the frame counter's cells, in islands as the specification's table, inputs tied, outputs open | | | | 500 (1.7%) in 43 islands, as the table (`make check-spares`) | 36 used, 421 left, every other spare still tied and open (`make check-metal-spares`) | met; 500 against about 450, for the reason in run r13 |
 | Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | unchanged (sign-off `frozen`, `make check-frames`) | unchanged (sign-off `frozen`) | unchanged, base layers too (sign-off `frozen`) | met |
-| Equivalence | to the frozen netlist (ECO), to the patched RTL (frame counter) | | 4,699 registers paired, both modes (`make check-eco-equiv`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the ECO in mode func with reads of ID and FRAMES masked, by simulation (`make check-frames-compare`) and, since r15, by proof (`make check-frames-proof`) | proved equal to the frame counter's synthesis (sign-off `equiv`, `rtl`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the base in mode func with reads of ID and STATUS masked, by proof (`make check-metal-proof`) | met; the masked comparison is a simulation |
+| Equivalence | to the frozen netlist (ECO), to the patched RTL (frame counter) | | 4,699 registers paired, both modes (`make check-eco-equiv`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the ECO in mode func with reads of ID and FRAMES masked, by simulation (`make check-frames-compare`) and, since r15, by proof (`make check-frames-proof`) | proved equal to the frame counter's synthesis (sign-off `equiv`, `rtl`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the base in mode func with reads of ID and STATUS masked, by proof (`make check-metal-proof`) | met; both masked comparisons are proofs since r15, and the frame counter's is also run as a one-seed simulation |
 | Worst functional setup path by class, func, ss | no negative slack | SRAM write inputs +0.545 ns, register to register +0.860 ns, SRAM read +4.591 ns (`make path-classes`) | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.565 ns | met |
 | Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | 6.11 updates per cycle | 6.11 updates per cycle | 6.11 updates per cycle | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | met |
