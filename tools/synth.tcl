@@ -37,7 +37,9 @@ close $list
 puts "synthesis: [llength $sources] source files"
 read_rtl -top cma {*}$sources
 
-read_sdc -read_dir /opt/signoff constraints/cma_func.sdc
+# The functional constraints of the released levels, or of the speed grade named in SDC_NAME
+set sdc_name [expr {[info exists ::env(SDC_NAME)] && $::env(SDC_NAME) ne "" ? $::env(SDC_NAME) : "cma"}]
+read_sdc -read_dir /opt/signoff constraints/${sdc_name}_func.sdc
 
 puts "synthesis: building"
 synthesize
