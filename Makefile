@@ -37,7 +37,14 @@ SYNTH_UNITS ?= cma_ingest cma_pair_generator cma_crossbar cma_bank_slice cma_sin
 RTL_LIST ?= $(BUILD)/synth/rtl.f
 RTL_FILES = $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' || ls rtl/*_pkg.sv rtl/*.sv 2>/dev/null | awk '!seen[$$0]++')
 
+# The speed grade's settings, which the flow scripts read: the constraints' name, the chain heads'
+# rule, the extraction rules and the tracks; the released levels keep these defaults
+SDC_NAME ?= cma
+SCAN_HEADS ?= released
+TRACKS_SCRIPT ?= $(PLATFORM_DIR)/make_tracks.tcl
+
 export THREADS PLATFORM_DIR SLOW_LIB FAST_LIB TECH_LEF CELL_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS SYNTH_UNITS RTL_LIST
+export SDC_NAME SCAN_HEADS TRACKS_SCRIPT RC_RULES_DIR
 export BUILD_DIR := $(BUILD)
 
 # Stage results
@@ -1116,6 +1123,121 @@ check-views-fault: views
 	    echo "error: the timing view check passed the slow view against typical timing"; exit 1; fi
 	@grep -m1 '^FAIL output' $(VIEWS_DIR)/fault/timing.log || { echo "error: the timing view check failed for another reason"; exit 1; }
 	@echo "check-views-fault: the moved pin, the missing instance and the wrong corner were caught"
+
+# 100 MHz grade (cma_fast): revision 0x434D4103 implemented afresh at 10 ns under the updated kit on
+# the released floorplan. Its RTL is a copy with the frame counter's, revision 0x434D4103's and the
+# grade's patches applied; the stages to routing are the frozen design's, run by a second make in
+# the grade's build folder with the grade's constraints, chain heads and the kit update's views;
+# the spare islands of the tape-out base and the GDS follow here.
+FAST_DIR ?= $(BUILD)/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_GRADE_PATCH ?= eco/fast/rtl.patch
+FAST_SCAN_HEADS ?= unreset
+FAST_PATCHES = $(METAL_PATCHES) $(FAST_GRADE_PATCH)
+FAST_DESIGN := $(FAST_SRC)/design.json
+FAST_SDC_FILES := constraints/cma.sdc constraints/cma_fast_func.sdc constraints/cma_fast_shift.sdc
+FAST_PERIOD := 10.0
+FAST_KIT_LIB := $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) KIT_DIR=$(KIT_DIR) RTL_LIST=$(FAST_SRC)/rtl.f \
+    SDC_NAME=cma_fast SDC_FILES="$(FAST_SDC_FILES)" SCAN_HEADS=$(FAST_SCAN_HEADS) RC_RULES_DIR=$(KIT_DIR)/rcx \
+    PLATFORM_DIR=$(KIT_DIR)/platform TRACKS_SCRIPT=$(PLATFORM_DIR)/make_tracks.tcl \
+    CELL_GDS=$(CELL_GDS) LAYER_TECH=$(LAYER_TECH) \
+    SLOW_LIB=$(FAST_KIT_LIB) FAST_LIB=$(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+    TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef
+FAST_ENV = $(ECO_ENV) BUILD_DIR=$(FAST_DIR) SDC_NAME=cma_fast RC_RULES_DIR=$(KIT_DIR)/rcx
+
+.PHONY: fast-sources fast-synth fast-place fast-cts fast-route fast fast-finish fast-trial fast-classes
+fast-sources: $(FAST_DESIGN)
+
+$(FAST_SRC)/inputs.sha: FORCE
+	$(call stamp,$(FAST_PATCHES) $(FRAMES_SOURCES) design.json flow/frames_design.py $(FAST_SDC_FILES),$(FRAMES_RUNS) $(FAST_PERIOD))
+
+$(FAST_DESIGN): $(FAST_SRC)/inputs.sha
+	@rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_SRC)/model
+	@mkdir -p $(FAST_SRC)
+	cp -r rtl tb model $(FAST_SRC)/
+	@for patch in $(FAST_PATCHES); do \
+	    echo "fast: applying $$patch"; \
+	    (cd $(FAST_SRC) && patch -p1 --no-backup-if-mismatch --quiet --forward) < $$patch \
+	        || { echo "error: $$patch does not apply"; exit 1; }; \
+	done
+	python3 flow/frames_design.py design.json $(FAST_SRC) --runs $(FRAMES_RUNS) --period-ns $(FAST_PERIOD) \
+	    --sdc constraints/cma_fast_func.sdc --out $@
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $@ > $(FAST_SRC)/rtl.f
+
+# The stages from synthesis to routing, each with its database, in the grade's folder
+fast-synth: fast-sources $(KIT_STAMP)
+	@$(FAST_MAKE) synth
+
+fast-place: fast-sources $(KIT_STAMP)
+	@$(FAST_MAKE) place
+
+fast-cts: fast-sources $(KIT_STAMP)
+	@$(FAST_MAKE) cts
+
+fast-route: fast-sources $(KIT_STAMP)
+	@$(FAST_MAKE) route
+
+# Worst path and failing endpoints of each class at placement, mode func: setup at ss and hold at
+# ff, under the updated kit with wires estimated from the placement and ideal clocks
+FAST_CLASS_PART = TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    PLATFORM_DIR=$(KIT_DIR)/platform LIBERTY=$(KIT_DIR)/lib/sky130_fd_sc_hd__$(1).lib ROUTED_DEF=$(FAST_DIR)/place/cma.def \
+    SPEF=placement SDC=constraints/cma_fast_func.sdc CHECK=$(2) TABLE=$(FAST_DIR)/place/classes/$(2).txt \
+    PATHS=$(FAST_DIR)/place/classes/$(2)_paths.txt \
+    $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(FAST_DIR)/place/classes/$(2).log flow/path_classes.tcl > /dev/null
+fast-classes: fast-place
+	@rm -rf $(FAST_DIR)/place/classes && mkdir -p $(FAST_DIR)/place/classes
+	@$(call FAST_CLASS_PART,ss_100C_1v60,setup) & setup=$$!; $(call FAST_CLASS_PART,ff_n40C_1v95,hold) & hold=$$!; \
+	wait $$setup && wait $$hold || { grep -h 'FAIL\|ERROR' $(FAST_DIR)/place/classes/*.log | head; exit 1; }
+	@cat $(FAST_DIR)/place/classes/setup.txt $(FAST_DIR)/place/classes/hold.txt
+
+# The trial: revision 0x434D4103's RTL as released, with the released chain heads, placed at 10 ns
+fast-trial:
+	@$(MAKE) --no-print-directory fast-classes FAST_DIR=$(BUILD)/fast_trial FAST_GRADE_PATCH= FAST_SCAN_HEADS=released
+
+# The spare islands of the tape-out base, by its script, in the grade's routed layout
+FAST_LAYOUT := $(FAST_DIR)/layout
+FAST_DB := $(FAST_LAYOUT)/cma.odb
+FAST_GDS := $(FAST_LAYOUT)/cma.gds
+FAST_ROUTE_DB := $(FAST_DIR)/route/cma.odb
+FAST_SPARE_INPUTS = $(FAST_ROUTE_DB) $(KIT_STAMP) $(FAST_SDC_FILES) flow/corners.tcl flow/spare.tcl tools/tools.mk
+
+$(FAST_ROUTE_DB): fast-route
+	@test -f $@
+
+$(FAST_LAYOUT)/inputs.sha: $(FAST_ROUTE_DB) $(KIT_STAMP) FORCE
+	$(call stamp,$(FAST_SPARE_INPUTS))
+
+$(FAST_DB): $(FAST_LAYOUT)/inputs.sha | $(LOGS)
+	@mkdir -p $(@D)
+	@echo "fast spare: log $(FAST_DIR)/logs/spare.log"
+	@start=$$(date +%s); \
+	$(FAST_ENV) SPARE_INPUT=$(FAST_ROUTE_DB) SPARE_OUTPUT=$(FAST_LAYOUT) $(PNR_RUN) -log $(FAST_DIR)/logs/spare.log flow/spare.tcl > /dev/null \
+	    || { tail -30 $(FAST_DIR)/logs/spare.log; exit 1; }; \
+	echo "fast spare: $$(( $$(date +%s) - start )) s" | tee $(FAST_DIR)/logs/spare.time
+	@grep -h '^spare' $(FAST_DIR)/logs/spare.log | tail -8
+
+$(FAST_GDS): $(FAST_DB) flow/gds.py | $(LOGS)
+	@echo "fast layout: log $(FAST_DIR)/logs/gds.log"
+	@$(GDS_RUN) -rd design=$(FAST_LAYOUT)/cma.def -rd tech=$(LAYER_TECH) \
+	    -rd lefs="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd out=$(FAST_LAYOUT)/cma.new.gds \
+	    > $(FAST_DIR)/logs/gds.log 2>&1 || { tail -30 $(FAST_DIR)/logs/gds.log; exit 1; }
+	@mv $(FAST_LAYOUT)/cma.new.gds $@
+
+$(FAST_LAYOUT)/cma.png: $(FAST_GDS) flow/picture.tcl
+	IMAGE=$@ DEF_FILE=$(FAST_LAYOUT)/cma.def $(VIEWER_RUN) -log $(FAST_DIR)/logs/picture.log flow/picture.tcl > /dev/null
+
+$(FAST_LAYOUT)/cma_clock.png: $(FAST_GDS) flow/picture.tcl
+	IMAGE=$@ DEF_FILE=$(FAST_LAYOUT)/cma.def NETS=clock $(VIEWER_RUN) -log $(FAST_DIR)/logs/picture_clock.log flow/picture.tcl > /dev/null
+
+fast: $(FAST_DB)
+fast-finish: $(FAST_GDS) $(FAST_LAYOUT)/cma.png $(FAST_LAYOUT)/cma_clock.png
+
+runs/fast.png: $(FAST_LAYOUT)/cma.png
+	convert $< -resize 50% $@
+
+runs/fast_clock.png: $(FAST_LAYOUT)/cma_clock.png
+	convert $< -resize 50% $@
 
 # Worst path of each class, mode func: setup at the slow corner and hold at the fast corner, for
 # each level from its routed layout and the parasitics that sign-off extracted, one session each

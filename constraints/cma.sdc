@@ -24,8 +24,18 @@ proc matching_ports {patterns {direction ""}} {
     return [required "$direction port" $found $patterns]
 }
 
+# The speed grade comes from the grade's mode files: base (80 MHz, the released levels) or fast
+# (100 MHz, cma_fast). Every core-clock port budget keeps its share of the functional period.
+if {![info exists sdc_grade]} {
+    set sdc_grade base
+}
+if {$sdc_grade ni {base fast}} {
+    error "cma.sdc: unknown speed grade $sdc_grade"
+}
+set func_period [dict get {base 12.5 fast 10.0} $sdc_grade]
+
 # Clocks
-set core_period [dict get {func 12.5 shift 40.0} $sdc_mode]
+set core_period [dict get [list func $func_period shift 40.0] $sdc_mode]
 create_clock -name clk -period $core_period [matching_ports clk]
 create_clock -name reg_clk -period 40.0 [matching_ports reg_clk]
 
@@ -66,8 +76,11 @@ set_max_transition 0.5 [current_design]
 
 # Outside delays of the ports
 # Shift times every port at 10 ns against its own clock.
+# In func the tag link has 40% of the period, the readout 50% and the scan and test ports 80%;
+# the register port keeps its 18 ns on reg_clk.
 if {$sdc_mode eq "func"} {
-    set budgets {tag 5.0 readout 6.25 register 18.0 scan 10.0}
+    set budgets [dict get {base {tag 5.0 readout 6.25 register 18.0 scan 10.0}
+                           fast {tag 4.0 readout 5.0 register 18.0 scan 8.0}} $sdc_grade]
 } else {
     set budgets {tag 10.0 readout 10.0 register 10.0 scan 10.0}
 }
@@ -112,7 +125,7 @@ if {$sdc_mode eq "shift"} {
     # Both resets are asynchronous and reach only synchronizers: their own reset synchronizers, and
     # for reg_rst_n also the level synchronizer that clears the clk side of the handshake. Bound the
     # wire to one core period, and drop hold, which has no launching clock to refer to.
-    set_max_delay 12.5 -ignore_clock_latency -from [matching_ports {rst_n reg_rst_n}]
+    set_max_delay $func_period -ignore_clock_latency -from [matching_ports {rst_n reg_rst_n}]
     set_false_path -hold -from [matching_ports {rst_n reg_rst_n}]
 }
 
@@ -121,7 +134,7 @@ if {$sdc_mode eq "shift"} {
 # synchronizer, a held address, data or read word that stays stable while the other side samples
 # it, or a synchronized reset. Bound each to one core period so that held data settle before the
 # synchronized level arrives, and drop hold, which has no meaning between unrelated edges.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

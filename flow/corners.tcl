@@ -1,5 +1,10 @@
 # Design setup for the stages from the clock tree on
 
+# The constraints' name: cma, or the grade's in SDC_NAME (cma_fast)
+proc sdc_name {} {
+    return [expr {[info exists ::env(SDC_NAME)] && $::env(SDC_NAME) ne "" ? $::env(SDC_NAME) : "cma"}]
+}
+
 # Read the slow and the fast corner, with the SRAMs' typical view in both
 read_liberty $::env(SLOW_LIB)
 read_liberty $::env(FAST_LIB)
@@ -18,7 +23,7 @@ set corner_libs [dict create \
     slow [concat [file rootname [file tail $::env(SLOW_LIB)]] $sram_libs] \
     fast [concat [file rootname [file tail $::env(FAST_LIB)]] $sram_libs]]
 foreach mode {func shift} {
-    read_sdc -mode $mode constraints/cma_$mode.sdc
+    read_sdc -mode $mode constraints/[sdc_name]_$mode.sdc
 }
 foreach mode {func shift} {
     foreach corner {slow fast} {
@@ -56,7 +61,7 @@ proc repair_design_with_straps_free {} {
     set_mode func
     repair_design -case_ports -slew_margin 20
     foreach mode {func shift} {
-        read_sdc -mode $mode constraints/cma_$mode.sdc
+        read_sdc -mode $mode constraints/[sdc_name]_$mode.sdc
     }
     set_mode func
 }

@@ -109,7 +109,7 @@ report_cts -out_file $stage_dir/cts.rpt
 # Time with the built tree
 set ::clock_tree_built 1
 foreach mode {func shift} {
-    read_sdc -mode $mode constraints/cma_$mode.sdc
+    read_sdc -mode $mode constraints/[sdc_name]_$mode.sdc
 }
 set_mode func
 estimate_parasitics -placement

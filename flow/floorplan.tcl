@@ -81,7 +81,9 @@ set core_urx [expr {$core_llx + $core_width}]
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
-source $::env(PLATFORM_DIR)/make_tracks.tcl
+# The tracks come from the platform, or from TRACKS_SCRIPT where PLATFORM_DIR holds only the kit
+# update's layer values
+source [expr {[info exists ::env(TRACKS_SCRIPT)] && $::env(TRACKS_SCRIPT) ne "" ? $::env(TRACKS_SCRIPT) : "$::env(PLATFORM_DIR)/make_tracks.tcl"}]
 set_routing_layers -signal met1-met4
 
 set core [$block getCoreArea]

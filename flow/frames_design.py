@@ -10,6 +10,8 @@ def main():
     parser.add_argument("design", help="the frozen design description")
     parser.add_argument("copy", help="root of the patched copy, relative to the project root")
     parser.add_argument("--runs", nargs="*", default=[], help="plusargs of the runs that the patch adds")
+    parser.add_argument("--period-ns", type=float, help="the core clock's period, where it differs from the design's")
+    parser.add_argument("--sdc", nargs="*", help="the flow's constraint files, where they differ from the design's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -30,6 +32,17 @@ def main():
         if run in design["bench"]["plusargs"]:
             raise SystemExit(f"frames_design: run {run} is already listed")
         design["bench"]["plusargs"].append(run)
+    if args.period_ns is not None:
+        clock = design["clocks"][0]
+        if clock["port"] != "clk":
+            raise SystemExit("frames_design: the first clock is not clk")
+        clock["period_ns"] = args.period_ns
+        clock["target_ns"] = args.period_ns
+    if args.sdc:
+        for path in args.sdc:
+            if not Path(path).exists():
+                raise SystemExit(f"frames_design: {path} is missing")
+        design["flow"]["sdc"] = args.sdc
     if len(design["bench"]["plusargs"]) > 12:
         raise SystemExit("frames_design: the bench may hold twelve runs at most")
     Path(args.out).write_text(json.dumps(design, indent=1) + "\n")

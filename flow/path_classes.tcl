@@ -23,10 +23,17 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_def $::env(ROUTED_DEF)
 # Parasitics first: the port delays refer to the mean clock arrival, which the constraints read
-# from the routed timing as they are sourced
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# from the routed timing as they are sourced. SPEF = placement times a placed layout instead, with
+# wires estimated from the placement by the kit's layer values in PLATFORM_DIR and ideal clocks.
+if {$::env(SPEF) eq "placement"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_sdc $::env(SDC)
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+}
 
 # Stop on an empty match, so that a renamed port or pin can't leave a class without paths
 proc required {what objects} {
@@ -89,11 +96,11 @@ set classes [list \
 set delay [expr {$check eq "setup" ? "max" : "min"}]
 set table [open $::env(TABLE) w]
 set paths [open $::env(PATHS) w]
-puts $table [format "%-20s %-6s %9s  %s" class check slack endpoint]
+puts $table [format "%-20s %-6s %9s %8s  %s" class check slack failing endpoint]
 foreach class $classes {
     set filters [lassign $class name checks]
     if {$check ni $checks} {
-        puts $table [format "%-20s %-6s %9s  %s" $name $check - "no $check check"]
+        puts $table [format "%-20s %-6s %9s %8s  %s" $name $check - - "no $check check"]
         continue
     }
     set found [find_timing_paths -path_delay $delay {*}$filters -group_path_count 1 -sort_by_slack]
@@ -104,7 +111,10 @@ foreach class $classes {
     set worst [lindex $found 0]
     set slack [get_property $worst slack]
     set endpoint [get_full_name [get_property $worst endpoint]]
-    puts $table [format "%-20s %-6s %9.4f  %s" $name $check $slack $endpoint]
+    # Count the failing endpoints of the class, one path each
+    set failing [llength [find_timing_paths -path_delay $delay {*}$filters -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max -1e-6]]
+    puts $table [format "%-20s %-6s %9.4f %8d  %s" $name $check $slack $failing $endpoint]
     puts $paths "Class $name, worst $check path"
     puts $paths [string repeat = [string length "Class $name, worst $check path"]]
     close $paths

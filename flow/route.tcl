@@ -51,7 +51,9 @@ write_verilog $stage_dir/cma.v
 puts "route: wrote $stage_dir/cma.odb"
 
 # Time the layout extracted with the kit's rules for the slow corner
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# The rules are the installed kit's unless RC_RULES_DIR names the kit update's copies
+set rules_dir [expr {[info exists ::env(RC_RULES_DIR)] && $::env(RC_RULES_DIR) ne "" ? $::env(RC_RULES_DIR) : "$::env(PDK_ROOT)/sky130A/libs.tech/openlane"}]
+extract_parasitics -for_timing -ext_model_file $rules_dir/rules.openrcx.sky130A.max.calibre
 report_scenes "route, extracted"
 foreach scene {func_slow func_fast} {
     report_clock_latency -clock clk -scenes $scene

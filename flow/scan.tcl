@@ -129,6 +129,38 @@ proc open_loop {flops pin_low pin_high} {
     return [concat [lrange $flops [expr {$best + 1}] end] [lrange $flops 0 $best]]
 }
 
+# The 100 MHz grade (SCAN_HEADS = unreset): start each loop on the flop nearest the west pins that
+# has no asynchronous reset (SCD setup about 0.55 ns against 0.80 ns with one) and is no reset
+# synchronizer's, whose clock comes early on the tree; the flop before it in the loop ends the chain
+proc open_loop_at_unreset_head {flops pin_low pin_high} {
+    set best -1
+    set best_distance 1e30
+    set index 0
+    foreach flop $flops {
+        lassign $flop inst x y
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__sdfxtp_* $master] && ![string match u_reset_* [$inst getName]]} {
+            set distance [expr {$x + max(0.0, $pin_low - $y, $y - $pin_high)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "scan: a chain has no flop without a reset to start on"
+    }
+    return [concat [lrange $flops $best end] [lrange $flops 0 [expr {$best - 1}]]]
+}
+
+proc open_chain_loop {flops pin_low pin_high} {
+    if {[info exists ::env(SCAN_HEADS)] && $::env(SCAN_HEADS) eq "unreset"} {
+        return [open_loop_at_unreset_head $flops $pin_low $pin_high]
+    }
+    return [open_loop $flops $pin_low $pin_high]
+}
+
 # Remove the tie logic that drives a net, and whatever drove only that
 proc remove_drivers {net} {
     foreach iterm [$net getITerms] {
@@ -217,7 +249,7 @@ proc stitch_scan_chains {} {
     set pin_high [tcl::mathfunc::max {*}$pin_heights]
     set chains [dict create]
     foreach pin [lsort -real -index 1 [lrange $pins 0 6]] band $bands {
-        dict set chains [lindex $pin 0] [open_loop $band $pin_low $pin_high]
+        dict set chains [lindex $pin 0] [open_chain_loop $band $pin_low $pin_high]
     }
     dict set chains 7 [open_loop [serpentine [dict get $domains reg_clk]] $pin_low $pin_high]
 
@@ -257,7 +289,7 @@ proc stitch_scan_chains {} {
         [$out_buffer findITerm X] connect $port_net
         $out_buffer setLocation {*}[$last getLocation]
         $out_buffer setPlacementStatus PLACED
-        puts "scan: chain $chain of [llength $flops] flops, ends on [$last getName]"
+        puts "scan: chain $chain of [llength $flops] flops, starts on [[lindex $flops 0] getName], ends on [$last getName]"
     }
     global_connect
 }

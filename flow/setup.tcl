@@ -1,5 +1,10 @@
 # Design setup
 
+# The constraints' name: cma, or the grade's in SDC_NAME (cma_fast)
+proc sdc_name {} {
+    return [expr {[info exists ::env(SDC_NAME)] && $::env(SDC_NAME) ne "" ? $::env(SDC_NAME) : "cma"}]
+}
+
 # Read the slow corner and the SRAMs' run-time views
 read_liberty $::env(SLOW_LIB)
 foreach lib $::env(MACRO_LIBS) {
@@ -21,7 +26,7 @@ if {[file extension $design_input] eq ".odb"} {
 
 # Read the constraints of the mode in SDC_MODE, func unless set
 set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
-read_sdc constraints/cma_$mode.sdc
+read_sdc constraints/[sdc_name]_$mode.sdc
 
 # Estimate wires with the kit's layer values
 source $::env(PLATFORM_DIR)/setRC.tcl

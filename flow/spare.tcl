@@ -2,10 +2,11 @@
 
 set build_dir $::env(BUILD_DIR)
 set kit_dir $::env(KIT_DIR)
-set design_input $build_dir/frames/layout/cma.odb
+# The frame counter's routed layout for the tape-out base, or the layout in SPARE_INPUT (the grade's)
+set design_input [expr {[info exists ::env(SPARE_INPUT)] ? $::env(SPARE_INPUT) : "$build_dir/frames/layout/cma.odb"}]
 set ::clock_tree_built 1
 source flow/corners.tcl
-set stage_dir $build_dir/spare/layout
+set stage_dir [expr {[info exists ::env(SPARE_OUTPUT)] ? $::env(SPARE_OUTPUT) : "$build_dir/spare/layout"}]
 file mkdir $stage_dir
 set block [ord::get_db_block]
 set db [ord::get_db]
