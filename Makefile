@@ -1202,10 +1202,7 @@ FAST_GDS := $(FAST_LAYOUT)/cma.gds
 FAST_ROUTE_DB := $(FAST_DIR)/route/cma.odb
 FAST_SPARE_INPUTS = $(FAST_ROUTE_DB) $(KIT_STAMP) $(FAST_SDC_FILES) flow/corners.tcl flow/spare.tcl tools/tools.mk
 
-$(FAST_ROUTE_DB): fast-route
-	@test -f $@
-
-$(FAST_LAYOUT)/inputs.sha: $(FAST_ROUTE_DB) $(KIT_STAMP) FORCE
+$(FAST_LAYOUT)/inputs.sha: fast-route $(KIT_STAMP) FORCE
 	$(call stamp,$(FAST_SPARE_INPUTS))
 
 $(FAST_DB): $(FAST_LAYOUT)/inputs.sha | $(LOGS)

@@ -134,7 +134,10 @@ if {$sdc_mode eq "shift"} {
 # synchronizer, a held address, data or read word that stays stable while the other side samples
 # it, or a synchronized reset. Bound each to one core period so that held data settle before the
 # synchronized level arrives, and drop hold, which has no meaning between unrelated edges.
-set_max_delay $func_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Scan shift keeps the released bound of 12.5 ns in both grades, since only the functional clock
+# moves to 10 ns.
+set crossing_bound [expr {$sdc_mode eq "func" ? $func_period : 12.5}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -130,8 +130,9 @@ proc open_loop {flops pin_low pin_high} {
 }
 
 # The 100 MHz grade (SCAN_HEADS = unreset): start each loop on the flop nearest the west pins that
-# has no asynchronous reset (SCD setup about 0.55 ns against 0.80 ns with one) and is no reset
-# synchronizer's, whose clock comes early on the tree; the flop before it in the loop ends the chain
+# has no asynchronous reset (SCD setup about 0.55 ns against 0.80 ns with one) and is no stage of a
+# synchronizer (the reset synchronizers' clock comes early on the tree); the flop before it in the
+# loop ends the chain
 proc open_loop_at_unreset_head {flops pin_low pin_high} {
     set best -1
     set best_distance 1e30
@@ -139,7 +140,9 @@ proc open_loop_at_unreset_head {flops pin_low pin_high} {
     foreach flop $flops {
         lassign $flop inst x y
         set master [[$inst getMaster] getName]
-        if {[string match sky130_fd_sc_hd__sdfxtp_* $master] && ![string match u_reset_* [$inst getName]]} {
+        set name [$inst getName]
+        if {[string match sky130_fd_sc_hd__sdfxtp_* $master] && ![string match u_reset_* $name]
+                && ![string match {*.stage[12]$*} $name]} {
             set distance [expr {$x + max(0.0, $pin_low - $y, $y - $pin_high)}]
             if {$distance < $best_distance} {
                 set best $index

@@ -1,6 +1,6 @@
 --- a/rtl/cma_counter_step.sv
 +++ b/rtl/cma_counter_step.sv
-@@ -6,20 +6,56 @@
+@@ -6,20 +6,57 @@
    output logic [15:0] next
  );
  
@@ -9,9 +9,10 @@
 +  // when bits i-1 to 0 are all zero. Each condition is the AND of a prefix of the word, built in
 +  // four levels of two-input ANDs (Kogge-Stone), so that no carry ripples through the word: at
 +  // 100 MHz the ripple of full adders that synthesis made of value + 2 took most of the cycle on
-+  // the slice's same-word add loop.
-+  logic [14:0] ones [0:4];   // ones[4][k]: bits k+1 to 1 of value are all one
-+  logic [15:0] zeros [0:4];  // zeros[4][k]: bits k to 0 of value are all zero
++  // the slice's same-word add loop. The levels are kept as wires, so that synthesis, which does not
++  // see the wire round the macro to din0, can't fold the trees back into a chain.
++  (* keep *) logic [14:0] ones [0:4];   // ones[4][k]: bits k+1 to 1 of value are all one
++  (* keep *) logic [15:0] zeros [0:4];  // zeros[4][k]: bits k to 0 of value are all zero
 +
 +  assign ones[0] = value[15:1];
 +  assign zeros[0] = ~value;
