@@ -133,9 +133,28 @@ proc open_loop {flops pin_low pin_high} {
 # has no asynchronous reset (SCD setup about 0.55 ns against 0.80 ns with one) and is no stage of a
 # synchronizer (the reset synchronizers' clock comes early on the tree); the flop before it in the
 # loop ends the chain
+# The head is taken behind a clock gate where the band has one: most flops are gated, so a gated
+# flop's clock arrives near the mean arrival that the port budgets count from, while an ungated flop
+# by the west pins hangs on the trunk's early end (run r17: 2.61 ns against a mean of 3.40 ns at ss).
+# A flop behind a gate of a few flops gets a shallow branch of its own, which ran 0.42 ns before the
+# mean at ss and 0.12 ns after it at ff (run r17), so the head is taken behind a gate of 16 flops or
+# more, whose branch is built like most others.
+proc behind_clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+            return [expr {[llength [$net getITerms]] > 16}]
+        }
+    }
+    return 0
+}
+
 proc open_loop_at_unreset_head {flops pin_low pin_high} {
     set best -1
-    set best_distance 1e30
+    set best_cost 1e30
     set index 0
     foreach flop $flops {
         lassign $flop inst x y
@@ -143,10 +162,12 @@ proc open_loop_at_unreset_head {flops pin_low pin_high} {
         set name [$inst getName]
         if {[string match sky130_fd_sc_hd__sdfxtp_* $master] && ![string match u_reset_* $name]
                 && ![string match {*.stage[12]$*} $name]} {
-            set distance [expr {$x + max(0.0, $pin_low - $y, $y - $pin_high)}]
-            if {$distance < $best_distance} {
+            # An ungated flop counts as 10 mm further, so it starts a chain only in a band without
+            # a gated one
+            set cost [expr {$x + max(0.0, $pin_low - $y, $y - $pin_high) + ([behind_clock_gate $inst] ? 0.0 : 10000.0)}]
+            if {$cost < $best_cost} {
                 set best $index
-                set best_distance $distance
+                set best_cost $cost
             }
         }
         incr index
