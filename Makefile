@@ -42,9 +42,10 @@ RTL_FILES = $(shell test -f design.json && python3 -c 'import json; print(" ".jo
 SDC_NAME ?= cma
 SCAN_HEADS ?= released
 TRACKS_SCRIPT ?= $(PLATFORM_DIR)/make_tracks.tcl
+CORE_WIDTH_UM ?=
 
 export THREADS PLATFORM_DIR SLOW_LIB FAST_LIB TECH_LEF CELL_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS SYNTH_UNITS RTL_LIST
-export SDC_NAME SCAN_HEADS TRACKS_SCRIPT RC_RULES_DIR
+export SDC_NAME SCAN_HEADS TRACKS_SCRIPT RC_RULES_DIR CORE_WIDTH_UM
 export BUILD_DIR := $(BUILD)
 
 # Stage results
@@ -65,7 +66,9 @@ TIMING_INPUTS = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl tools/to
 CTS_INPUTS = $(PLACE_DB) $(FAST_LIB) $(SDC_FILES) flow/corners.tcl flow/cts.tcl tools/tools.mk
 ROUTE_INPUTS = $(CTS_DB) $(FAST_LIB) $(SDC_FILES) flow/corners.tcl flow/route.tcl tools/tools.mk
 FINISH_INPUTS = $(ROUTE_DB) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) flow/gds.py tools/tools.mk
-SETTINGS = $(THREADS) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(DONT_USE_CELLS) $(SYNTH_UNITS)
+# A speed grade's own settings join the stage hashes; the released levels have none
+GRADE_SETTINGS = $(if $(filter-out cma,$(SDC_NAME)),$(SDC_NAME) $(SCAN_HEADS) $(CORE_WIDTH_UM))
+SETTINGS = $(THREADS) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(DONT_USE_CELLS) $(SYNTH_UNITS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
 .PHONY: all synth floorplan place timing cts route finish pictures picture early check-floorplan check-floorplan-fault ci tool-check clean FORCE
 all: finish
@@ -350,7 +353,8 @@ CHECK_LIB_DIR ?= $(CELL_LIB_DIR)
 CHECK_RULES_DIR ?= $(RC_RULES_DIR)
 CHECK_TECH_LEF ?= $(TECH_LEF)
 CHECK_CELL_LEF ?= $(CELL_LEF)
-CLOCK_PART = "$(1)=CORNER=$(1) LIBERTY=$(CHECK_LIB_DIR)/sky130_fd_sc_hd__$(2).lib \
+CHECK_SDC ?= constraints/cma_func.sdc
+CLOCK_PART = "$(1)=CORNER=$(1) CHECK_SDC=$(CHECK_SDC) LIBERTY=$(CHECK_LIB_DIR)/sky130_fd_sc_hd__$(2).lib \
     RC_RULES=$(CHECK_RULES_DIR)/rules.openrcx.sky130A.$(3).calibre ROUTED_DEF=$(4) SPEF=$(5)/$(1).spef \
     TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) \
     $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(5)/$(1).log tests/check_clocks.tcl"
@@ -1137,9 +1141,11 @@ FAST_PATCHES = $(METAL_PATCHES) $(FAST_GRADE_PATCH)
 FAST_DESIGN := $(FAST_SRC)/design.json
 FAST_SDC_FILES := constraints/cma.sdc constraints/cma_fast_func.sdc constraints/cma_fast_shift.sdc
 FAST_PERIOD := 10.0
+# The released floorplan's core width (3531.88 um at (62.10, 68.00) um in a die of 3655.68 x 1827.84 um)
+FAST_CORE_WIDTH := 3531.88
 FAST_KIT_LIB := $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) KIT_DIR=$(KIT_DIR) RTL_LIST=$(FAST_SRC)/rtl.f \
-    SDC_NAME=cma_fast SDC_FILES="$(FAST_SDC_FILES)" SCAN_HEADS=$(FAST_SCAN_HEADS) RC_RULES_DIR=$(KIT_DIR)/rcx \
+    SDC_NAME=cma_fast SDC_FILES="$(FAST_SDC_FILES)" SCAN_HEADS=$(FAST_SCAN_HEADS) CORE_WIDTH_UM=$(FAST_CORE_WIDTH) RC_RULES_DIR=$(KIT_DIR)/rcx \
     PLATFORM_DIR=$(KIT_DIR)/platform TRACKS_SCRIPT=$(PLATFORM_DIR)/make_tracks.tcl \
     CELL_GDS=$(CELL_GDS) LAYER_TECH=$(LAYER_TECH) \
     SLOW_LIB=$(FAST_KIT_LIB) FAST_LIB=$(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
@@ -1235,6 +1241,115 @@ runs/fast.png: $(FAST_LAYOUT)/cma.png
 
 runs/fast_clock.png: $(FAST_LAYOUT)/cma_clock.png
 	convert $< -resize 50% $@
+
+# Own checks of the 100 MHz grade: the floorplan and scan targets, the layout against the tape-out
+# base (no banned cell, the SRAMs in place), the spare inventory, the counter step's unit bench, and
+# the scan, four-state and insertion-delay checks on its RTL and layout with the updated kit
+FAST_CHECK_DIR := $(BUILD)/checks_fast
+FAST_RTL_FILES = $(shell cat $(FAST_SRC)/rtl.f 2>/dev/null)
+FAST_KIT_LEFS = TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef
+FAST_CHECK_VARS = CHECK_DIR=$(FAST_CHECK_DIR) CHECK_NETLIST=$(FAST_LAYOUT)/cma.v CHECK_DEF=$(FAST_LAYOUT)/cma.def \
+    CLOCK_FAULT_CASE=tests/cases/clocks_sram_buffers.sed CLOCK_FAULT_LINES=21 \
+    CHECK_LIB_DIR=$(KIT_DIR)/lib CHECK_RULES_DIR=$(KIT_DIR)/rcx CHECK_SDC=constraints/cma_fast_func.sdc \
+    CHECK_TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CHECK_CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    RTL_FILES="$(FAST_RTL_FILES)"
+FAST_FLOORPLAN_CHECK = $(FAST_KIT_LEFS) MACRO_LEFS="$(MACRO_LEFS)" FLOORPLAN_DEF=$(FAST_DIR)/floorplan/cma.def \
+    $(VIEWER_RUN) $(FLOORPLAN_CHECK)
+STEP_DIR := $(FAST_CHECK_DIR)/step
+STEP_BUILD = verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --Mdir $(1)/obj --top-module step_tb -o step_tb tests/step_tb.sv $(1)/cma_counter_step.sv $(1)/released_step.sv \
+    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+
+.PHONY: own-checks-fast own-checks-fast-faults check-fast-floorplan check-fast-floorplan-fault check-fast-layout \
+    check-fast-layout-fault check-fast-spares check-fast-spares-fault check-fast-step check-fast-step-fault
+own-checks-fast: fast-finish
+	@failed=""; \
+	for check in check-fast-floorplan check-fast-layout check-fast-spares check-fast-step; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(FAST_CHECK_VARS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "own-checks-fast: failed:$$failed"; exit 1; fi
+
+own-checks-fast-faults: fast-finish
+	@failed=""; \
+	for check in check-fast-floorplan-fault check-fast-layout-fault check-fast-spares-fault check-fast-step-fault; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in check-scan-fault check-xprop-fault check-clocks-fault; do \
+	    $(MAKE) --no-print-directory $$check $(FAST_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-fast-faults: failed:$$failed"; exit 1; fi
+
+# Pin sides, macro rows and orientation, channels, scan flops and balanced chains, routing layers
+check-fast-floorplan: fast-place
+	@mkdir -p $(FAST_CHECK_DIR)
+	PLACED_DEF=$(FAST_DIR)/place/cma.def $(FAST_FLOORPLAN_CHECK) 2>&1 | tee $(FAST_CHECK_DIR)/check_floorplan.log | grep -E '^(FAIL|INFO|check_floorplan)'
+
+# Show that the check fails on the grade's placement with one macro turned the wrong way
+check-fast-floorplan-fault: fast-place
+	@mkdir -p $(FAST_CHECK_DIR)/fault
+	sed -f tests/cases/floorplan_turned_macro.sed $(FAST_DIR)/place/cma.def > $(FAST_CHECK_DIR)/fault/turned_macro.def
+	@if PLACED_DEF=$(FAST_CHECK_DIR)/fault/turned_macro.def $(FAST_FLOORPLAN_CHECK) > $(FAST_CHECK_DIR)/fault/floorplan.log 2>&1; then \
+	    echo "error: the floorplan check passed a turned macro"; exit 1; fi
+	@grep '^FAIL macro_orientation' $(FAST_CHECK_DIR)/fault/floorplan.log || { echo "error: the floorplan check failed for another reason"; tail -5 $(FAST_CHECK_DIR)/fault/floorplan.log; exit 1; }
+	@echo "check-fast-floorplan-fault: the turned macro was caught"
+
+# No banned cell of the kit update, and the SRAMs with the tape-out base's cell, place and orientation
+check-fast-layout: fast
+	@mkdir -p $(FAST_CHECK_DIR)
+	@python3 tests/check_eco.py $(SPARE_LAYOUT)/cma.def $(FAST_LAYOUT)/cma.def | tee $(FAST_CHECK_DIR)/check_layout.log
+
+# Show that the check fails on the grade's layout with a turned SRAM and a banned clock buffer
+check-fast-layout-fault: fast
+	@mkdir -p $(FAST_CHECK_DIR)/fault
+	sed -f tests/cases/floorplan_turned_macro.sed -f tests/cases/eco_banned_cell.sed $(FAST_LAYOUT)/cma.def > $(FAST_CHECK_DIR)/fault/layout.def
+	@if python3 tests/check_eco.py $(SPARE_LAYOUT)/cma.def $(FAST_CHECK_DIR)/fault/layout.def > $(FAST_CHECK_DIR)/fault/layout.log; then \
+	    echo "error: the layout check passed a turned SRAM and a banned cell"; exit 1; fi
+	@grep '^FAIL banned' $(FAST_CHECK_DIR)/fault/layout.log && grep '^FAIL macros' $(FAST_CHECK_DIR)/fault/layout.log \
+	    || { echo "error: the layout check failed for another reason"; cat $(FAST_CHECK_DIR)/fault/layout.log; exit 1; }
+	@echo "check-fast-layout-fault: the turned SRAM and the banned cell were caught"
+
+# The spare inventory against the specification's table, as on the tape-out base
+check-fast-spares: fast
+	@mkdir -p $(FAST_CHECK_DIR)
+	@$(SPARES_RUN) --base $(FAST_LAYOUT)/cma.def | tee $(FAST_CHECK_DIR)/check_spares.log | tail -60
+	@tail -1 $(FAST_CHECK_DIR)/check_spares.log | grep -qx PASS
+
+check-fast-spares-fault: fast
+	@mkdir -p $(FAST_CHECK_DIR)/fault
+	@for entry in $(SPARE_FAULTS); do \
+	    case=$${entry%%:*}; item=$${entry##*:}; \
+	    sed -f tests/cases/spares_$$case.sed $(FAST_LAYOUT)/cma.def > $(FAST_CHECK_DIR)/fault/$$case.def; \
+	    if $(SPARES_RUN) --base $(FAST_CHECK_DIR)/fault/$$case.def > $(FAST_CHECK_DIR)/fault/$$case.log 2>&1; then \
+	        echo "error: the inventory check passed the case $$case"; exit 1; fi; \
+	    grep -m1 "^FAIL $$item " $(FAST_CHECK_DIR)/fault/$$case.log \
+	        || { echo "error: the case $$case failed for another reason"; tail -5 $(FAST_CHECK_DIR)/fault/$$case.log; exit 1; }; \
+	done
+	@echo "check-fast-spares-fault: the tied output, the missing spare and the moved input were caught"
+
+# The grade's counter step against the released step on every 16-bit value and both weights
+check-fast-step: fast-sources
+	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR)
+	cp $(FAST_SRC)/rtl/cma_counter_step.sv $(STEP_DIR)/
+	sed 's/^module cma_counter_step /module cma_counter_step_released /' rtl/cma_counter_step.sv > $(STEP_DIR)/released_step.sv
+	@grep -q '^module cma_counter_step_released ' $(STEP_DIR)/released_step.sv || { echo "error: the released step was not renamed"; exit 1; }
+	$(call STEP_BUILD,$(STEP_DIR))
+	$(STEP_DIR)/obj/step_tb | tee $(STEP_DIR)/run.log
+	@grep -v '^- ' $(STEP_DIR)/run.log | tail -1 | grep -qx 'PASS' || { echo "check-fast-step: FAIL"; exit 1; }
+	@echo "check-fast-step: pass"
+
+# Show that the unit bench fails on a step with one prefix term flipped
+check-fast-step-fault: fast-sources
+	@rm -rf $(STEP_DIR)_fault && mkdir -p $(STEP_DIR)_fault
+	sed -f tests/cases/step_flipped_prefix.sed $(FAST_SRC)/rtl/cma_counter_step.sv > $(STEP_DIR)_fault/cma_counter_step.sv
+	@if cmp -s $(FAST_SRC)/rtl/cma_counter_step.sv $(STEP_DIR)_fault/cma_counter_step.sv; then echo "error: the edit changed nothing"; exit 1; fi
+	sed 's/^module cma_counter_step /module cma_counter_step_released /' rtl/cma_counter_step.sv > $(STEP_DIR)_fault/released_step.sv
+	$(call STEP_BUILD,$(STEP_DIR)_fault)
+	@if $(STEP_DIR)_fault/obj/step_tb > $(STEP_DIR)_fault/run.log 2>&1 \
+	    && grep -v '^- ' $(STEP_DIR)_fault/run.log | tail -1 | grep -qx 'PASS'; then \
+	    echo "error: the unit bench passed a flipped prefix term"; exit 1; fi
+	@grep -m1 '^FAIL' $(STEP_DIR)_fault/run.log
+	@echo "check-fast-step-fault: the flipped prefix term was caught"
 
 # Worst path of each class, mode func: setup at the slow corner and hold at the fast corner, for
 # each level from its routed layout and the parasitics that sign-off extracted, one session each

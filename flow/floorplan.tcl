@@ -75,6 +75,16 @@ while 1 {
     set die_height [expr {$die_height + $row_height}]
 }
 set die_width [expr {2 * $die_height}]
+
+# A speed grade keeps the released floorplan: CORE_WIDTH_UM gives the released core's width, so that
+# its larger netlist does not widen the core and move the macros and pins
+if {[info exists ::env(CORE_WIDTH_UM)] && $::env(CORE_WIDTH_UM) ne ""} {
+    set core_width $::env(CORE_WIDTH_UM)
+    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 || $core_width > 2 * ($die_height - $margin_x)} {
+        error "floorplan: CORE_WIDTH_UM $core_width is off the site grid or wider than the die allows"
+    }
+    puts "floorplan: core width $core_width um as given"
+}
 set core_llx [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_urx [expr {$core_llx + $core_width}]
 

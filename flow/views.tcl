@@ -1,6 +1,8 @@
 # Hand-off views of one routed layout
 
 set part $::env(VIEW_PART)
+# The constraints' name: cma, or the grade's in VIEW_SDC_NAME (cma_fast)
+set sdc_name [expr {[info exists ::env(VIEW_SDC_NAME)] && $::env(VIEW_SDC_NAME) ne "" ? $::env(VIEW_SDC_NAME) : "cma"}]
 set out_dir $::env(VIEW_DIR)
 file mkdir $out_dir
 
@@ -25,7 +27,7 @@ switch -glob $part {
         # Write the timing model of the functional mode
         # The constraints come from a copy without set_driving_cell, because the model would
         # otherwise count the port driver into every arc, and the chip counts its own driver.
-        read_sdc $::env(VIEW_SDC_DIR)/cma_func.sdc
+        read_sdc $::env(VIEW_SDC_DIR)/${sdc_name}_func.sdc
         read_spef $out_dir/cma_$corner.spef
         write_timing_model -library_name cma_$corner -cell_name cma $out_dir/cma_$corner.lib
         puts "views: wrote $out_dir/cma_$corner.lib"
@@ -41,9 +43,9 @@ switch -glob $part {
     sdc_* {
         # Write the constraints of one mode as one flat file
         set mode [string range $part 4 end]
-        read_sdc constraints/cma_$mode.sdc
+        read_sdc constraints/${sdc_name}_$mode.sdc
         write_sdc -no_timestamp $out_dir/cma_$mode.sdc
-        puts "views: wrote $out_dir/cma_$mode.sdc"
+        puts "views: wrote $out_dir/cma_$mode.sdc from constraints/${sdc_name}_$mode.sdc"
     }
     default {
         error "views: unknown part $part"

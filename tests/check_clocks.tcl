@@ -57,8 +57,9 @@ read_def $::env(ROUTED_DEF)
 puts "clocks $corner: read [file tail $::env(ROUTED_DEF)]"
 
 # Propagate the clocks of the functional mode through the built tree
+# The released levels' constraints, or the grade's in CHECK_SDC
 set ::clock_tree_built 1
-read_sdc constraints/cma_func.sdc
+read_sdc [expr {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" ? $::env(CHECK_SDC) : "constraints/cma_func.sdc"}]
 
 # Extract the routed wires with the kit's rules for this corner
 # The timer sees the extracted values only once they are read back from SPEF.

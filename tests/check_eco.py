@@ -44,12 +44,16 @@ def components(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: check_eco.py FROZEN.def ECO.def CONFIG.toml")
+    # Without a configuration (a new layout of the block, such as the 100 MHz grade) the count of
+    # the changed-cell goal is not checked
+    if len(sys.argv) not in (3, 4):
+        raise SystemExit("usage: check_eco.py FROZEN.def ECO.def [CONFIG.toml]")
     frozen = components(sys.argv[1])
     eco = components(sys.argv[2])
-    with open(sys.argv[3], "rb") as handle:
-        config = tomllib.load(handle)
+    config = None
+    if len(sys.argv) == 4:
+        with open(sys.argv[3], "rb") as handle:
+            config = tomllib.load(handle)
 
     banned = sorted(f"{name} ({cell[0]})" for name, cell in eco.items() if BANNED.match(cell[0]))
     report(not banned, "banned", f"{len(banned)} instances of banned cells"
@@ -68,8 +72,10 @@ def main():
                f"{len(frozen_macros)} SRAMs with the same cell, place, orientation and status")
 
     cells = sum(1 for cell in frozen.values() if not PHYSICAL.match(cell[0]) and not MACRO.match(cell[0]))
-    goals = [goal for goal in config.get("goal", []) if goal.get("figure") == "changed_cells_pct"]
-    if len(goals) != 1:
+    goals = [] if config is None else [goal for goal in config.get("goal", []) if goal.get("figure") == "changed_cells_pct"]
+    if config is None:
+        print("INFO count: no configuration given, the changed-cell goal's divisor is not checked")
+    elif len(goals) != 1:
         report(False, "count", f"expected one goal changed_cells_pct in {sys.argv[3]}, found {len(goals)}")
     else:
         match = re.search(r"/\s*(\d+)\s*$", goals[0].get("value", ""))
