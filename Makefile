@@ -43,9 +43,10 @@ SDC_NAME ?= cma
 SCAN_HEADS ?= released
 TRACKS_SCRIPT ?= $(PLATFORM_DIR)/make_tracks.tcl
 CORE_WIDTH_UM ?=
+PINS_FROM_DEF ?=
 
 export THREADS PLATFORM_DIR SLOW_LIB FAST_LIB TECH_LEF CELL_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS SYNTH_UNITS RTL_LIST
-export SDC_NAME SCAN_HEADS TRACKS_SCRIPT RC_RULES_DIR CORE_WIDTH_UM
+export SDC_NAME SCAN_HEADS TRACKS_SCRIPT RC_RULES_DIR CORE_WIDTH_UM PINS_FROM_DEF
 export BUILD_DIR := $(BUILD)
 
 # Stage results
@@ -60,14 +61,14 @@ FINAL_GDS := $(FINAL_DIR)/cma.gds
 
 # Stage inputs, hashed by content
 SYNTH_INPUTS = $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS)
-FLOORPLAN_INPUTS = $(NETLIST) $(MACRO_LEFS) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(NETLIST) $(MACRO_LEFS) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk $(PINS_FROM_DEF)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan.tcl tools/tools.mk
 TIMING_INPUTS = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl tools/tools.mk
 CTS_INPUTS = $(PLACE_DB) $(FAST_LIB) $(SDC_FILES) flow/corners.tcl flow/cts.tcl tools/tools.mk
 ROUTE_INPUTS = $(CTS_DB) $(FAST_LIB) $(SDC_FILES) flow/corners.tcl flow/route.tcl tools/tools.mk
 FINISH_INPUTS = $(ROUTE_DB) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) flow/gds.py tools/tools.mk
 # A speed grade's own settings join the stage hashes; the released levels have none
-GRADE_SETTINGS = $(if $(filter-out cma,$(SDC_NAME)),$(SDC_NAME) $(SCAN_HEADS) $(CORE_WIDTH_UM))
+GRADE_SETTINGS = $(if $(filter-out cma,$(SDC_NAME)),$(SDC_NAME) $(SCAN_HEADS) $(CORE_WIDTH_UM) $(PINS_FROM_DEF))
 SETTINGS = $(THREADS) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(DONT_USE_CELLS) $(SYNTH_UNITS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
 .PHONY: all synth floorplan place timing cts route finish pictures picture early check-floorplan check-floorplan-fault ci tool-check clean FORCE
@@ -1141,11 +1142,13 @@ FAST_PATCHES = $(METAL_PATCHES) $(FAST_GRADE_PATCH)
 FAST_DESIGN := $(FAST_SRC)/design.json
 FAST_SDC_FILES := constraints/cma.sdc constraints/cma_fast_func.sdc constraints/cma_fast_shift.sdc
 FAST_PERIOD := 10.0
-# The released floorplan's core width (3531.88 um at (62.10, 68.00) um in a die of 3655.68 x 1827.84 um)
+# The released floorplan's core width (3531.88 um at (62.10, 68.00) um in a die of 3655.68 x 1827.84 um);
+# its pins are put back from the frozen design's floorplan
 FAST_CORE_WIDTH := 3531.88
 FAST_KIT_LIB := $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) KIT_DIR=$(KIT_DIR) RTL_LIST=$(FAST_SRC)/rtl.f \
-    SDC_NAME=cma_fast SDC_FILES="$(FAST_SDC_FILES)" SCAN_HEADS=$(FAST_SCAN_HEADS) CORE_WIDTH_UM=$(FAST_CORE_WIDTH) RC_RULES_DIR=$(KIT_DIR)/rcx \
+    SDC_NAME=cma_fast SDC_FILES="$(FAST_SDC_FILES)" SCAN_HEADS=$(FAST_SCAN_HEADS) CORE_WIDTH_UM=$(FAST_CORE_WIDTH) \
+    PINS_FROM_DEF=$(FLOORPLAN_DB:.odb=.def) RC_RULES_DIR=$(KIT_DIR)/rcx \
     PLATFORM_DIR=$(KIT_DIR)/platform TRACKS_SCRIPT=$(PLATFORM_DIR)/make_tracks.tcl \
     CELL_GDS=$(CELL_GDS) LAYER_TECH=$(LAYER_TECH) \
     SLOW_LIB=$(FAST_KIT_LIB) FAST_LIB=$(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
@@ -1172,16 +1175,16 @@ $(FAST_DESIGN): $(FAST_SRC)/inputs.sha
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $@ > $(FAST_SRC)/rtl.f
 
 # The stages from synthesis to routing, each with its database, in the grade's folder
-fast-synth: fast-sources $(KIT_STAMP)
+fast-synth: fast-sources $(KIT_STAMP) $(FLOORPLAN_DB)
 	@$(FAST_MAKE) synth
 
-fast-place: fast-sources $(KIT_STAMP)
+fast-place: fast-sources $(KIT_STAMP) $(FLOORPLAN_DB)
 	@$(FAST_MAKE) place
 
-fast-cts: fast-sources $(KIT_STAMP)
+fast-cts: fast-sources $(KIT_STAMP) $(FLOORPLAN_DB)
 	@$(FAST_MAKE) cts
 
-fast-route: fast-sources $(KIT_STAMP)
+fast-route: fast-sources $(KIT_STAMP) $(FLOORPLAN_DB)
 	@$(FAST_MAKE) route
 
 # Worst path and failing endpoints of each class at placement, mode func: setup at ss and hold at

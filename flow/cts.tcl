@@ -71,9 +71,15 @@ foreach sink $sinks {
 puts "cts: [llength $sinks] sinks of clk on [llength $tap_nets] taps, trunk at y [format %.2f [expr {double($trunk_y) / $dbu}]] um"
 
 # Route the trunk on met3 and met4 with double width and spacing
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-foreach net [concat $clk_net $trunk_nets] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+# The 100 MHz grade (SCAN_HEADS = unreset) routes it at the layers' own width and spacing: with
+# double width, double spacing or both, the detailed router left the met3 guides of the trunk from
+# clk_trunk_feed_1 to the middle for up to 350 um of met1 in run r17, and the slew at
+# clk_trunk_west/A and clk_trunk_east/A rose to 0.52 to 0.54 ns; with the plain rule it stayed on met3.
+if {![info exists ::env(SCAN_HEADS)] || $::env(SCAN_HEADS) ne "unreset"} {
+    create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+    foreach net [concat $clk_net $trunk_nets] {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
 }
 set_routing_layers -signal met1-met4 -clock met3-met4
 
@@ -114,6 +120,90 @@ foreach mode {func shift} {
 set_mode func
 estimate_parasitics -placement
 report_scenes "cts, tree"
+
+# The 100 MHz grade (SCAN_HEADS = unreset): a chain head by the west pins hangs on the trunk's early
+# end, 0.53 ns before the mean arrival at ss in run r17, which broke the port-register skew bound of
+# 0.5 ns and took the same from the head's scan_in budget, both of which count from that mean. Delay
+# each clk chain's head by clock buffers on its own clock pin, one at a time, until it is 0.1 ns past
+# the mean, since the routed mean came out 0.13 ns later than this estimate; hold repair below then
+# keeps its scan_in path at the fast corner.
+proc clock_arrival {pin} {
+    set half [expr {[get_property [get_clocks clk] period] / 2.0}]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        error "cts: no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {$rise > $fall ? $rise - $half : $rise}]
+}
+
+proc chain_head {chain} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD"} {
+                    return [$iterm getInst]
+                }
+                # Follow buffers and inverters, which port buffering and repair put on the way
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    error "cts: no chain head found from scan_in\[$chain\]"
+}
+
+if {[info exists ::env(SCAN_HEADS)] && $::env(SCAN_HEADS) eq "unreset"} {
+    # Keep the port buffers from the repairs below, which replaced scan_in[3]'s by a pair of
+    # inverters in run r17 and left the port meeting logic
+    set port_buffers {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[string match {input*} [[$iterm getInst] getName]] || [string match {output*} [[$iterm getInst] getName]]} {
+                lappend port_buffers [[$iterm getInst] getName]
+            }
+        }
+    }
+    set_dont_touch [get_cells $port_buffers]
+    puts "cts: [llength $port_buffers] port buffers kept from repair"
+
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        lappend arrivals [clock_arrival $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach chain {0 1 2 3 4 5 6} {
+        set head [chain_head $chain]
+        set pin [get_pins "[get_full_name [get_cells [$head getName]]]/CLK"]
+        set start [clock_arrival $pin]
+        set added 0
+        while {[clock_arrival $pin] < $mean + 0.1 && $added < 4} {
+            incr added
+            lassign [$head getLocation] x y
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name scan_head_delay_${chain}_$added -net_name scan_head_clock_${chain}_$added
+            estimate_parasitics -placement
+        }
+        puts [format "cts: chain %d head %s clocked at %.3f ns, %.3f ns after %d buffers, mean %.3f ns" \
+            $chain [$head getName] $start [clock_arrival $pin] $added $mean]
+    }
+}
 
 # Repair slew and load, then setup, then hold with buffers, in both modes at both corners
 repair_design_with_straps_free

@@ -48,6 +48,52 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# A speed grade keeps the released pins: PINS_FROM_DEF names the released layout, whose signal pins
+# are drawn again one by one with their layer and box, since place_pins orders them by the netlist,
+# which differs
+if {[info exists ::env(PINS_FROM_DEF)] && $::env(PINS_FROM_DEF) ne ""} {
+    set file [open $::env(PINS_FROM_DEF)]
+    set text [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]
+            || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "pins: no units or PINS section in $::env(PINS_FROM_DEF)"
+    }
+    set placed 0
+    set wanted [concat {*}[dict values $edges]]
+    foreach entry [split $section ";"] {
+        if {![regexp {^\s*-\s+(\S+)\s} $entry -> name] || [string match "*USE POWER*" $entry]
+                || [string match "*USE GROUND*" $entry]} {
+            continue
+        }
+        set name [string map {"\\" ""} $name]
+        if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} \
+                $entry -> layer x1 y1 x2 y2 x y]} {
+            error "pins: unparsed pin entry for $name in $::env(PINS_FROM_DEF)"
+        }
+        if {$name ni $wanted} {
+            error "pins: $name of $::env(PINS_FROM_DEF) is no port of this design"
+        }
+        # Draw the pin's box as given, in place of any box that it has
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set scale [expr {double($dbu) / $def_units}]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+            [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    if {$placed != [llength $wanted]} {
+        error "pins: $placed of [llength $wanted] ports placed from $::env(PINS_FROM_DEF)"
+    }
+    puts "pins: $placed pins placed as in $::env(PINS_FROM_DEF)"
+    return
+}
+
 # Put the core clock in the middle of the band's west edge, where the trunk starts
 set middle [expr {($band_low + $band_high) / 2}]
 place_pin -pin_name clk -layer met3 -location [list 0 [microns $middle]] -force_to_die_boundary
