@@ -1045,14 +1045,15 @@ VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_PARTS := layout sdc_func sdc_shift $(foreach corner,$(VIEW_CORNERS),corner_$(firstword $(subst :, ,$(corner))))
 
 # Constraints for the timing models, without the drivers that sign-off puts on the ports
-$(VIEW_SDC_DIR)/cma_func.sdc: constraints/cma.sdc constraints/cma_func.sdc
+$(VIEW_SDC_DIR)/cma_func.sdc: constraints/cma.sdc constraints/cma_func.sdc constraints/cma_fast_func.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' constraints/cma.sdc > $(@D)/cma.sdc
 	@if [ $$(grep -c '^set_driving_cell ' constraints/cma.sdc) -ne 2 ] || grep -q 'set_driving_cell' $(@D)/cma.sdc; then \
 	    echo "error: expected to remove the two set_driving_cell lines"; exit 1; fi
+	cp constraints/cma_fast_func.sdc $(@D)/cma_fast_func.sdc
 	cp constraints/cma_func.sdc $@
 
-# One level's views: $(call LEVEL_VIEWS,LEVEL,DATABASE,GDS,LIBERTY_DIR,RULES_DIR)
+# One level's views: $(call LEVEL_VIEWS,LEVEL,DATABASE,GDS,LIBERTY_DIR,RULES_DIR[,CONSTRAINTS_NAME])
 define LEVEL_VIEWS
 $(VIEWS_DIR)/$(1)/done: $(2) $(3) $(VIEW_SDC_DIR)/cma_func.sdc flow/views.tcl flow/abstract.py flow/pin_order.py | $(LOGS)
 	@rm -rf $$(@D) && mkdir -p $$(@D)
@@ -1063,7 +1064,7 @@ $(VIEWS_DIR)/$(1)/done: $(2) $(3) $(VIEW_SDC_DIR)/cma_func.sdc flow/views.tcl fl
 	    corner=$$$${part#corner_}; rules=max; \
 	    for entry in $(VIEW_CORNERS); do [ "$$$${entry%%:*}" = "$$$$corner" ] && rules=$$$${entry#*:}; done; \
 	    [ "$$$$part" = "$$$$corner" ] && corner=ss_100C_1v60; \
-	    VIEW_PART=$$$$part VIEW_DIR=$$(@D) VIEW_DB=$(2) VIEW_SDC_DIR=$(VIEW_SDC_DIR) \
+	    VIEW_PART=$$$$part VIEW_DIR=$$(@D) VIEW_DB=$(2) VIEW_SDC_DIR=$(VIEW_SDC_DIR) VIEW_SDC_NAME=$(or $(6),cma) \
 	    VIEW_LIBERTY=$(4)/sky130_fd_sc_hd__$$$$corner.lib VIEW_RULES=$(5)/rules.openrcx.sky130A.$$$$rules.calibre \
 	    $(PNR) -exit -no_init -no_splash -threads 2 -log $$(@D)/$$$$part.log flow/views.tcl > /dev/null & pids="$$$$pids $$$$!"; \
 	done; \
@@ -1083,30 +1084,32 @@ $(eval $(call LEVEL_VIEWS,spare,$(SPARE_DB),$(SPARE_GDS),$(KIT_DIR)/lib,$(KIT_DI
 $(eval $(call LEVEL_VIEWS,metal,$(METAL_DB),$(METAL_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx))
 
 .PHONY: views check-views check-views-fault
-views: $(VIEWS_DIR)/frozen/done $(VIEWS_DIR)/eco/done $(VIEWS_DIR)/frames/done $(VIEWS_DIR)/spare/done $(VIEWS_DIR)/metal/done
+views: $(VIEWS_DIR)/frozen/done $(VIEWS_DIR)/eco/done $(VIEWS_DIR)/frames/done $(VIEWS_DIR)/spare/done $(VIEWS_DIR)/metal/done \
+    $(VIEWS_DIR)/fast/done
 
 # Checks of the views: abstract, pin order and netlists against the layout, and port arcs of each
 # timing model against the layout's own timing at that corner
 TIMING_VIEW_RUN = python3 tests/check_timing_view.py --liberty-view $(VIEWS_DIR)/$(1)/cma_$(2).lib \
     --work $(VIEWS_DIR)/checks/$(1)_$(2) --command 'TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     LIBERTY=$(3)/sky130_fd_sc_hd__$(2).lib ROUTED_DEF=$(VIEWS_DIR)/$(1)/cma.def SPEF=$(VIEWS_DIR)/$(4)/cma_$(2).spef \
-    SDC=$(VIEW_SDC_DIR)/cma_func.sdc $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl'
+    SDC=$(VIEW_SDC_DIR)/$(or $(5),cma)_func.sdc $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl'
 LAYOUT_VIEW_RUN = python3 tests/check_views.py --def $(VIEWS_DIR)/$(1)/cma.def --lef $(VIEWS_DIR)/$(1)/cma.lef \
     --pins $(VIEWS_DIR)/$(1)/cma.pins --other-pins $(VIEWS_DIR)/$(2)/cma.pins \
     --netlist $(VIEWS_DIR)/$(1)/cma.v $(VIEWS_DIR)/$(1)/cma.pg.v
 
 check-views: views
 	@mkdir -p $(VIEWS_DIR)/checks
-	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 390 \
+	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 468 \
 	    "frozen=$(call LAYOUT_VIEW_RUN,frozen,eco)" "eco=$(call LAYOUT_VIEW_RUN,eco,frozen)" \
 	    "frames=$(call LAYOUT_VIEW_RUN,frames,eco)" "spare=$(call LAYOUT_VIEW_RUN,spare,frames)" \
-	    "metal=$(call LAYOUT_VIEW_RUN,metal,spare)" \
+	    "metal=$(call LAYOUT_VIEW_RUN,metal,spare)" "fast=$(call LAYOUT_VIEW_RUN,fast,spare)" \
 	    $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95, \
 	        "frozen_$(corner)=$(call TIMING_VIEW_RUN,frozen,$(corner),$(CELL_LIB_DIR),frozen)" \
 	        "eco_$(corner)=$(call TIMING_VIEW_RUN,eco,$(corner),$(KIT_DIR)/lib,eco)" \
 	        "frames_$(corner)=$(call TIMING_VIEW_RUN,frames,$(corner),$(KIT_DIR)/lib,frames)" \
 	        "spare_$(corner)=$(call TIMING_VIEW_RUN,spare,$(corner),$(KIT_DIR)/lib,spare)" \
-	        "metal_$(corner)=$(call TIMING_VIEW_RUN,metal,$(corner),$(KIT_DIR)/lib,metal)")
+	        "metal_$(corner)=$(call TIMING_VIEW_RUN,metal,$(corner),$(KIT_DIR)/lib,metal)" \
+	        "fast_$(corner)=$(call TIMING_VIEW_RUN,fast,$(corner),$(KIT_DIR)/lib,fast,cma_fast)")
 
 # Show that the checks fail on an abstract with one pin moved and a netlist without one instance,
 # and on the slow timing model compared with the typical corner's timing
@@ -1354,18 +1357,25 @@ check-fast-step-fault: fast-sources
 	@grep -m1 '^FAIL' $(STEP_DIR)_fault/run.log
 	@echo "check-fast-step-fault: the flipped prefix term was caught"
 
+# The grade's views, with its own constraints
+# Its timing models come from the router as the released levels' do. On tag_valid's hold path the
+# router's timer takes the faster of the conditional arcs of o22ai_2, and the view's hold constraint
+# stands 0.02 to 0.09 ns above sign-off's timing (run r18); check-views lists that as a miss. The
+# open timer's own models were tried and met the layout's timing less well.
+$(eval $(call LEVEL_VIEWS,fast,$(FAST_DB),$(FAST_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx,cma_fast))
+
 # Worst path of each class, mode func: setup at the slow corner and hold at the fast corner, for
 # each level from its routed layout and the parasitics that sign-off extracted, one session each
 SIGNOFF_OUT := build/signoff
 PATHS_DIR := $(BUILD)/paths
-# $(call PATH_PART,LEVEL,DEF,TECH_LEF,CELL_LEF,LIBERTY_DIR,CONFIG,CORNER,CHECK)
+# $(call PATH_PART,LEVEL,DEF,TECH_LEF,CELL_LEF,LIBERTY_DIR,CONFIG,CORNER,CHECK[,CONSTRAINTS_NAME])
 PATH_PART = TECH_LEF=$(3) CELL_LEF=$(4) LIBERTY=$(5)/sky130_fd_sc_hd__$(7).lib ROUTED_DEF=$(2) \
-    SPEF=$(SIGNOFF_OUT)/$(6)/parasitics/$(7).spef SDC=constraints/cma_func.sdc CHECK=$(8) \
+    SPEF=$(SIGNOFF_OUT)/$(6)/parasitics/$(7).spef SDC=constraints/$(or $(9),cma)_func.sdc CHECK=$(8) \
     TABLE=$(PATHS_DIR)/$(1)/$(8).txt PATHS=$(PATHS_DIR)/$(1)/$(8)_paths.txt \
     $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(PATHS_DIR)/$(1)/$(8).log flow/path_classes.tcl > /dev/null
-PATH_LEVEL = $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ss_100C_1v60,setup) & pids="$$pids $$!"; \
-    $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ff_n40C_1v95,hold) & pids="$$pids $$!"
-PATH_LEVELS = frozen eco frames spare metal
+PATH_LEVEL = $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ss_100C_1v60,setup,$(7)) & pids="$$pids $$!"; \
+    $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ff_n40C_1v95,hold,$(7)) & pids="$$pids $$!"
+PATH_LEVELS = frozen eco frames spare metal fast
 
 .PHONY: path-classes
 path-classes:
@@ -1377,6 +1387,7 @@ path-classes:
 	$(call PATH_LEVEL,frames,$(FRAMES_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_frames); \
 	$(call PATH_LEVEL,spare,$(SPARE_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_spare); \
 	$(call PATH_LEVEL,metal,$(METAL_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_metal); \
+	$(call PATH_LEVEL,fast,$(FAST_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_fast,cma_fast); \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed -ne 0 ]; then grep -h 'FAIL\|ERROR' $(PATHS_DIR)/*/*.log | head; echo "path-classes: a part failed"; exit 1; fi
 	python3 flow/path_table.py $(foreach level,$(PATH_LEVELS),$(level)=$(PATHS_DIR)/$(level)) --out $(PATHS_DIR)/classes.rst
@@ -1389,9 +1400,9 @@ path-classes:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 5
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_LEVELS := cma cma_eco cma_frames cma_spare cma_metal
+SIGNOFF_LEVELS := cma cma_eco cma_frames cma_spare cma_metal cma_fast
 .PHONY: signoff
-signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal-sources views
+signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal-sources fast-finish views
 	@status=0; \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
 	    'echo "signoff: LEVEL on $(SIGNOFF_JOBS) cores, log $(LOGS)/signoff_LEVEL.log"; \
@@ -1399,11 +1410,11 @@ signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal
 	for level in $(SIGNOFF_LEVELS); do \
 	    grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(LOGS)/signoff_$$level.log || { status=1; echo "signoff: no verdict for $$level"; }; \
 	done; \
-	for check in own-checks own-checks-eco own-checks-frames own-checks-spare own-checks-metal check-sources check-kit \
-	        check-views path-classes; do \
+	for check in own-checks own-checks-eco own-checks-frames own-checks-spare own-checks-metal own-checks-fast \
+	        check-sources check-kit check-views path-classes; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
-	for layout in $(ECO_DIR) $(FRAMES_LAYOUT) $(SPARE_LAYOUT) $(METAL_LAYOUT); do \
+	for layout in $(ECO_DIR) $(FRAMES_LAYOUT) $(SPARE_LAYOUT) $(METAL_LAYOUT) $(FAST_LAYOUT); do \
 	    python3 flow/power_sources.py $$layout/cma.def $(SOURCES_FILE) --check || status=1; \
 	done; \
 	exit $$status
@@ -1412,10 +1423,10 @@ signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal
 # its netlist, the early sign-off of its layout, the floorplan check and the kit update's check, each
 # with its bad input; the count names the steps that ran, and the first failure stops the run
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS := signoff-ci signoff-ci-frames signoff-ci-metal place equiv early check-floorplan check-floorplan-fault \
-    check-kit check-kit-fault
+CI_STEPS := signoff-ci signoff-ci-frames signoff-ci-metal signoff-ci-fast check-fast-step check-fast-step-fault place \
+    equiv early check-floorplan check-floorplan-fault check-kit check-kit-fault
 
-.PHONY: signoff-ci signoff-ci-frames signoff-ci-metal
+.PHONY: signoff-ci signoff-ci-frames signoff-ci-metal signoff-ci-fast
 signoff-ci:
 	signoff run signoff/cma.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
@@ -1427,6 +1438,11 @@ signoff-ci-frames: frames-sources $(KIT_STAMP)
 # The same for revision 0x434D4103, whose patches apply on top of the frame counter's
 signoff-ci-metal: metal-sources $(KIT_STAMP)
 	signoff run signoff/cma_metal.toml -j $(THREADS) --only design,bench,coverage --out build/signoff/ci_metal
+
+# The 100 MHz grade: its lock, its patches on top of the two revisions', and the locked testbench on
+# its RTL at 10 ns with coverage
+signoff-ci-fast: fast-sources $(KIT_STAMP)
+	signoff run signoff/cma_fast.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci_fast
 
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

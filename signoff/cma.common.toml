@@ -1,16 +1,7 @@
-# Coincidence matrix accumulator: the sign-off settings that the frozen design and the ECO share
-# (modes, macros, inserted scan, listed macro pins, crossings and allowed items). Both levels'
-# configurations include this file, so that they can't drift apart.
-
-# Functional mode
-[[mode]]
-name = "func"
-sdc = ["constraints/cma_func.sdc"]
-
-# Scan shift at 25 MHz
-[[mode]]
-name = "shift"
-sdc = ["constraints/cma_shift.sdc"]
+# Coincidence matrix accumulator: the sign-off settings that every level shares (macros, inserted
+# scan, listed macro pins, crossings and allowed items). Every level's configuration includes this
+# file, so that they can't drift apart; the modes stand in cma.modes.toml (80 MHz) and
+# cma_fast.modes.toml (the 100 MHz grade).
 
 # Kit macros, simulated by the project's behavioural models, with the flow's LEF copies that give
 # their input pins a gate area for the antenna rules

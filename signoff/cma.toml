@@ -1,5 +1,5 @@
 # Coincidence matrix accumulator: sign-off configuration of the frozen design
-include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.sources.toml"]
+include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.modes.toml", "signoff/cma.sources.toml"]
 design = "design.json"
 
 [files]

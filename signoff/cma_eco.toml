@@ -2,7 +2,7 @@
 # The same limits as the frozen design, with the kit update's views: Liberty without the banned
 # cells and extraction rules with 15% more capacitance on met1 to met3 (run-time copies written by
 # flow/kit_update.py, `make kit`).
-include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.sources.toml"]
+include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.modes.toml", "signoff/cma.sources.toml"]
 name = "cma_eco"
 design = "design.json"
 

@@ -2,7 +2,7 @@
 # The same limits as the frozen design and the ECO, on the ECO's routed layout with the kit update's
 # views. The RTL and the testbench are copies under the build folder with the patches of eco/frames
 # applied (`make frames-sources`), and files.synth is the synthesis of that copy.
-include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.sources.toml"]
+include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.modes.toml", "signoff/cma.sources.toml"]
 name = "cma_frames"
 design = "build/cma/frames/src/design.json"
 

@@ -2,7 +2,7 @@
 # A metal-only ECO on the tape-out base (`make eco-metal`): spare cells are connected and only
 # wires change. The RTL and the testbench are copies under the build folder with the patches of
 # eco/frames and eco/metal applied (`make metal-sources`), and files.synth is their synthesis.
-include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.sources.toml"]
+include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.modes.toml", "signoff/cma.sources.toml"]
 name = "cma_metal"
 design = "build/cma/metal/src/design.json"
 

@@ -2,7 +2,7 @@
 # The frame counter's routed layout (revision 0x434D4102) with spare cells added in its free rows
 # (`make spare`), under the kit update's views. The RTL, the testbench and files.synth are the frame
 # counter's, since the spares add no function.
-include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.sources.toml"]
+include = ["signoff/cma.limits.toml", "signoff/cma.common.toml", "signoff/cma.modes.toml", "signoff/cma.sources.toml"]
 name = "cma_spare"
 design = "build/cma/frames/src/design.json"
 
