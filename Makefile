@@ -1267,10 +1267,11 @@ STEP_BUILD = verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps
     > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 
 .PHONY: own-checks-fast own-checks-fast-faults check-fast-floorplan check-fast-floorplan-fault check-fast-layout \
-    check-fast-layout-fault check-fast-spares check-fast-spares-fault check-fast-step check-fast-step-fault
+    check-fast-layout-fault check-fast-spares check-fast-spares-fault check-fast-step check-fast-step-fault \
+    check-fast-prefix check-fast-prefix-fault
 own-checks-fast: fast-finish
 	@failed=""; \
-	for check in check-fast-floorplan check-fast-layout check-fast-spares check-fast-step; do \
+	for check in check-fast-floorplan check-fast-layout check-fast-spares check-fast-step check-fast-prefix; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks $(FAST_CHECK_VARS) || failed="$$failed own-checks"; \
@@ -1278,7 +1279,8 @@ own-checks-fast: fast-finish
 
 own-checks-fast-faults: fast-finish
 	@failed=""; \
-	for check in check-fast-floorplan-fault check-fast-layout-fault check-fast-spares-fault check-fast-step-fault; do \
+	for check in check-fast-floorplan-fault check-fast-layout-fault check-fast-spares-fault check-fast-step-fault \
+	        check-fast-prefix-fault; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for check in check-scan-fault check-xprop-fault check-clocks-fault; do \
@@ -1332,6 +1334,23 @@ check-fast-spares-fault: fast
 	        || { echo "error: the case $$case failed for another reason"; tail -5 $(FAST_CHECK_DIR)/fault/$$case.log; exit 1; }; \
 	done
 	@echo "check-fast-spares-fault: the tied output, the missing spare and the moved input were caught"
+
+# The counter step's parallel-prefix trees as synthesis built them: every level wire of the 16 steps
+# driven by a two-input cell that reads the level below
+FAST_NETLIST := $(FAST_DIR)/synth/cma.synth.v
+check-fast-prefix: fast-synth
+	@mkdir -p $(FAST_CHECK_DIR)
+	@python3 tests/check_prefix.py $(FAST_NETLIST) | tee $(FAST_CHECK_DIR)/check_prefix.log | tail -3
+
+# Show that the check fails on a netlist in which one top-level wire of a tree lost its driver
+check-fast-prefix-fault: fast-synth
+	@mkdir -p $(FAST_CHECK_DIR)/fault
+	sed -f tests/cases/prefix_chain.sed $(FAST_NETLIST) > $(FAST_CHECK_DIR)/fault/prefix.v
+	@if cmp -s $(FAST_NETLIST) $(FAST_CHECK_DIR)/fault/prefix.v; then echo "error: the edit changed nothing"; exit 1; fi
+	@if python3 tests/check_prefix.py $(FAST_CHECK_DIR)/fault/prefix.v > $(FAST_CHECK_DIR)/fault/prefix.log; then \
+	    echo "error: the prefix check passed a tree wire without a driver"; exit 1; fi
+	@grep -m1 '^FAIL prefix .*ones\[4\]\[13\]' $(FAST_CHECK_DIR)/fault/prefix.log || { echo "error: the prefix check failed for another reason"; tail -3 $(FAST_CHECK_DIR)/fault/prefix.log; exit 1; }
+	@echo "check-fast-prefix-fault: the tree wire without a driver was caught"
 
 # The grade's counter step against the released step on every 16-bit value and both weights
 check-fast-step: fast-sources
