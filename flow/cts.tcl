@@ -71,15 +71,18 @@ foreach sink $sinks {
 puts "cts: [llength $sinks] sinks of clk on [llength $tap_nets] taps, trunk at y [format %.2f [expr {double($trunk_y) / $dbu}]] um"
 
 # Route the trunk on met3 and met4 with double width and spacing
-# The 100 MHz grade (SCAN_HEADS = unreset) routes it at the layers' own width and spacing: with
-# double width, double spacing or both, the detailed router left the met3 guides of the trunk from
-# clk_trunk_feed_1 to the middle for up to 350 um of met1 in run r17, and the slew at
-# clk_trunk_west/A and clk_trunk_east/A rose to 0.52 to 0.54 ns; with the plain rule it stayed on met3.
-if {![info exists ::env(SCAN_HEADS)] || $::env(SCAN_HEADS) ne "unreset"} {
+# The 100 MHz grade (SCAN_HEADS = unreset) takes 1.5 times the width and the layers' own spacing:
+# under the kit update's rules a wire of double width, or double spacing, left the met3 guides of the
+# trunk from clk_trunk_feed_1 to the middle for up to 350 um of met1 in run r17 and raised the slew
+# at clk_trunk_west/A to 0.54 ns, and the plain width raised the latest insertion delay at ss to
+# 3.511 ns; a wire of 1.5 times the width stayed on met3.
+if {[info exists ::env(SCAN_HEADS)] && $::env(SCAN_HEADS) eq "unreset"} {
+    create_ndr -name clock_trunk -width {met3:met4 *1.5}
+} else {
     create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-    foreach net [concat $clk_net $trunk_nets] {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
+}
+foreach net [concat $clk_net $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_routing_layers -signal met1-met4 -clock met3-met4
 
@@ -107,9 +110,16 @@ foreach inst [$block getInsts] {
     }
 }
 set_dont_touch $clock_gates
+# The 100 MHz grade (SCAN_HEADS = unreset) fills the lowest clusters up to 40 sinks within 150 um:
+# with the default clusters the branch below clk_trunk_8_3 took three levels of clkbuf_16 and its
+# latest sink reached 3.528 ns at ss in run r17, over the 3.5 ns cap
+set clusters {}
+if {[info exists ::env(SCAN_HEADS)] && $::env(SCAN_HEADS) eq "unreset"} {
+    set clusters {-sink_clustering_size 40 -sink_clustering_max_diameter 150}
+}
 clock_tree_synthesis \
     -buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -apply_ndr none -max_skew 0.15 -max_slew 0.2
+    -apply_ndr none -max_skew 0.15 -max_slew 0.2 {*}$clusters
 report_cts -out_file $stage_dir/cts.rpt
 
 # Time with the built tree
