@@ -753,6 +753,123 @@ outputs, insertion delay) and ``make own-checks-metal`` (the spares used and
 left, the masked proof against ``cma_spare``, scan shift, four-state outputs,
 insertion delay).
 
+100 MHz grade
+-------------
+
+The chip's next product grade runs the shared clock root at 100 MHz, so the
+block and both its neighbours move to a 10 ns period together. The grade is
+the level ``cma_fast``: revision 0x434D4103, with its function, register map,
+ID and ports exactly as released, implemented afresh at 10 ns at ss/1.60 V/100 C
+under the updated kit. It keeps the released outline, pins, pin order and
+macros, the 3.5 ns cap on the insertion delay at every corner, full scan, the
+clock gates and the spare inventory of the tape-out base. Software can't tell
+the grade from revision 0x434D4103. The five released levels stay as they are
+and rebuild byte for byte.
+
+The RTL is the released RTL with the patches of the frame counter, of revision
+0x434D4103 and of the grade (``eco/fast``) applied to a copy by make
+(``make fast-sources``). The layout runs the frozen design's stage scripts from
+synthesis to routing in the grade's build folder with its own constraints and
+the updated kit's views (``make fast``), then puts in the spare islands with
+the tape-out base's script, and ``make fast-finish`` merges the GDS. Each
+stage saves its database, and the DEF repeats byte for byte at a thread count
+of 8.
+
+Budgets at 10 ns
+~~~~~~~~~~~~~~~~
+
+The constraint files ``cma_fast_func.sdc`` and ``cma_fast_shift.sdc`` name the
+grade and read the released constraints, which take the period and the port
+budgets from it. Every core-clock budget keeps its share of the period; the
+register port and mode shift are unchanged.
+
+=================================  ===============  ===============  ============
+Item                               80 MHz           100 MHz          Share
+=================================  ===============  ===============  ============
+clk period, mode func              12.5 ns          10.0 ns
+tag_* input and output delay       5.0 ns           4.0 ns           40%
+rdo_* input and output delay       6.25 ns          5.0 ns           50%
+scan_*, test_mode, mode func       10.0 ns          8.0 ns           80%
+reg_* on reg_clk (40 ns)           18.0 ns          18.0 ns          unchanged
+resets and crossings, mode func    12.5 ns          10.0 ns          one period
+crossings, mode shift              12.5 ns          12.5 ns          unchanged
+mode shift, both clocks            40 ns            40 ns            unchanged
+SRAM power, each                   6 mW             7.5 mW           by frequency
+=================================  ===============  ===============  ============
+
+Counter step
+~~~~~~~~~~~~
+
+The slice keeps the released pipeline of the table in section Bank slice
+pipeline: one update per cycle, back-to-back updates of one word included, 4
+cycles from the queue head to the write, and the forward, the saturating add
+and the write in one cycle. Two updates of one word selected at t and t+1 make
+the path from the add stage's result through the forward multiplexer and the
+step back to it a one-cycle loop however many stages the slice has, so the
+grade shortens the step instead. Synthesis had built value + 2 and value - 1
+as ripples of full adders, 7.56 ns of the worst 80 MHz path.
+
+The grade's step flips bits. A step of +2 flips bit i (i >= 1) when bits i-1 to
+1 are all one, and a step of -1 flips bit i when bits i-1 to 0 are all zero.
+Each condition is the AND of a prefix of the word, built as a Kogge-Stone tree
+of two-input ANDs in four levels, and the ends of the signed range come from
+the same terms: 0x7FFE and 0x7FFF step up to 0x7FFF (bits 14 to 1 all one and
+bit 15 zero) and 0x8000 stays (bits 14 to 0 all zero and bit 15 one). The
+levels are kept as named wires, since synthesis, which does not see the wire
+round the macro to din0, folded the unkept trees back into a chain of nand2
+and nor2 gates (run r17). ``make check-fast-prefix`` checks in the synthesized
+netlist that every level wire of the 16 steps is driven by a two-input cell
+that reads the level below, and ``make check-fast-step`` compares the step
+with the released one on every 16-bit value and both weights.
+
+Scan, clock tree and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In mode func each chain ends on a gate with scan_en, so scan_out is constant and
+the scan-port budget binds at the chain heads, from scan_in to the head's SCD
+pin against the mean clock arrival. Each clk chain of the grade starts on a
+flop without an asynchronous reset (SCD setup about 0.55 ns at ss against
+0.80 ns), behind a clock gate of more than 16 flops, and on no stage of a
+synchronizer. After the tree is built, a head that is clocked earlier than
+0.1 ns past the mean arrival gets up to four clkbuf_2 on its own clock pin,
+one at a time, so that its clock comes near the mean, where the port-register
+skew bound and its scan_in budget count from.
+
+The clock trunk is as released, an H of clkinv_16 along the band, but its nets
+have 1.5 times the layers' width with their own spacing, and the lowest sink
+clusters hold up to 40 sinks within 150 um. The port buffers are kept from
+timing repair, which had replaced one by two inverters.
+
+What differs from 80 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only timing and power differ. The cycle counts, the throughput in updates per
+cycle, the latencies in cycles and the register map are those of revision
+0x434D4103; the frame rate and power scale with the clock. The grade's
+figures stand in the README's table of targets; the run records r16 to r18
+give the trial, the changes and the final table against revision 0x434D4103
+at 12.5 ns.
+
+=========================================  ==========================================
+Item                                       Target of ``cma_fast``
+=========================================  ==========================================
+sign-off                                   pass in both modes at every corner under
+                                           the updated kit, against the locked limits
+                                           of the grade
+outline, pins, pin order                   those of ``cma_spare``
+insertion delay, port skew                 3.5 ns at every corner, 0.5 ns
+scan, outputs after reset                  every chain shifts, no unknown control
+                                           output
+spare inventory                            as the table in section Spare cells
+kit                                        no banned cell of the update
+throughput                                 at least 4 updates per cycle
+=========================================  ==========================================
+
+The own checks are ``make own-checks-fast``: floorplan and scan targets, the
+layout against the tape-out base (no banned cell, SRAMs in place), the spare
+inventory, the step's unit bench, the prefix structure, scan shift, four-state
+outputs after reset and insertion delay.
+
 Rules settled in the design review
 ----------------------------------
 
