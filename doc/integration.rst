@@ -15,19 +15,22 @@ ECO with the updated kit; it has the same outline and pins and adds the
 register FRAMES (see the section Frame counter below). The tape-out base is
 the frame counter's database with 500 spare cells in its free rows, and a
 fifth database, revision 0x434D4103, is a metal-only change on that base (see
-the section Tape-out base and metal-only changes). Figures that
+the section Tape-out base and metal-only changes). A sixth database,
+``cma_fast``, is the 100 MHz grade of revision 0x434D4103 (see the section
+100 MHz grade). Figures that
 rest on the SRAM macros are estimates, because the kit gives only a typical
 timing model and no characterized power for them.
 
 Views
 -----
 
-``make views`` builds every view of the five databases from a checkout, after
-``make``, ``make eco``, ``make eco-frames``, ``make spare`` and ``make
-eco-metal`` have built the layouts. The views of the frozen design are in
-``build/cma/views/frozen``, and those of the ECO, the frame counter, the
-tape-out base and revision 0x434D4103 in ``eco``, ``frames``, ``spare`` and
-``metal`` beside it, with the same file names.
+``make views`` builds every view of the six databases from a checkout, after
+``make``, ``make eco``, ``make eco-frames``, ``make spare``, ``make
+eco-metal`` and ``make fast-finish`` have built the layouts. The views of the
+frozen design are in ``build/cma/views/frozen``, and those of the ECO, the
+frame counter, the tape-out base, revision 0x434D4103 and the 100 MHz grade in
+``eco``, ``frames``, ``spare``, ``metal`` and ``fast`` beside it, with the same
+file names.
 
 =========================  ==========================================================================
 File                       Contents
@@ -292,3 +295,46 @@ workload (119.5 mW) and IR drop (0.48% VDD, 0.46% VSS), within a millivolt and
 a few picoseconds (runs r13 and r14). The ports, protocols, port budgets and
 scan chains of both are those of the frame counter.
 
+
+100 MHz grade
+-------------
+
+``cma_fast`` (views in ``build/cma/views/fast``) is the block for the product
+grade that runs the shared clock root at 100 MHz. It is revision 0x434D4103,
+with the same function, register map, ID, ports, protocols, outline, pins and
+pin order, laid out afresh at 10 ns under the updated kit. Swap it for
+``cma_metal`` or ``cma_spare`` in the same place; the views have the same file
+names. Software can't tell the two apart. Its netlist differs from revision
+0x434D4103's in the counter step of the bank slices, in the clock tree and in
+the repair cells, so an ECO of the 80 MHz levels does not carry over to it.
+
+The port budgets keep their share of the period: tag_* 4.0 ns, rdo_* 5.0 ns,
+scan_* and test_mode 8.0 ns in mode func, with the same drivers and loads as
+in the table above. The register port keeps 18 ns on reg_clk at 25 MHz, and
+mode shift is unchanged at 25 MHz on both clocks. In mode func both resets and
+the crossings between the clocks are bounded to 10 ns; in mode shift the
+crossings keep 12.5 ns.
+
+=============  =====================================
+Corner         ``cma_fast``, clk latency (ns)
+               min / mean / max
+=============  =====================================
+ss_100C_1v60   1.935 / 3.110 / 3.468
+tt_025C_1v80   1.130 / 1.754 / 1.962
+ff_n40C_1v95   0.778 / 1.183 / 1.323
+=============  =====================================
+
+The port registers sit within 0.43 ns of the mean arrival at ss in mode func.
+The clk chain heads carry one to four clkbuf_2 on their clock pins, which
+bring them near the mean arrival; the chains and their lengths are those of
+revision 0x434D4103 with other first flops. The workload's power is 151.2 mW
+at tt, against 119.5 mW for revision 0x434D4103 at 80 MHz, with each SRAM at
+its estimate of 7.5 mW at 100 MHz, and the block's static IR drop is 0.60% on
+VDD and 0.58% on VSS of the 3% budget. The figures are those of run r18.
+
+The timing views of the grade carry one difference from its layout's timing
+as the sign-off timer sees it: the hold constraints of tag_valid stand 0.02
+to 0.09 ns above it at the three corners, because the router that writes the
+views takes the faster of two conditional arcs of an o22ai_2 on that path.
+The views are the more pessimistic side; ``make check-views`` lists the
+five arcs.

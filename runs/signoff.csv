@@ -30,6 +30,21 @@ cma_eco,setup_slack_ns,0.239226
 cma_eco,synth_cells,19574
 cma_eco,timed_endpoints,20284
 cma_eco,wire_length_um,1.87251e+06
+cma_fast,bench_updates_per_cycle,6.09
+cma_fast,cell_area_um2,323743
+cma_fast,core_area_um2,6.05223e+06
+cma_fast,die_area_um2,6.682e+06
+cma_fast,die_aspect_ratio,2
+cma_fast,excepted_endpoints,656
+cma_fast,exceptions,8
+cma_fast,hold_slack_ns,0.084451
+cma_fast,max_delays_ns,22.5
+cma_fast,period_ns,10
+cma_fast,power_mw,151.18
+cma_fast,setup_slack_ns,0.073476
+cma_fast,synth_cells,21562
+cma_fast,timed_endpoints,20490
+cma_fast,wire_length_um,1.89154e+06
 cma_frames,bench_updates_per_cycle,6.11
 cma_frames,cell_area_um2,304715
 cma_frames,changed_cells_pct,1.41721
