@@ -25,6 +25,9 @@ r12   release run, three levels, release bars     GDS          +0.235     0.000 
 r13   tape-out base, 500 spares, 7 trials         GDS          +0.234     0.000      +0.091      0         0      199,630
 r14   revision 0x434D4103, metal-only ECO         GDS          +0.234     0.000      +0.091      0         0      199,414
 r15   release run, five levels, release bars      GDS          +0.234     0.000      +0.091      0         0      199,414
+r16   100 MHz trial of 0x434D4103 at 10 ns        placement    -0.525     -1.769     +0.268      n/a       n/a    200,680
+r17   grade: prefix step, heads, pins, trunk      GDS          +0.073     0.000      +0.084      0         0      207,144
+r18   grade signed off in the working build       GDS          +0.073     0.000      +0.084      0         0      207,144
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -44,12 +47,15 @@ counter's figures. r13 is the tape-out base (``signoff/cma_spare.toml``),
 whose synthesized netlist is the frame counter's, and r14 revision 0x434D4103
 (``signoff/cma_metal.toml``) with the area of its patched copy's synthesis; the
 spares are not in the area column. r15 gives revision 0x434D4103's figures,
-the same as r14's.
+the same as r14's. r16 to r18 are the 100 MHz grade (``signoff/cma_fast.toml``)
+at its 10 ns period: r16's figures are placed timing with ideal clocks and the
+area of revision 0x434D4103's RTL synthesized at 10 ns, r17's and r18's the
+sign-off command's on the final layout with the area of the grade's synthesis.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
-trial for ``cma_frames``, those of r13 for ``cma_spare`` and those of r14
-for ``cma_metal``, written by
+trial for ``cma_frames``, those of r13 for ``cma_spare``, those of r14
+for ``cma_metal`` and those of r18 for ``cma_fast``, written by
 ``signoff run ... --record``; the sign-off command compares later runs with
 it.
 
@@ -101,3 +107,12 @@ Records:
   time under the release bars from a clean clone, after a first attempt that
   ran out of memory, with the class table of all five levels and revision
   0x434D4103's worst paths in ``r15-classes.txt``.
+* ``r16-fast-trial.rst``: the trial of revision 0x434D4103's RTL at 10 ns,
+  placed classes and failing endpoints against the plan, with the worst paths.
+* ``r17-fast-changes.rst``: the grade's changes, each with the path or report
+  that called for it and its figures before and after: the prefix step, the
+  chain heads, the core width and pins, the heads' clocks, the port buffers,
+  the trunk's rule and the sink clusters.
+* ``r18-fast-signoff.rst``: the grade's sign-off in the working build, its
+  table against revision 0x434D4103 at 12.5 ns by class, with its worst paths
+  and the pictures ``fast.png`` and ``fast_clock.png``.

@@ -10,7 +10,7 @@ singles, and streams the matrix and singles out with clear-on-read.
 
 ![Routed layout of the ECO](runs/eco.png)
 
-The block comes as five databases with the same outline and pins: the
+The block comes as six databases with the same outline and pins: the
 frozen design, signed off with the installed kit; the ECO that absorbs the
 kit update (banned delay and size-1 clock cells, 15% more capacitance on met1
 to met3), with the same logic, signed off with the updated kit against the
@@ -18,7 +18,9 @@ same limits; the frame counter, revision 0x434D4102, which adds the
 register FRAMES to the ECO by a functional ECO under the updated kit; the
 tape-out base, the frame counter with 500 spare cells in its free rows; and
 revision 0x434D4103, which adds STATUS.PENDING and a new ID to the base by a
-metal-only ECO on its spare cells.
+metal-only ECO on its spare cells; and the 100 MHz grade `cma_fast`, revision
+0x434D4103 laid out afresh at 10 ns under the updated kit, for the chip's
+product grade that runs the shared clock root at 100 MHz.
 The frozen design and the ECO are released as version 1.0: one `make signoff
 SIGNOFF_ARGS=--release` run from a clean clone of commit bdd3441, with the
 locked limits beside it (run r10, `runs/r10-release.rst`), rebuilt both
@@ -47,33 +49,36 @@ frame counter's figures are those of run r12, the release run of commit
 of the tape-out base and revision 0x434D4103 are those of run r15, the release
 run of commit 0a4572d, whose layouts are byte for byte those of runs r13 and
 r14, and r15 repeated the three earlier layouts byte for byte. The figures
-of the layout before the ECO under the updated kit are in run r07.
+of the layout before the ECO under the updated kit are in run r07. The
+100 MHz grade's figures are those of run r18, its sign-off in the working
+build of commit 3c5e384's sources; its routed DEF repeated byte for byte in a
+second build.
 
-| Target | Specification | Frozen design (r10) | ECO (r10) | Frame counter (r12) | Tape-out base (r15) | Revision 0x434D4103 (r15) | State |
-|---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | met |
-| Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | +0.235 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | met |
-| Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | +0.370 / +1.384 / +1.791 ns | +0.369 / +1.384 / +1.791 ns | +0.370 / +1.384 / +1.791 ns | met |
-| Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | met |
-| Hold, shift, ss / tt / ff | no negative slack | +0.410 / +0.191 / +0.095 ns | +0.360 / +0.192 / +0.100 ns | +0.358 / +0.174 / +0.091 ns | +0.364 / +0.174 / +0.091 ns | +0.363 / +0.174 / +0.091 ns | met |
-| Core clock insertion delay, plain late latency, SRAM clock pins included | 3.5 ns at every corner | 3.199 / 1.797 / 1.222 ns at ss / tt / ff (derated 3.359 at ss) | 3.367 / 1.895 / 1.281 ns (derated 3.536 at ss) | 3.373 / 1.900 / 1.284 ns (`make own-checks-frames`) | 3.373 / 1.900 / 1.284 ns (`make own-checks-spare`) | 3.373 / 1.900 / 1.284 ns (`make own-checks-metal`) | met |
-| Port-register skew, func, ss | 0.5 ns | 0.459 ns | 0.452 ns | 0.445 ns | 0.445 ns | 0.445 ns | met |
-| Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | met (SRAM power is the specification's 6 mW estimate) |
-| DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | met |
-| Banned cells of the kit update | none | none | none (`make check-eco`) | none (`make check-frames`) | none: the spares are of allowed types | none: no cell added | met |
-| Changed standard cells | under 8% (ECO), under 2% (frame counter) | | 18 of 29,902 (0.06%): 16 added, 2 resized | 424 of 29,918 (1.42%): 345 added, 76 removed, 3 moved | 500 spares added (469 counted by sign-off, the 31 diodes as physical cells); no cell of the frame counter changed (sign-off `frozen`: logic and placement) | 0 added, removed, resized or moved (goal `base_cells_changed` = 0); 36 spares connected, 72 nets rerouted (run r14) | met |
-| Spare cells | about 1.5% of the frame counter's cells, in islands as the specification's table, inputs tied, outputs open | | | | 500 (1.7%) in 43 islands, as the table (`make check-spares`) | 36 used, 421 left, every other spare still tied and open (`make check-metal-spares`) | met; 500 against about 450, for the reason in run r13 |
-| Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | unchanged (sign-off `frozen`, `make check-frames`) | unchanged (sign-off `frozen`) | unchanged, base layers too (sign-off `frozen`) | met |
-| Equivalence | to the frozen netlist (ECO), to the patched RTL (frame counter) | | 4,699 registers paired, both modes (`make check-eco-equiv`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the ECO in mode func with reads of ID and FRAMES masked, by simulation (`make check-frames-compare`) and, since r15, by proof (`make check-frames-proof`) | proved equal to the frame counter's synthesis (sign-off `equiv`, `rtl`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the base in mode func with reads of ID and STATUS masked, by proof (`make check-metal-proof`) | met; both masked comparisons are proofs since r15, and the frame counter's is also run as a one-seed simulation |
-| Worst functional setup path by class, func, ss | no negative slack | SRAM write inputs +0.545 ns, register to register +0.860 ns, SRAM read +4.591 ns (`make path-classes`) | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.565 ns | met |
-| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | 6.11 updates per cycle | 6.11 updates per cycle | 6.11 updates per cycle | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | same RTL | 93.3% (28 of 30), 100% (20 of 20) | 93.3% (28 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | met, 2 survivors listed in `tb/README.rst` |
-| Scan shift through every chain | each chain shifts | 8 chains: 7 of 632 flops on clk, 98 on reg_clk | the same 8 chains | chains 0, 1, 3 to 6 of 637 flops, chain 2 of 636, chain 7 of 98 | the frame counter's chains; the 20 spare flops on none | the frame counter's chains | met |
-| No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | met |
-| Setup margin of wire-dominated paths | 10% of the period | 30.4% under the update (`make wire-margin`, r07) | | |  |  | met |
-| Hand-off views | built and checked | 156 view checks passed (`make check-views`) | same | 234 view checks passed for the three levels | 390 view checks passed for the five levels | same | met |
-| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 (r03) | same | 19,780 synthesized | the frame counter's 19,780, and 500 spares | 19,769 synthesized | nearest value in 12 to 24 |
+| Target | Specification | Frozen design (r10) | ECO (r10) | Frame counter (r12) | Tape-out base (r15) | Revision 0x434D4103 (r15) | 100 MHz grade `cma_fast` (r18) | State |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS, 30 checks passed, against the grade's locked limits | met |
+| Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | +0.235 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | +0.073 / +0.817 / +1.103 ns at 10 ns | met |
+| Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | +0.370 / +1.384 / +1.791 ns | +0.369 / +1.384 / +1.791 ns | +0.370 / +1.384 / +1.791 ns | +0.146 / +1.256 / +1.715 ns | met |
+| Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | +0.373 / +0.169 / +0.084 ns | met |
+| Hold, shift, ss / tt / ff | no negative slack | +0.410 / +0.191 / +0.095 ns | +0.360 / +0.192 / +0.100 ns | +0.358 / +0.174 / +0.091 ns | +0.364 / +0.174 / +0.091 ns | +0.363 / +0.174 / +0.091 ns | +0.373 / +0.169 / +0.084 ns | met |
+| Core clock insertion delay, plain late latency, SRAM clock pins included | 3.5 ns at every corner | 3.199 / 1.797 / 1.222 ns at ss / tt / ff (derated 3.359 at ss) | 3.367 / 1.895 / 1.281 ns (derated 3.536 at ss) | 3.373 / 1.900 / 1.284 ns (`make own-checks-frames`) | 3.373 / 1.900 / 1.284 ns (`make own-checks-spare`) | 3.373 / 1.900 / 1.284 ns (`make own-checks-metal`) | 3.468 / 1.962 / 1.323 ns (`make check-clocks`, own check) | met |
+| Port-register skew, func, ss | 0.5 ns | 0.459 ns | 0.452 ns | 0.445 ns | 0.445 ns | 0.445 ns | 0.426 ns | met |
+| Static IR drop | 3% per rail | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.48% VDD, 0.46% VSS | 0.60% VDD, 0.58% VSS (SRAMs at 7.5 mW each) | met (SRAM power is the specification's 6 mW estimate) |
+| DRC, LVS, routing, antennas | none | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | 0 DRC, LVS clean, 0 router violations, 0 antenna violations | met |
+| Banned cells of the kit update | none | none | none (`make check-eco`) | none (`make check-frames`) | none: the spares are of allowed types | none: no cell added | none (`make check-fast-layout`) | met |
+| Changed standard cells | under 8% (ECO), under 2% (frame counter) | | 18 of 29,902 (0.06%): 16 added, 2 resized | 424 of 29,918 (1.42%): 345 added, 76 removed, 3 moved | 500 spares added (469 counted by sign-off, the 31 diodes as physical cells); no cell of the frame counter changed (sign-off `frozen`: logic and placement) | 0 added, removed, resized or moved (goal `base_cells_changed` = 0); 36 spares connected, 72 nets rerouted (run r14) | a new layout: 21,562 cells synthesized, 33,541 standard cells in the layout | met |
+| Spare cells | about 1.5% of the frame counter's cells, in islands as the specification's table, inputs tied, outputs open | | | | 500 (1.7%) in 43 islands, as the table (`make check-spares`) | 36 used, 421 left, every other spare still tied and open (`make check-metal-spares`) | the tape-out base's 500 in 43 islands, by its script (`make check-fast-spares`) | met; 500 against about 450, for the reason in run r13 |
+| Outline, macros, pins, pin order | unchanged | 3655.68 x 1827.84 um, aspect 2.000 | unchanged (sign-off `frozen`, `make check-eco`) | unchanged (sign-off `frozen`, `make check-frames`) | unchanged (sign-off `frozen`) | unchanged, base layers too (sign-off `frozen`) | those of `cma_spare` (sign-off `frozen`: pins, pin order, outline; SRAMs in place, `make check-fast-layout`) | met |
+| Equivalence | to the frozen netlist (ECO), to the patched RTL (frame counter) | | 4,699 registers paired, both modes (`make check-eco-equiv`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the ECO in mode func with reads of ID and FRAMES masked, by simulation (`make check-frames-compare`) and, since r15, by proof (`make check-frames-proof`) | proved equal to the frame counter's synthesis (sign-off `equiv`, `rtl`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); equal to the base in mode func with reads of ID and STATUS masked, by proof (`make check-metal-proof`) | proved equal to the patched RTL (sign-off `equiv`, `rtl`); the counter step equal to the released one on every value (`make check-fast-step`) | met; both masked comparisons are proofs since r15, and the frame counter's is also run as a one-seed simulation |
+| Worst functional setup path by class, func, ss | no negative slack | SRAM write inputs +0.545 ns, register to register +0.860 ns, SRAM read +4.591 ns (`make path-classes`) | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.564 ns | SRAM write inputs +0.380 ns, register to register +0.765 ns, SRAM read +4.565 ns | scan ports +0.073 ns, register to register +0.227 ns, SRAM write inputs +0.662 ns, SRAM read +3.004 ns (r18) | met |
+| Throughput, 16-hit frames | at least 4 bin updates per cycle | 6.11 updates per cycle | same RTL | 6.11 updates per cycle | 6.11 updates per cycle | 6.11 updates per cycle | 6.09 updates per cycle at 10 ns | met |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | same RTL | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | 99.3% of lines, 98.1% of branches | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | same RTL | 93.3% (28 of 30), 100% (20 of 20) | 93.3% (28 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | met, 2 survivors listed in `tb/README.rst` |
+| Scan shift through every chain | each chain shifts | 8 chains: 7 of 632 flops on clk, 98 on reg_clk | the same 8 chains | chains 0, 1, 3 to 6 of 637 flops, chain 2 of 636, chain 7 of 98 | the frame counter's chains; the 20 spare flops on none | the frame counter's chains | 8 chains: 637 flops (chain 6: 636), 98 on reg_clk | met |
+| No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | 12 of 12 on the grade's RTL and netlist | met |
+| Setup margin of wire-dominated paths | 10% of the period | 30.4% under the update (`make wire-margin`, r07) | | |  |  |  | met |
+| Hand-off views | built and checked | 156 view checks passed (`make check-views`) | same | 234 view checks passed for the three levels | 390 view checks passed for the five levels | same | 463 of 468 view checks passed: 5 tag_valid hold arcs of the grade 0.02 to 0.09 ns off | met for the five released levels; open for `cma_fast`: 5 of its 78 view checks miss (the router's timer against sign-off's on one cell arc, `tools/README.rst`) |
+| Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 (r03) | same | 19,780 synthesized | the frame counter's 19,780, and 500 spares | 19,769 synthesized | 21,562 synthesized at 10 ns | nearest value in 12 to 24 |
 
 The insertion-delay limit holds the plain latency, without the 5% OCV derate,
 as the specification explains in its section Clock tree. The derated figure
@@ -100,8 +105,12 @@ update's copies with its bad-input cases (`make check-kit check-kit-fault`).
 Two more sign-off steps run `design`, `bench` and `coverage` on the frame
 counter's patched copy (`signoff/cma_frames.toml`) and on that of revision
 0x434D4103 (`signoff/cma_metal.toml`), so that their patches apply and their
-testbenches pass. These are ten steps; the last line counts those that
-passed, and the first failure stops the run and names the step.
+testbenches pass, and a third runs `lock`, `design`, `bench` and `coverage` on
+the 100 MHz grade's copy (`signoff/cma_fast.toml`), whose bench runs at 10 ns;
+the grade's counter-step bench with its bad input (`make check-fast-step
+check-fast-step-fault`) follows. These are thirteen steps, 17 minutes in a
+clean clone; the last line counts those that passed, and the first failure
+stops the run and names the step.
 
 Other targets:
 
@@ -110,8 +119,8 @@ Other targets:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the frozen flow stage by stage, each saving its database under `build/cma/`; `make` alone runs them all to GDS |
 | `make kit` | the kit update's run-time copies of the kit's views under `build/cma/kit` |
 | `make eco`, `make eco-finish` | the ECO on the frozen routed database, and its GDS and picture |
-| `make views` | the hand-off views of the five databases under `build/cma/views` (see `doc/integration.rst`) |
-| `make signoff` | the five levels to GDS and their views, the sign-off command on `signoff/cma.toml`, `signoff/cma_eco.toml`, `signoff/cma_frames.toml`, `signoff/cma_spare.toml` and `signoff/cma_metal.toml` three at a time on five cores each, every own check and the path classes (108 minutes in run r15) |
+| `make views` | the hand-off views of the six databases under `build/cma/views` (see `doc/integration.rst`) |
+| `make signoff` | the six levels to GDS and their views, the sign-off command on `signoff/cma.toml`, `signoff/cma_eco.toml`, `signoff/cma_frames.toml`, `signoff/cma_spare.toml`, `signoff/cma_metal.toml` and `signoff/cma_fast.toml` three at a time on five cores each, every own check and the path classes (108 minutes for five levels in run r15) |
 | `make own-checks`, `make own-checks-eco` | scan shift, four-state outputs and insertion delay, and for the ECO also the comparison with the frozen layout and the equivalence with its netlist (see `tests/README.rst`) |
 | `make check-views`, `make check-sources`, `make wire-margin` | the checks of the views, of the supply feed points and of the wire margin |
 | `make frames-sources`, `make eco-frames`, `make eco-frames-finish` | the frame counter of revision 0x434D4102: the patched copies and their design description, the functional ECO on the ECO's routed database, and its GDS and picture |
@@ -119,7 +128,10 @@ Other targets:
 | `make spare`, `make spare-finish` | the tape-out base: spare cells on the frame counter's routed database, and its GDS and picture |
 | `make metal-sources`, `make metal-patch`, `make eco-metal`, `make eco-metal-finish` | revision 0x434D4103: the patched copies, the patch mapped onto the spares, the metal-only ECO on the base, and its GDS and pictures |
 | `make own-checks-spare`, `make own-checks-metal` | the spare inventory against the specification's table; the spares used and left and the masked proof against the base; scan shift, four-state outputs and insertion delay for both |
-| `make path-classes` | after a sign-off run, the worst path of each class in mode func (setup at ss, hold at ff) for the five levels, timed on sign-off's own parasitics, as report lines and a table in `build/cma/paths` |
+| `make fast-sources`, `make fast-synth` to `make fast-route`, `make fast`, `make fast-finish` | the 100 MHz grade: the copy with the three revisions' patches, the frozen stages in `build/cma/fast` at 10 ns under the updated kit, each saving its database, the spare islands, and its GDS and pictures |
+| `make fast-trial`, `make fast-classes` | the trial of revision 0x434D4103's RTL at 10 ns, and the grade's placed path classes with their failing endpoints |
+| `make own-checks-fast` | the grade's own checks: floorplan and scan targets, layout against the base, spare inventory, counter step, prefix structure, scan shift, four-state outputs and insertion delay |
+| `make path-classes` | after a sign-off run, the worst path of each class in mode func (setup at ss, hold at ff) for the six levels, timed on sign-off's own parasitics, as report lines and a table in `build/cma/paths` |
 | `make -f tb/bench.mk bench` | every testbench run in Verilator |
 | `make model` | the Murphi models of the slice and the register handshake |
 
@@ -150,6 +162,25 @@ RTL and testbench changes are patches in `eco/metal`, its logic is mapped onto
 specification's sections Spare cells and Metal-only changes give the method,
 and the integration notes the steps of a further change. Its layout is in
 `runs/metal.png`, and the spares and the new nets in `runs/metal_spares.png`.
+
+## The 100 MHz grade
+
+`cma_fast` is revision 0x434D4103 with its function, register map, ID and
+ports as released, implemented afresh at 10 ns at ss under the updated kit,
+with the released outline, pins, pin order and macros, full scan, clock
+gating and the tape-out base's spare islands. Its RTL adds one patch,
+`eco/fast/rtl.patch`, on top of the two revisions': the counter step of the
+bank slices as a parallel-prefix increment and decrement whose levels
+synthesis keeps. The flow is the frozen design's, run in `build/cma/fast`
+with the grade's constraints (`constraints/cma_fast_*.sdc`), the released
+core width and pins, chain heads without reset and near the mean clock
+arrival, kept port buffers and a clock trunk at 1.5 times the width. Run r16
+is the trial at 10 ns, run r17 each change with its figures, and run r18 the
+sign-off against revision 0x434D4103 at 12.5 ns. The specification's section
+100 MHz grade gives the budgets and the step, the integration notes what
+differs for the chip. Its layout is in `runs/fast.png`.
+
+![Routed layout of the 100 MHz grade](runs/fast.png)
 
 ## Release 1.2
 
@@ -197,6 +228,16 @@ release.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Open items
+
+- The 100 MHz grade's timing views: the hold constraints of tag_valid stand
+  0.02 to 0.09 ns above sign-off's timing of the layout at the three corners,
+  because the router that writes the views takes the faster of two
+  conditional arcs of an o22ai_2 on that path; `make check-views` fails on
+  those 5 of 468 items, and the views are the more pessimistic side. The open
+  timer's own models were tried and met the layout's timing less well.
+- The grade's scan-port class has the least room: +0.073 ns at ss and
+  +0.092 ns hold at ff, between the chain heads' clocks and the mean arrival
+  that the scan budget counts from (run r18).
 
 - Two mutants survive that no port can show (a clock gate held open and a
   queue entry that loads every cycle); `tb/README.rst` gives the reasons.
