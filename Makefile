@@ -1378,7 +1378,8 @@ check-fast-step-fault: fast-sources
 
 # The grade's views, with its own constraints
 # Its timing models come from the router as the released levels' do. On tag_valid's hold path the
-# router's timer takes the faster of the conditional arcs of o22ai_2, and the view's hold constraint
+# router's timer takes the rising output of o22ai_2 at about half the delay of the cell's Liberty
+# table (the cell has no conditional arcs), and the view's hold constraint
 # stands 0.02 to 0.09 ns above sign-off's timing (run r18); check-views lists that as a miss. The
 # open timer's own models were tried and met the layout's timing less well.
 $(eval $(call LEVEL_VIEWS,fast,$(FAST_DB),$(FAST_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx,cma_fast))

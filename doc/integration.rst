@@ -334,7 +334,9 @@ VDD and 0.58% on VSS of the 3% budget. The figures are those of run r18.
 
 The timing views of the grade carry one difference from its layout's timing
 as the sign-off timer sees it: the hold constraints of tag_valid stand 0.02
-to 0.09 ns above it at the three corners, because the router that writes the
-views takes the faster of two conditional arcs of an o22ai_2 on that path.
-The views are the more pessimistic side; ``make check-views`` lists the
-five arcs.
+to 0.09 ns above it at the three corners, because the timer of the router
+that writes the views takes the rising output of an o22ai_2 on that path at
+about half the delay that the cell's Liberty table gives (the cell has no
+conditional arcs, and the router's own delay calculation of the arc alone
+gives the table's figure). The views are the more pessimistic side;
+``make check-views`` lists the five arcs.

@@ -231,8 +231,9 @@ release.
 
 - The 100 MHz grade's timing views: the hold constraints of tag_valid stand
   0.02 to 0.09 ns above sign-off's timing of the layout at the three corners,
-  because the router that writes the views takes the faster of two
-  conditional arcs of an o22ai_2 on that path; `make check-views` fails on
+  because the router's timer, which writes the views, takes the rising output
+  of an o22ai_2 on that path at about half the delay of the cell's Liberty
+  table (the cell has no conditional arcs); `make check-views` fails on
   those 5 of 468 items, and the views are the more pessimistic side. The open
   timer's own models were tried and met the layout's timing less well.
 - The grade's scan-port class has the least room: +0.073 ns at ss and
