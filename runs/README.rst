@@ -28,6 +28,7 @@ r15   release run, five levels, release bars      GDS          +0.234     0.000 
 r16   100 MHz trial of 0x434D4103 at 10 ns        placement    -0.525     -1.769     +0.268      n/a       n/a    200,680
 r17   grade: prefix step, heads, pins, trunk      GDS          +0.073     0.000      +0.084      0         0      207,144
 r18   grade signed off in the working build       GDS          +0.073     0.000      +0.084      0         0      207,144
+r19   release run, six levels, release bars       GDS          +0.073     0.000      +0.084      0         0      207,144
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -116,3 +117,8 @@ Records:
 * ``r18-fast-signoff.rst``: the grade's sign-off in the working build, its
   table against revision 0x434D4103 at 12.5 ns by class, with its worst paths
   and the pictures ``fast.png`` and ``fast_clock.png``.
+* ``r19-release.rst``: release 1.3, the six levels from a clean clone under
+  the release bars; three sign-offs side by side ran out of memory, and the
+  four without a verdict were run again two at a time in the same clone;
+  ``check-views`` misses six arcs of the grade; the class table of all six
+  levels in ``r19-classes.txt``.

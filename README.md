@@ -34,7 +34,13 @@ All five are released as version 1.2: the same command from a clean clone of
 commit 0a4572d (run r15, `runs/r15-release.rst`) gave SIGNOFF PASS for `cma`
 (30 checks), `cma_eco`, `cma_frames`, `cma_spare` and `cma_metal` (31 each)
 under the release bars, with the lock and record checks passed at every
-level, and every own check passed.
+level, and every own check passed. All six, the 100 MHz grade `cma_fast`
+with them, are released as version 1.3 from commit f17f583 (run r19,
+`runs/r19-release.rst`): every level gave SIGNOFF PASS under the release bars
+(`cma` 30 checks, the others 31) and every own check passed but one,
+`check-views`, which misses six hold arcs of the grade's timing views. The
+sign-off of four levels was run a second time in the same clone, two at a
+time, after three side by side ran out of memory.
 
 ## Targets and results
 
@@ -52,11 +58,12 @@ r14, and r15 repeated the three earlier layouts byte for byte. The figures
 of the layout before the ECO under the updated kit are in run r07. The
 100 MHz grade's figures are those of run r18, its sign-off in the working
 build of commit 3c5e384's sources; its routed DEF repeated byte for byte in a
-second build.
+second build and in run r19, the release run of commit f17f583, whose record
+check matched r18's figures under the release bars.
 
-| Target | Specification | Frozen design (r10) | ECO (r10) | Frame counter (r12) | Tape-out base (r15) | Revision 0x434D4103 (r15) | 100 MHz grade `cma_fast` (r18) | State |
+| Target | Specification | Frozen design (r10) | ECO (r10) | Frame counter (r12) | Tape-out base (r15) | Revision 0x434D4103 (r15) | 100 MHz grade `cma_fast` (r18, r19) | State |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS, 30 checks passed, against the grade's locked limits | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS at the release bars, 31 checks passed | SIGNOFF PASS, 30 checks passed, against the grade's locked limits; SIGNOFF PASS at the release bars, 31 checks passed (r19) | met |
 | Setup, func, ss / tt / ff | no negative slack, 5% OCV | +0.217 / +1.120 / +1.483 ns | +0.239 / +1.117 / +1.462 ns | +0.235 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | +0.234 / +1.121 / +1.464 ns | +0.073 / +0.817 / +1.103 ns at 10 ns | met |
 | Setup, shift, ss / tt / ff | no negative slack | +0.405 / +1.401 / +1.808 ns | +0.366 / +1.380 / +1.793 ns | +0.370 / +1.384 / +1.791 ns | +0.369 / +1.384 / +1.791 ns | +0.370 / +1.384 / +1.791 ns | +0.146 / +1.256 / +1.715 ns | met |
 | Hold, func, ss / tt / ff | no negative slack | +0.454 / +0.191 / +0.095 ns | +0.457 / +0.192 / +0.100 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | +0.428 / +0.174 / +0.091 ns | +0.373 / +0.169 / +0.084 ns | met |
@@ -77,7 +84,7 @@ second build.
 | Scan shift through every chain | each chain shifts | 8 chains: 7 of 632 flops on clk, 98 on reg_clk | the same 8 chains | chains 0, 1, 3 to 6 of 637 flops, chain 2 of 636, chain 7 of 98 | the frame counter's chains; the 20 spare flops on none | the frame counter's chains | 8 chains: 637 flops (chain 6: 636), 98 on reg_clk | met |
 | No unknown control output after reset | none, four-state | 12 of 12 on RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | 12 of 12 | 12 of 12 on the patched RTL and netlist | 12 of 12 on the grade's RTL and netlist | met |
 | Setup margin of wire-dominated paths | 10% of the period | 30.4% under the update (`make wire-margin`, r07) | | |  |  |  | met |
-| Hand-off views | built and checked | 156 view checks passed (`make check-views`) | same | 234 view checks passed for the three levels | 390 view checks passed for the five levels | same | 463 of 468 view checks passed: 5 tag_valid hold arcs of the grade 0.02 to 0.09 ns off | met for the five released levels; open for `cma_fast`: 5 of its 78 view checks miss (the router's timer against sign-off's on one cell arc, `tools/README.rst`) |
+| Hand-off views | built and checked | 156 view checks passed (`make check-views`) | same | 234 view checks passed for the three levels | 390 view checks passed for the five levels | same | 462 of 468 view checks passed (r19): 6 tag_valid hold arcs of the grade 0.019 to 0.091 ns off (5 in r18) | met for the five released levels; open for `cma_fast`: 6 of its 78 view checks miss (the router's timer against sign-off's on one cell arc, `tools/README.rst`) |
 | Cells | about 34,000 (estimate) | 19,574 at HITS_PER_FRAME = 24 (r03) | same | 19,780 synthesized | the frame counter's 19,780, and 500 spares | 19,769 synthesized | 21,562 synthesized at 10 ns | nearest value in 12 to 24 |
 
 The insertion-delay limit holds the plain latency, without the 5% OCV derate,
@@ -182,6 +189,17 @@ differs for the chip. Its layout is in `runs/fast.png`.
 
 ![Routed layout of the 100 MHz grade](runs/fast.png)
 
+## Release 1.3
+
+Release 1.3 is the commit that adds the record of run r19 (tagged v1.3). It
+holds the six databases, the five of release 1.2 byte for byte and the
+100 MHz grade `cma_fast`, each with its GDS and views, all built by `make
+signoff`. The release run r19 built commit f17f583 and signed the six levels
+off under the release bars; the release commit differs from f17f583 only in
+`runs/` and this README. Not signed off in full: `check-views` fails on six
+hold arcs of the grade's timing views (open items). The earlier releases'
+commits and figures stay as they are.
+
 ## Release 1.2
 
 Release 1.2 is commit 6b7cc08 (`git checkout 6b7cc08`; it is also tagged v1.2
@@ -230,11 +248,12 @@ release.
 ## Open items
 
 - The 100 MHz grade's timing views: the hold constraints of tag_valid stand
-  0.02 to 0.09 ns above sign-off's timing of the layout at the three corners,
+  0.019 to 0.091 ns above sign-off's timing of the layout at the three
+  corners (run r19; six arcs, five in run r18),
   because the router's timer, which writes the views, takes the rising output
   of an o22ai_2 on that path at about half the delay of the cell's Liberty
   table (the cell has no conditional arcs); `make check-views` fails on
-  those 5 of 468 items, and the views are the more pessimistic side. The open
+  those 6 of 468 items, and the views are the more pessimistic side. The open
   timer's own models were tried and met the layout's timing less well.
 - The grade's scan-port class has the least room: +0.073 ns at ss and
   +0.092 ns hold at ff, between the chain heads' clocks and the mean arrival
