@@ -1412,14 +1412,17 @@ path-classes:
 	if [ $$failed -ne 0 ]; then grep -h 'FAIL\|ERROR' $(PATHS_DIR)/*/*.log | head; echo "path-classes: a part failed"; exit 1; fi
 	python3 flow/path_table.py $(foreach level,$(PATH_LEVELS),$(level)=$(PATHS_DIR)/$(level)) --out $(PATHS_DIR)/classes.rst
 
-# Sign-off: the five levels to GDS and their views, then the sign-off command on the frozen design,
-# the ECO, the frame counter, the tape-out base and the metal-only revision, three levels at a time
-# on five cores each, and the project's own checks; every failure is reported before the target fails
-# A sign-off run peaks near 7 GB with its DRC deck beside it at 3 to 4 GB, so five side by side ran
-# out of the 47 GB and lost two runs to the kernel; three fit.
+# Sign-off: the six levels to GDS and their views, then the sign-off command on the frozen design,
+# the ECO, the frame counter, the tape-out base, the metal-only revision and the 100 MHz grade, two
+# levels at a time on seven cores each, and the project's own checks; every failure is reported
+# before the target fails
+# A sign-off run holds up to about 7 GB itself while its router or timer holds up to 8.5 GB and its
+# DRC deck 3 to 4 GB. Five side by side ran out of the 47 GB and lost two runs to the kernel (run
+# r15); three side by side then lost four of six runs to it in the release run of the six levels
+# (run r19); two fit.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 5
-SIGNOFF_PARALLEL ?= 3
+SIGNOFF_JOBS ?= 7
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LEVELS := cma cma_eco cma_frames cma_spare cma_metal cma_fast
 .PHONY: signoff
 signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal-sources fast-finish views

@@ -127,7 +127,7 @@ Other targets:
 | `make kit` | the kit update's run-time copies of the kit's views under `build/cma/kit` |
 | `make eco`, `make eco-finish` | the ECO on the frozen routed database, and its GDS and picture |
 | `make views` | the hand-off views of the six databases under `build/cma/views` (see `doc/integration.rst`) |
-| `make signoff` | the six levels to GDS and their views, the sign-off command on `signoff/cma.toml`, `signoff/cma_eco.toml`, `signoff/cma_frames.toml`, `signoff/cma_spare.toml`, `signoff/cma_metal.toml` and `signoff/cma_fast.toml` three at a time on five cores each, every own check and the path classes (108 minutes for five levels in run r15) |
+| `make signoff` | the six levels to GDS and their views, the sign-off command on `signoff/cma.toml`, `signoff/cma_eco.toml`, `signoff/cma_frames.toml`, `signoff/cma_spare.toml`, `signoff/cma_metal.toml` and `signoff/cma_fast.toml` two at a time on seven cores each, every own check and the path classes (the builds take about 30 minutes; the sign-off of four levels two at a time took 74 minutes in run r19, so about 2 h 20 min for the six, not yet run end to end at two at a time) |
 | `make own-checks`, `make own-checks-eco` | scan shift, four-state outputs and insertion delay, and for the ECO also the comparison with the frozen layout and the equivalence with its netlist (see `tests/README.rst`) |
 | `make check-views`, `make check-sources`, `make wire-margin` | the checks of the views, of the supply feed points and of the wire margin |
 | `make frames-sources`, `make eco-frames`, `make eco-frames-finish` | the frame counter of revision 0x434D4102: the patched copies and their design description, the functional ECO on the ECO's routed database, and its GDS and picture |
