@@ -846,7 +846,8 @@ What differs from 80 MHz
 Only timing and power differ. The cycle counts, the throughput in updates per
 cycle, the latencies in cycles and the register map are those of revision
 0x434D4103; the frame rate and power scale with the clock. The grade's
-figures stand in the README's table of targets; the run records r16 to r18
+figures stand in the README's table of targets and, at every corner, in the
+document "Coincidence matrix accumulator: levels"; the run records r16 to r18
 give the trial, the changes and the final table against revision 0x434D4103
 at 12.5 ns.
 

@@ -5,7 +5,10 @@ Each run that decided something has a short record beside this page. The
 table gives the stage that each run reached and its figures. Timing is at the
 slow corner (ss, 1.60 V, 100 C) with 5% derates, the SRAMs derated 10%, the
 clock uncertainties, scan flops and clock gates. Placed timing uses ideal
-clocks. Area is the standard-cell area of the synthesized netlist.
+clocks. Area is the standard-cell area of the synthesized netlist. The
+figures of each level at every corner, and the run that gave each, are in the
+document "Coincidence matrix accumulator: levels". The releases, with the
+commit and run of each, are in "Coincidence matrix accumulator: releases".
 
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 Run   What changed                                Stage        WNS (ns)   TNS (ns)   Hold (ns)   Overflow  DRC    Area (um2)

@@ -1,0 +1,120 @@
+Coincidence matrix accumulator: building and testing
+====================================================
+
+You need the installed tools of the machine, OpenROAD, Verilator, KLayout and
+the sign-off command ``signoff``, which judges the design and is the only
+source of a sign-off verdict. Only a SIGNOFF PASS is signed off. The tools
+notes list the four tools of the flow, their versions and the step that each
+runs. The kit is sky130A under ``$PDK_ROOT``.
+
+Test command
+------------
+
+Continuous integration runs ``make ci`` through ``.ci/run``. It runs these
+steps in order:
+
+- the sign-off checks ``lock``, ``design``, ``bench``, ``mutants`` and
+  ``coverage``
+- the flow through placement (``make place``), the equivalence check of the
+  placed netlist (``make equiv``) and the early sign-off of the placed layout
+  (``make early``)
+- the floorplan and scan check with its bad-input case (``make
+  check-floorplan check-floorplan-fault``)
+- the check of the kit update's copies with its bad-input cases (``make
+  check-kit check-kit-fault``)
+- the sign-off checks ``design``, ``bench`` and ``coverage`` on the frame
+  counter's patched copy (``signoff/cma_frames.toml``) and on that of
+  revision 0x434D4103 (``signoff/cma_metal.toml``), so that their patches
+  apply and their testbenches pass
+- the sign-off checks ``lock``, ``design``, ``bench`` and ``coverage`` on the
+  100 MHz grade's copy (``signoff/cma_fast.toml``), whose bench runs at 10 ns
+- the grade's counter-step bench with its bad input (``make check-fast-step
+  check-fast-step-fault``)
+
+These are thirteen steps, which take 17 minutes in a clean clone. The last
+line counts the steps that passed, and the first failure stops the run and
+names the step.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make synth``, ``make floorplan``, ``make place``, ``make cts``,
+       ``make route``, ``make finish``
+     - the frozen flow stage by stage, each saving its database under
+       ``build/cma/``. ``make`` alone runs them all to GDS.
+   * - ``make kit``
+     - the kit update's run-time copies of the kit's views under
+       ``build/cma/kit``
+   * - ``make eco``, ``make eco-finish``
+     - the ECO on the frozen routed database, and its GDS and picture
+   * - ``make views``
+     - the hand-off views of the six databases under ``build/cma/views``, as
+       the integration notes describe
+   * - ``make signoff``
+     - the six levels to GDS and their views, the sign-off command on
+       ``signoff/cma.toml``, ``signoff/cma_eco.toml``,
+       ``signoff/cma_frames.toml``, ``signoff/cma_spare.toml``,
+       ``signoff/cma_metal.toml`` and ``signoff/cma_fast.toml`` two at a time
+       on seven cores each, every own check and the path classes. The builds
+       take about 30 minutes. The sign-off of four levels two at a time took
+       74 minutes in run r19, so the six should take about 2 h 20 min. The
+       target has not yet run end to end at two levels at a time.
+   * - ``make own-checks``, ``make own-checks-eco``
+     - scan shift, four-state outputs and insertion delay, and for the ECO
+       also the comparison with the frozen layout and the equivalence with its
+       netlist, as the own checks notes describe
+   * - ``make check-views``, ``make check-sources``, ``make wire-margin``
+     - the checks of the views, of the supply feed points and of the wire
+       margin
+   * - ``make frames-sources``, ``make eco-frames``, ``make
+       eco-frames-finish``
+     - the frame counter of revision 0x434D4102: the patched copies and their
+       design description, the functional ECO on the ECO's routed database,
+       and its GDS and picture
+   * - ``make own-checks-frames``
+     - the frame counter's own checks: the layout against the ECO's, the
+       comparison with the ECO's netlist by simulation and by the masked
+       proof, the counter's saturation, scan shift, four-state outputs and
+       insertion delay
+   * - ``make spare``, ``make spare-finish``
+     - the tape-out base: spare cells on the frame counter's routed database,
+       and its GDS and picture
+   * - ``make metal-sources``, ``make metal-patch``, ``make eco-metal``,
+       ``make eco-metal-finish``
+     - revision 0x434D4103: the patched copies, the patch mapped onto the
+       spares, the metal-only ECO on the base, and its GDS and pictures
+   * - ``make own-checks-spare``, ``make own-checks-metal``
+     - the spare inventory against the specification's table, the spares
+       used and left and the masked proof against the base, and scan shift,
+       four-state outputs and insertion delay for both
+   * - ``make fast-sources``, ``make fast-synth`` to ``make fast-route``,
+       ``make fast``, ``make fast-finish``
+     - the 100 MHz grade: the copy with the three revisions' patches, the
+       frozen stages in ``build/cma/fast`` at 10 ns under the updated kit,
+       each saving its database, the spare islands, and its GDS and pictures
+   * - ``make fast-trial``, ``make fast-classes``
+     - the trial of revision 0x434D4103's RTL at 10 ns, and the grade's placed
+       path classes with their failing endpoints
+   * - ``make own-checks-fast``
+     - the grade's own checks: floorplan and scan targets, the layout against
+       the base, the spare inventory, the counter step, the prefix structure,
+       scan shift, four-state outputs and insertion delay
+   * - ``make path-classes``
+     - after a sign-off run, the worst path of each class in mode func (setup
+       at ss, hold at ff) for the six levels, timed on sign-off's own
+       parasitics, as report lines and a table in ``build/cma/paths``
+   * - ``make -f tb/bench.mk bench``
+     - every testbench run in Verilator
+   * - ``make model``
+     - the Murphi models of the slice and the register handshake
+
+Every check that the project writes has a ``-fault`` target that feeds it a
+bad input and requires the failure. Every stage is redone when the content of
+its inputs changes. Make ``build/`` a link to a folder outside the checkout if
+you want the results to survive a clean clone.

@@ -1,0 +1,92 @@
+Coincidence matrix accumulator: releases
+========================================
+
+A release is one ``make signoff SIGNOFF_ARGS=--release`` run from a clean
+clone of a commit, with the locked limits beside it. The run builds every
+level of the release to GDS with its views, runs the sign-off command with
+the release bars on each level, and runs every own check and the path
+classes. The release commit adds the run's record and differs from the built
+commit only in ``runs/`` and the README. Each release commit is also tagged
+vX.Y where the tags were fetched. A clone need not carry the tags, so the
+commit names the release. To get a release, check out its commit (for
+example ``git checkout 58718e0``). The commits and figures of earlier releases stay as they are.
+
+=======  ========  ==========  ===  ==============================  ============================================
+Release  Commit    Built from  Run  Levels                          Verdict
+=======  ========  ==========  ===  ==============================  ============================================
+1.0      31f725c   bdd3441     r10  ``cma``, ``cma_eco``            SIGNOFF PASS at both levels, every own
+                                                                    check passed
+1.1      a3a9ca3   1499f10     r12  those of 1.0 and                SIGNOFF PASS at the three levels, every own
+                                    ``cma_frames``                  check passed
+1.2      6b7cc08   0a4572d     r15  those of 1.1, ``cma_spare``     SIGNOFF PASS at the five levels, every own
+                                    and ``cma_metal``               check passed
+1.3      58718e0   f17f583     r19  those of 1.2 and ``cma_fast``   SIGNOFF PASS at the six levels, every own
+                                                                    check passed but ``check-views``
+=======  ========  ==========  ===  ==============================  ============================================
+
+The levels are described in the document "Coincidence matrix accumulator:
+levels", and each run in its record under ``runs/``.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 58718e0, which adds the record of run r19. It holds
+the six databases, each with its GDS and views, all built by ``make
+signoff``. These are the five of release 1.2, byte for byte, and the 100 MHz
+grade ``cma_fast``. Run r19 built commit f17f583 and signed the six levels
+off under the release bars. ``cma`` passed 30 checks and the other levels 31
+each, and the lock and record checks passed at every level. At ``cma_fast``
+the record check matched the 17 figures that run r18 recorded.
+
+The sign-off of four levels was run a second time in the same clone, two at a
+time on 7 cores each, after three side by side on 5 cores each ran out of
+the machine's 47 GB. The release is therefore signed off at six levels, but
+not by one uninterrupted ``make signoff``.
+
+The release is not signed off in full. ``check-views`` fails on six hold arcs
+of the grade's timing views, where the hold constraints of tag_valid stand
+0.019 to 0.091 ns above sign-off's timing of the layout. Every other own check
+passed. The README lists this among the open items.
+
+After release 1.3, commit 0bd5daf makes ``make signoff`` run two levels at a
+time on 7 cores each, and commit d65db83 locks the limits of the compact
+outline. The builds take about 30 minutes, and the sign-off of four levels
+two at a time took 74 minutes in run r19, so ``make signoff`` of the six
+levels should take about 2 h 20 min. It has not yet run end to end at two
+levels at a time.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 6b7cc08, which adds the record of run r15. It holds the
+five databases, the frozen design, the ECO for the kit update, the frame
+counter, the tape-out base ``cma_spare`` and revision 0x434D4103
+``cma_metal``, each with the same views as in release 1.0, all built by
+``make signoff``. Run r15 built commit 0a4572d and signed the five levels off
+under the release bars, three at a time on 5 cores each, in 108 minutes.
+``cma`` passed 30 checks and the other levels 31 each, the lock and record
+checks passed at every level, and every own check passed.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit a3a9ca3, which adds the record of run r12. It holds the
+three databases, the frozen design, the ECO for the kit update and the frame
+counter, each with the same views as in release 1.0, all built by ``make
+signoff``. Run r12 built commit 1499f10 and signed the three levels off under
+the release bars. ``cma`` passed 30 checks, ``cma_eco`` and ``cma_frames`` 31
+each, and every own check passed.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 31f725c, which adds the record of run r10. It holds the
+frozen design and the ECO for the kit update. Each comes as a routed database
+and GDS with its LEF abstract, timing models at ss, tt and ff, netlists with
+and without supplies, DEF, SPEF of each corner, SDC of both modes and the
+pin-order file. All are built by ``make signoff``, the views by ``make
+views`` as the integration notes describe in their section Views. Run r10
+built commit bdd3441 and signed both levels off under the release bars.
+``cma`` passed 30 checks and ``cma_eco`` 31, the lock check passed, and every
+own check passed. The open items of the README that concern these two levels
+stand for the release.
