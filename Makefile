@@ -44,9 +44,11 @@ SCAN_HEADS ?= released
 TRACKS_SCRIPT ?= $(PLATFORM_DIR)/make_tracks.tcl
 CORE_WIDTH_UM ?=
 PINS_FROM_DEF ?=
+LEVEL_SETTINGS ?=
+PIN_ORDER_DEF ?=
 
 export THREADS PLATFORM_DIR SLOW_LIB FAST_LIB TECH_LEF CELL_LEF MACRO_LEFS MACRO_LIBS DONT_USE_CELLS SYNTH_UNITS RTL_LIST
-export SDC_NAME SCAN_HEADS TRACKS_SCRIPT RC_RULES_DIR CORE_WIDTH_UM PINS_FROM_DEF
+export SDC_NAME SCAN_HEADS TRACKS_SCRIPT RC_RULES_DIR CORE_WIDTH_UM PINS_FROM_DEF LEVEL_SETTINGS PIN_ORDER_DEF
 export BUILD_DIR := $(BUILD)
 
 # Stage results
@@ -61,14 +63,14 @@ FINAL_GDS := $(FINAL_DIR)/cma.gds
 
 # Stage inputs, hashed by content
 SYNTH_INPUTS = $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS)
-FLOORPLAN_INPUTS = $(NETLIST) $(MACRO_LEFS) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk $(PINS_FROM_DEF)
+FLOORPLAN_INPUTS = $(NETLIST) $(MACRO_LEFS) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk $(PINS_FROM_DEF) $(LEVEL_SETTINGS) $(PIN_ORDER_DEF)
 PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan.tcl tools/tools.mk
 TIMING_INPUTS = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl tools/tools.mk
-CTS_INPUTS = $(PLACE_DB) $(FAST_LIB) $(SDC_FILES) flow/corners.tcl flow/cts.tcl tools/tools.mk
+CTS_INPUTS = $(PLACE_DB) $(FAST_LIB) $(SDC_FILES) flow/corners.tcl flow/cts.tcl tools/tools.mk $(LEVEL_SETTINGS)
 ROUTE_INPUTS = $(CTS_DB) $(FAST_LIB) $(SDC_FILES) flow/corners.tcl flow/route.tcl tools/tools.mk
 FINISH_INPUTS = $(ROUTE_DB) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) flow/gds.py tools/tools.mk
 # A speed grade's own settings join the stage hashes; the released levels have none
-GRADE_SETTINGS = $(if $(filter-out cma,$(SDC_NAME)),$(SDC_NAME) $(SCAN_HEADS) $(CORE_WIDTH_UM) $(PINS_FROM_DEF))
+GRADE_SETTINGS = $(if $(filter-out cma,$(SDC_NAME)),$(SDC_NAME) $(SCAN_HEADS) $(CORE_WIDTH_UM) $(PINS_FROM_DEF))$(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS) $(PIN_ORDER_DEF))
 SETTINGS = $(THREADS) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(DONT_USE_CELLS) $(SYNTH_UNITS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
 .PHONY: all synth floorplan place timing cts route finish pictures picture early check-floorplan check-floorplan-fault ci tool-check clean FORCE
@@ -1383,6 +1385,114 @@ check-fast-step-fault: fast-sources
 # stands 0.02 to 0.09 ns above sign-off's timing (run r18); check-views lists that as a miss. The
 # open timer's own models were tried and met the layout's timing less well.
 $(eval $(call LEVEL_VIEWS,fast,$(FAST_DB),$(FAST_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx,cma_fast))
+
+# Compact level (cma_compact): revision 0x434D4103 implemented afresh at 12.5 ns under the updated
+# kit in the derivative's 3,200 x 1,600 um slot. Its RTL is revision 0x434D4103's patched copy; the
+# stages to routing are the frozen design's, run by a second make in the level's build folder with
+# the level's settings (flow/compact.tcl) and the released pin order; the spare islands and the
+# GDS follow here.
+COMPACT_DIR ?= $(BUILD)/compact
+COMPACT_SETTINGS := flow/compact.tcl
+COMPACT_RTL_LIST := $(METAL_DIR)/synth/rtl.f
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_DIR) KIT_DIR=$(KIT_DIR) RTL_LIST=$(COMPACT_RTL_LIST) \
+    LEVEL_SETTINGS=$(COMPACT_SETTINGS) PIN_ORDER_DEF=$(SPARE_LAYOUT)/cma.def RC_RULES_DIR=$(KIT_DIR)/rcx \
+    PLATFORM_DIR=$(KIT_DIR)/platform TRACKS_SCRIPT=$(PLATFORM_DIR)/make_tracks.tcl \
+    CELL_GDS=$(CELL_GDS) LAYER_TECH=$(LAYER_TECH) \
+    SLOW_LIB=$(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib FAST_LIB=$(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+    TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef
+COMPACT_ENV = $(ECO_ENV) BUILD_DIR=$(COMPACT_DIR) RC_RULES_DIR=$(KIT_DIR)/rcx LEVEL_SETTINGS=$(COMPACT_SETTINGS)
+
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact compact-finish compact-classes \
+    compact-global-route compact-trial
+COMPACT_PREREQUISITES = $(COMPACT_RTL_LIST) $(KIT_STAMP) $(SPARE_DB)
+compact-synth: $(COMPACT_PREREQUISITES)
+	@$(COMPACT_MAKE) synth
+
+compact-floorplan: $(COMPACT_PREREQUISITES)
+	@$(COMPACT_MAKE) floorplan
+
+compact-place: $(COMPACT_PREREQUISITES)
+	@$(COMPACT_MAKE) place
+
+compact-cts: $(COMPACT_PREREQUISITES)
+	@$(COMPACT_MAKE) cts
+
+compact-route: $(COMPACT_PREREQUISITES)
+	@$(COMPACT_MAKE) route
+
+# Worst path and failing endpoints of each class at placement, mode func: setup at ss and hold at
+# ff, under the updated kit with wires estimated from the placement and ideal clocks
+COMPACT_CLASS_PART = TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    PLATFORM_DIR=$(KIT_DIR)/platform LIBERTY=$(KIT_DIR)/lib/sky130_fd_sc_hd__$(1).lib ROUTED_DEF=$(COMPACT_DIR)/place/cma.def \
+    SPEF=placement SDC=constraints/cma_func.sdc CHECK=$(2) TABLE=$(COMPACT_DIR)/place/classes/$(2).txt \
+    PATHS=$(COMPACT_DIR)/place/classes/$(2)_paths.txt \
+    $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(COMPACT_DIR)/place/classes/$(2).log flow/path_classes.tcl > /dev/null
+compact-classes: compact-place
+	@rm -rf $(COMPACT_DIR)/place/classes && mkdir -p $(COMPACT_DIR)/place/classes
+	@$(call COMPACT_CLASS_PART,ss_100C_1v60,setup) & setup=$$!; $(call COMPACT_CLASS_PART,ff_n40C_1v95,hold) & hold=$$!; \
+	wait $$setup && wait $$hold || { grep -h 'FAIL\|ERROR' $(COMPACT_DIR)/place/classes/*.log | head; exit 1; }
+	@cat $(COMPACT_DIR)/place/classes/setup.txt $(COMPACT_DIR)/place/classes/hold.txt
+
+# Global routes of the clock tree stage's database, with the congestion report, the clock latency
+# and the worst paths, and no repair; the trial's judgment before detailed routing
+compact-global-route: compact-cts
+	@mkdir -p $(COMPACT_DIR)/global_route
+	@echo "compact global route: log $(COMPACT_DIR)/logs/global_route.log"
+	@$(COMPACT_ENV) STOP_AFTER=global_route $(PNR_RUN) -log $(COMPACT_DIR)/logs/global_route.log flow/route.tcl > /dev/null \
+	    || { tail -30 $(COMPACT_DIR)/logs/global_route.log; exit 1; }
+	@grep -h '^route' $(COMPACT_DIR)/logs/global_route.log
+	python3 flow/congestion_map.py $(COMPACT_DIR)/global_route/cma.guide $(COMPACT_DIR)/global_route/cma.def \
+	    $(KIT_DIR)/lef/sky130_fd_sc_hd.tlef --image $(COMPACT_DIR)/global_route/congestion.png \
+	    --window centre:1300,485,1900,1123 --window band:62,485,2556,1123 | tee $(COMPACT_DIR)/global_route/congestion.txt
+
+runs/compact_congestion.png: compact-global-route
+	convert $(COMPACT_DIR)/global_route/congestion.png -resize 50% $@
+
+$(COMPACT_DIR)/place/cma.png: compact-place flow/picture.tcl
+	IMAGE=$@ DEF_FILE=$(COMPACT_DIR)/place/cma.def $(VIEWER_RUN) -log $(COMPACT_DIR)/logs/picture_place.log flow/picture.tcl > /dev/null
+
+compact-trial: compact-classes compact-global-route $(COMPACT_DIR)/place/cma.png
+
+# The spare islands of the tape-out base, at the level's own centres, in its routed layout
+COMPACT_LAYOUT := $(COMPACT_DIR)/layout
+COMPACT_DB := $(COMPACT_LAYOUT)/cma.odb
+COMPACT_GDS := $(COMPACT_LAYOUT)/cma.gds
+COMPACT_ROUTE_DB := $(COMPACT_DIR)/route/cma.odb
+COMPACT_SPARE_INPUTS = $(COMPACT_ROUTE_DB) $(KIT_STAMP) $(SDC_FILES) $(COMPACT_SETTINGS) flow/corners.tcl flow/spare.tcl tools/tools.mk
+
+$(COMPACT_LAYOUT)/inputs.sha: compact-route $(KIT_STAMP) FORCE
+	$(call stamp,$(COMPACT_SPARE_INPUTS))
+
+$(COMPACT_DB): $(COMPACT_LAYOUT)/inputs.sha | $(LOGS)
+	@mkdir -p $(@D)
+	@echo "compact spare: log $(COMPACT_DIR)/logs/spare.log"
+	@start=$$(date +%s); \
+	$(COMPACT_ENV) SPARE_INPUT=$(COMPACT_ROUTE_DB) SPARE_OUTPUT=$(COMPACT_LAYOUT) $(PNR_RUN) -log $(COMPACT_DIR)/logs/spare.log flow/spare.tcl > /dev/null \
+	    || { tail -30 $(COMPACT_DIR)/logs/spare.log; exit 1; }; \
+	echo "compact spare: $$(( $$(date +%s) - start )) s" | tee $(COMPACT_DIR)/logs/spare.time
+	@grep -h '^spare' $(COMPACT_DIR)/logs/spare.log | tail -8
+
+$(COMPACT_GDS): $(COMPACT_DB) flow/gds.py | $(LOGS)
+	@echo "compact layout: log $(COMPACT_DIR)/logs/gds.log"
+	@$(GDS_RUN) -rd design=$(COMPACT_LAYOUT)/cma.def -rd tech=$(LAYER_TECH) \
+	    -rd lefs="$(abspath $(ECO_LEFS))" -rd gds="$(CELL_GDS) $(MACRO_GDS)" -rd out=$(COMPACT_LAYOUT)/cma.new.gds \
+	    > $(COMPACT_DIR)/logs/gds.log 2>&1 || { tail -30 $(COMPACT_DIR)/logs/gds.log; exit 1; }
+	@mv $(COMPACT_LAYOUT)/cma.new.gds $@
+
+$(COMPACT_LAYOUT)/cma.png: $(COMPACT_GDS) flow/picture.tcl
+	IMAGE=$@ DEF_FILE=$(COMPACT_LAYOUT)/cma.def $(VIEWER_RUN) -log $(COMPACT_DIR)/logs/picture.log flow/picture.tcl > /dev/null
+
+$(COMPACT_LAYOUT)/cma_clock.png: $(COMPACT_GDS) flow/picture.tcl
+	IMAGE=$@ DEF_FILE=$(COMPACT_LAYOUT)/cma.def NETS=clock $(VIEWER_RUN) -log $(COMPACT_DIR)/logs/picture_clock.log flow/picture.tcl > /dev/null
+
+compact: $(COMPACT_DB)
+compact-finish: $(COMPACT_GDS) $(COMPACT_LAYOUT)/cma.png $(COMPACT_LAYOUT)/cma_clock.png
+
+runs/compact.png: $(COMPACT_LAYOUT)/cma.png
+	convert $< -resize 50% $@
+
+runs/compact_clock.png: $(COMPACT_LAYOUT)/cma_clock.png
+	convert $< -resize 50% $@
 
 # Worst path of each class, mode func: setup at the slow corner and hold at the fast corner, for
 # each level from its routed layout and the parasitics that sign-off extracted, one session each

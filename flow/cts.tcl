@@ -17,6 +17,27 @@ set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set core_x [$core xMin]
 set core_width [$core dx]
 
+# A level with the singles memory in the band (LEVEL_SETTINGS) ends the trunk west of that macro,
+# and the eight columns share the band west of it; sinks east of them hang on the last tap
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+    set band_macro {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+            set band_macro $inst
+        }
+    }
+    if {$band_macro eq ""} {
+        error "cts: no singles memory found"
+    }
+    set macro_box [$band_macro getBBox]
+    if {$trunk_y <= [$macro_box yMin] || $trunk_y >= [$macro_box yMax]} {
+        error "cts: the trunk height is not within the singles memory's"
+    }
+    set core_width [expr {[$macro_box xMin] - round($tap_span_gap * $dbu) - $core_x}]
+    puts [format "cts: trunk and taps over %.2f um west of the singles memory" [expr {double($core_width) / $dbu}]]
+}
+
 # Take every sink off the clk net, to hang it on the tap nearest it later
 set clk_net [[$block findBTerm clk] getNet]
 set sinks {}

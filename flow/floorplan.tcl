@@ -58,15 +58,24 @@ while {![aligned [expr {$bottom_row * $row_height + $bank_height}]]} {
 }
 set core_lly [expr {$bottom_row * $row_height}]
 
+# A level with settings of its own (LEVEL_SETTINGS) gives its die and insets, and the rows follow
+set own_settings [expr {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""}]
+if {$own_settings} {
+    source $::env(LEVEL_SETTINGS)
+}
+
 # Grow the 2:1 die a row at a time, from the least that holds the north row, until the core that
 # reaches the area fits in it; the core's width then fixes the utilization, and the core is centred
-set die_height [expr {ceil(($least_core_width / 2 + $margin_x) / $row_height) * $row_height}]
+set die_height [expr {$own_settings ? $die_height : ceil(($least_core_width / 2 + $margin_x) / $row_height) * $row_height}]
 while 1 {
     set top_row [expr {int(floor(($die_height - $margin_y) / $row_height))}]
     while {![aligned [expr {$top_row * $row_height}]]} {
         incr top_row -1
     }
     set core_ury [expr {$top_row * $row_height}]
+    if {$own_settings} {
+        break
+    }
     set core_width [expr {ceil($core_area / ($core_ury - $core_lly) / $site_width) * $site_width}]
     set core_width [expr {max($core_width, ceil($least_core_width / $site_width) * $site_width)}]
     if {$core_width <= 2 * ($die_height - $margin_x)} {
@@ -74,7 +83,12 @@ while 1 {
     }
     set die_height [expr {$die_height + $row_height}]
 }
-set die_width [expr {2 * $die_height}]
+if {$own_settings} {
+    set core_width [expr {floor(($die_width - 2 * $core_inset_x) / $site_width) * $site_width}]
+    puts [format "floorplan: die %.2f x %.2f um from %s" $die_width $die_height $::env(LEVEL_SETTINGS)]
+} else {
+    set die_width [expr {2 * $die_height}]
+}
 
 # A speed grade keeps the released floorplan: CORE_WIDTH_UM gives the released core's width, so that
 # its larger netlist does not widen the core and move the macros and pins
@@ -125,7 +139,11 @@ puts [format "floorplan: utilization %.1f%% (cells %.0f, taps %.0f, macros %.0f 
 source flow/scan.tcl
 swap_scan_flops
 lassign [areas $block] cells taps macros
-puts [format "floorplan: utilization with scan flops %.1f%%" [expr {100 * ($cells + $taps + $macros) / $core_um2}]]
+set utilization [expr {($cells + $taps + $macros) / $core_um2}]
+puts [format "floorplan: utilization with scan flops %.1f%%" [expr {100 * $utilization}]]
+if {$own_settings && $utilization > $utilization_max} {
+    error [format "floorplan: utilization %.1f%% over the level's %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+}
 
 # Save the stage
 set stage_dir $build_dir/floorplan

@@ -32,38 +32,94 @@ proc height_of {inst} {
     return [[$inst getMaster] getHeight]
 }
 
-# Share the north row's spare width out into four equal channels, on whole sites
-set north [list [dict get $banks 0] [dict get $banks 1] $singles [dict get $banks 2] [dict get $banks 3]]
-set row_width 0
-foreach inst $north {
-    incr row_width [width_of $inst]
-}
+# A level with its own settings names its rows, and the singles memory stands in the band
 set site [[lindex [$block getRows] 0] getSpacing]
-set channel [expr {(([$core dx] - $row_width) / 4 / $site) * $site}]
-if {$channel < $least_channel * $dbu} {
-    error [format "macros: channels of %.2f um, under %.0f um" [expr {double($channel) / $dbu}] $least_channel]
-}
+set band {}
+if {$own_settings} {
+    set north [lmap index $north_row {dict get $banks $index}]
+    set south [lmap index $south_row {dict get $banks $index}]
+    set band [list $singles]
 
-# Place the north row flush with the core's upper edge, mirrored so that read ports face the logic
-set x [$core xMin]
-foreach inst $north {
-    if {$inst eq [lindex $north end]} {
-        set x [expr {[$core xMax] - [width_of $inst]}]
+    # Share the north row's spare width out into three equal channels, on whole sites
+    set row_width 0
+    foreach inst $north {
+        incr row_width [width_of $inst]
     }
-    set y [expr {[$core yMax] - [height_of $inst]}]
-    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -orientation MX -exact
-    set x [expr {$x + [width_of $inst] + $channel}]
-}
+    set channel [expr {(([$core dx] - $row_width) / ([llength $north] - 1) / $site) * $site}]
+    if {$channel < $least_channel * $dbu} {
+        error [format "macros: channels of %.2f um, under %.0f um" [expr {double($channel) / $dbu}] $least_channel]
+    }
 
-# Place the south row flush with the core's lower edge, upright, with the tag channel in the middle
-set south [list [dict get $banks 4] [dict get $banks 5] [dict get $banks 6] [dict get $banks 7]]
-set bank_width [width_of [dict get $banks 4]]
-set places [list [$core xMin] [expr {[$core xMin] + $bank_width + $channel}] \
-    [expr {[$core xMax] - 2 * $bank_width - $channel}] [expr {[$core xMax] - $bank_width}]]
-foreach inst $south x $places {
-    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] \
-        -orientation R0 -exact
+    # Place the north row flush with the core's upper edge, mirrored so that read ports face the band
+    set x [$core xMin]
+    foreach inst $north {
+        if {$inst eq [lindex $north end]} {
+            set x [expr {[$core xMax] - [width_of $inst]}]
+        }
+        set y [expr {[$core yMax] - [height_of $inst]}]
+        place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -orientation MX -exact
+        set x [expr {$x + [width_of $inst] + $channel}]
+    }
+
+    # Place the south row flush with the core's lower edge, upright, with narrow channels beside
+    # the outer banks and the rest as the tag channel in the middle
+    set side_channel [expr {int(ceil($south_channel * $dbu / $site)) * $site}]
+    set bank_width [width_of [lindex $south 0]]
+    set places [list [$core xMin] [expr {[$core xMin] + $bank_width + $side_channel}] \
+        [expr {[$core xMax] - 2 * $bank_width - $side_channel}] [expr {[$core xMax] - $bank_width}]]
+    foreach inst $south x $places {
+        place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] \
+            -orientation R0 -exact
+    }
+
+    # Place the singles memory at the band's east end, centred in height on the row grid
+    set band_low [expr {[$core yMin] + [height_of [lindex $south 0]]}]
+    set band_high [expr {[$core yMax] - [height_of [lindex $north 0]]}]
+    set row_pitch [[[lindex [$block getRows] 0] getBBox] dy]
+    set x [expr {[$core xMax] - int(ceil($band_macro_east_strip * $dbu / $site)) * $site - [width_of $singles]}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+    set y [expr {($band_low + $band_high - [height_of $singles]) / 2}]
+    set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_pitch) * $row_pitch}]
+    place_macro -macro_name [$singles getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -orientation $band_macro_orientation -exact
+    puts [format "macros: band %.2f to %.2f um, singles at (%.2f, %.2f) um" [expr {double($band_low) / $dbu}] \
+        [expr {double($band_high) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+} else {
+    # Share the north row's spare width out into four equal channels, on whole sites
+    set north [list [dict get $banks 0] [dict get $banks 1] $singles [dict get $banks 2] [dict get $banks 3]]
+    set row_width 0
+    foreach inst $north {
+        incr row_width [width_of $inst]
+    }
+    set site [[lindex [$block getRows] 0] getSpacing]
+    set channel [expr {(([$core dx] - $row_width) / 4 / $site) * $site}]
+    if {$channel < $least_channel * $dbu} {
+        error [format "macros: channels of %.2f um, under %.0f um" [expr {double($channel) / $dbu}] $least_channel]
+    }
+
+    # Place the north row flush with the core's upper edge, mirrored so that read ports face the logic
+    set x [$core xMin]
+    foreach inst $north {
+        if {$inst eq [lindex $north end]} {
+            set x [expr {[$core xMax] - [width_of $inst]}]
+        }
+        set y [expr {[$core yMax] - [height_of $inst]}]
+        place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -orientation MX -exact
+        set x [expr {$x + [width_of $inst] + $channel}]
+    }
+
+    # Place the south row flush with the core's lower edge, upright, with the tag channel in the middle
+    set south [list [dict get $banks 4] [dict get $banks 5] [dict get $banks 6] [dict get $banks 7]]
+    set bank_width [width_of [dict get $banks 4]]
+    set places [list [$core xMin] [expr {[$core xMin] + $bank_width + $channel}] \
+        [expr {[$core xMax] - 2 * $bank_width - $channel}] [expr {[$core xMax] - $bank_width}]]
+    foreach inst $south x $places {
+        place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] \
+            -orientation R0 -exact
+    }
+
 }
 
 # Cut the rows around the macros, which keeps cells off their pin edges and gives the router room to leave them
@@ -78,7 +134,7 @@ foreach row [list $north $south] {
         set left_box [$left getBBox]
         set right_box [$right getBBox]
         set gap [expr {[$right_box xMin] - [$left_box xMax]}]
-        if {$gap > 2 * $channel} {
+        if {$gap > 2 * $channel || $own_settings && $left eq [lindex $south 1]} {
             continue
         }
         set low [expr {max([$left_box yMin], [$right_box yMin])}]
@@ -91,7 +147,7 @@ foreach row [list $north $south] {
 
 # Check that the macros are legal: fixed, inside the core, flush with its edges, on the grid, apart
 set grid [[ord::get_db_tech] getManufacturingGrid]
-set macros [concat $north $south]
+set macros [concat $north $south $band]
 foreach inst $macros {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]

@@ -4,16 +4,35 @@ set build_dir $::env(BUILD_DIR)
 set design_input $build_dir/cts/cma.odb
 set ::clock_tree_built 1
 source flow/corners.tcl
-set stage_dir $build_dir/route
+# A trial stops after global routing (STOP_AFTER), with its reports in a folder of its own
+set trial [expr {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global_route"}]
+set stage_dir $build_dir/[expr {$trial ? "global_route" : "route"}]
 file mkdir $stage_dir
 
 # Keep the trunk and branches on met3 and met4, and the signals on met1 to met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Route globally
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+# A trial also writes the guides, from which flow/congestion_map.py draws the routes' demand
+if {$trial} {
+    global_route -congestion_report_file $stage_dir/congestion.rpt -guide_file $stage_dir/cma.guide -verbose
+} else {
+    global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 report_scenes "route, global"
+if {$trial} {
+    foreach scene {func_slow func_fast} {
+        report_clock_latency -clock clk -scenes $scene
+    }
+    report_checks -path_delay max -scene func_slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 3 > $stage_dir/setup_func_slow.rpt
+    report_checks -path_delay min -scene func_fast -group_path_count 20 -sort_by_slack -digits 3 > $stage_dir/hold_func_fast.rpt
+    report_wire_length -summary
+    write_def $stage_dir/cma.def
+    puts "route: global routes only, reports in $stage_dir"
+    exit
+}
 
 # Repair the timing on the global routes, then route again where cells were added or moved
 global_route -start_incremental

@@ -32,25 +32,35 @@ set kinds [dict create \
 # East: beside the readout's cells (x 2.3 to 2.6 mm, y 634 um). Sparse: a 400 um grid over the
 # band between the SRAM rows and in the channels between the SRAMs, away from the two groups.
 set islands {}
-set index 0
-foreach x {175 225 275 325 525 575 625 675 725 1175 1225} {
-    lappend islands [list [format w%02d [incr index]] west $x 552]
-}
-set index 0
-foreach x {775 825 875 925 975 1025 1075 1125} {
-    lappend islands [list [format l%02d [incr index]] link $x 552]
-}
-set index 0
-foreach x {2425 2475 2525 2575} {
-    lappend islands [list [format e%02d [incr index]] east $x 650]
-}
-set index 0
-foreach point {
-    {1800 700} {2200 700} {3000 700} {3400 700}
-    {200 1100} {600 1100} {1000 1100} {1400 1100} {1800 1100} {2200 1100} {2600 1100} {3000 1100} {3400 1100}
-    {785 270} {1830 270} {2870 270} {785 1570} {1547 1570} {2107 1570} {2870 1570}} {
-    lassign $point x y
-    lappend islands [list [format s%02d [incr index]] sparse $x $y]
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+    foreach {kind prefix} {west w link l east e sparse s} {
+        set index 0
+        foreach point [dict get $spare_islands $kind] {
+            lappend islands [list [format %s%02d $prefix [incr index]] $kind {*}$point]
+        }
+    }
+} else {
+    set index 0
+    foreach x {175 225 275 325 525 575 625 675 725 1175 1225} {
+        lappend islands [list [format w%02d [incr index]] west $x 552]
+    }
+    set index 0
+    foreach x {775 825 875 925 975 1025 1075 1125} {
+        lappend islands [list [format l%02d [incr index]] link $x 552]
+    }
+    set index 0
+    foreach x {2425 2475 2525 2575} {
+        lappend islands [list [format e%02d [incr index]] east $x 650]
+    }
+    set index 0
+    foreach point {
+        {1800 700} {2200 700} {3000 700} {3400 700}
+        {200 1100} {600 1100} {1000 1100} {1400 1100} {1800 1100} {2200 1100} {2600 1100} {3000 1100} {3400 1100}
+        {785 270} {1830 270} {2870 270} {785 1570} {1547 1570} {2107 1570} {2870 1570}} {
+        lassign $point x y
+        lappend islands [list [format s%02d [incr index]] sparse $x $y]
+    }
 }
 
 # Record every instance, to lock it and to count changes
