@@ -1,4 +1,4 @@
-# Clock insertion delay and utilization
+# Clock insertion delay, port-register skew and utilization
 
 # Usage: openroad -exit -no_init tests/check_clocks.tcl with CORNER, LIBERTY, RC_RULES, ROUTED_DEF, TECH_LEF,
 # CELL_LEF, MACRO_LEFS and MACRO_LIBS set. One corner a session, since the timer mixes corners' latencies.
@@ -90,7 +90,7 @@ proc latencies {clock_name} {
             set rise [expr {$rise - $half}]
             incr inverted
         }
-        lappend found [list [expr {$rise - $start}] [get_full_name $pin]]
+        lappend found [list [expr {$rise - $start}] [get_full_name $pin] [get_full_name [$pin instance]]]
     }
     return [list $found $inverted]
 }
@@ -151,6 +151,65 @@ if {![catch {latencies reg_clk} measured]} {
     lassign [summary [lindex $measured 0]] low mean high worst
     puts [format "INFO %s reg_clk latency: min %.3f, mean %.3f, max %.3f ns over %d sinks" \
         $corner $low $mean $high [llength [lindex $measured 0]]]
+}
+
+# Find the registers on port paths, from the inputs other than clocks and resets and to the outputs
+# Ports that the mode holds by case analysis, such as scan_en in func, reach no register.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {rst_n reg_rst_n}} {
+        lappend data_inputs $port
+    }
+}
+set port_cells [dict create]
+set ends [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]]
+foreach pin $ends {
+    if {![$pin is_top_level_port]} {
+        dict set port_cells [get_full_name [$pin instance]] 1
+    }
+}
+puts "clocks $corner: [dict size $port_cells] cells on port paths"
+
+# Check that the port registers of each clock are clocked near that clock's mean arrival
+set skew_limit 0.5
+if {[info exists ::env(PORT_SKEW_LIMIT_NS)] && $::env(PORT_SKEW_LIMIT_NS) ne ""} {
+    set skew_limit $::env(PORT_SKEW_LIMIT_NS)
+}
+foreach clock_name {clk reg_clk} {
+    if {![string is double -strict $skew_limit]} {
+        result 0 port_skew "$clock_name: PORT_SKEW_LIMIT_NS is '$skew_limit', not a number"
+        continue
+    }
+    if {[catch {latencies $clock_name} measured]} {
+        result 0 port_skew "$clock_name: $measured"
+        continue
+    }
+    set entries [lindex $measured 0]
+    set mean [lindex [summary $entries] 1]
+    set count 0
+    set skew 0.0
+    set worst ""
+    set worst_latency 0.0
+    foreach entry $entries {
+        lassign $entry latency pin cell
+        if {![dict exists $port_cells $cell]} {
+            continue
+        }
+        incr count
+        if {$worst eq "" || abs($latency - $mean) > $skew} {
+            set skew [expr {abs($latency - $mean)}]
+            set worst $pin
+            set worst_latency $latency
+        }
+    }
+    if {$count == 0} {
+        result 0 port_skew "$clock_name: no register on a port path"
+        continue
+    }
+    puts [format "INFO %s %s port registers: worst %s at %.3f ns against the mean %.3f ns" \
+        $corner $clock_name $worst $worst_latency $mean]
+    result [expr {$skew <= $skew_limit}] port_skew [format "%s: %d registers on port paths within %.3f ns of the mean, limit %.2f ns" \
+        $clock_name $count $skew $skew_limit]
 }
 
 # Measure utilization: cells, taps and macros over the core, fill left out

@@ -46,8 +46,17 @@ def components(path):
 def main():
     # Without a configuration (a new layout of the block, such as the 100 MHz grade) the count of
     # the changed-cell goal is not checked
+    # With --banned alone (a layout in another outline, such as the compact level) only the kit
+    # update's banned cells are counted, since its SRAMs stand elsewhere by design
+    if len(sys.argv) == 3 and sys.argv[1] == "--banned":
+        layout = components(sys.argv[2])
+        banned = sorted(f"{name} ({cell[0]})" for name, cell in layout.items() if BANNED.match(cell[0]))
+        report(not banned, "banned", f"{len(banned)} instances of banned cells"
+               + (f": {', '.join(banned[:5])}" if banned else f" among {len(layout)}"))
+        print(f"check_eco: {passes} passed, {failures} failed")
+        sys.exit(1 if failures else 0)
     if len(sys.argv) not in (3, 4):
-        raise SystemExit("usage: check_eco.py FROZEN.def ECO.def [CONFIG.toml]")
+        raise SystemExit("usage: check_eco.py FROZEN.def ECO.def [CONFIG.toml] or check_eco.py --banned LAYOUT.def")
     frozen = components(sys.argv[1])
     eco = components(sys.argv[2])
     config = None

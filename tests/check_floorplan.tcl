@@ -21,6 +21,14 @@ proc um {value} {
     return [expr {$value / 1000.0}]
 }
 
+# Read an optional setting, empty when unset
+proc setting {name} {
+    if {[info exists ::env($name)]} {
+        return [string trim $::env($name)]
+    }
+    return ""
+}
+
 # Read the views and the placed layout
 foreach variable {TECH_LEF CELL_LEF MACRO_LEFS FLOORPLAN_DEF PLACED_DEF} {
     if {![info exists ::env($variable)]} {
@@ -28,7 +36,7 @@ foreach variable {TECH_LEF CELL_LEF MACRO_LEFS FLOORPLAN_DEF PLACED_DEF} {
         exit 1
     }
 }
-foreach file [list $::env(FLOORPLAN_DEF) $::env(PLACED_DEF)] {
+foreach file [concat $::env(FLOORPLAN_DEF) $::env(PLACED_DEF) [setting PIN_ORDER_DEF]] {
     if {![file exists $file]} {
         puts "FAIL setup: $file does not exist"
         exit 1
@@ -58,8 +66,16 @@ proc utilization {block} {
 read_def $::env(FLOORPLAN_DEF)
 set block [ord::get_db_block]
 set floorplan_utilization [utilization $block]
-result [expr {abs($floorplan_utilization - 45.0) <= 1.0}] utilization \
-    [format "floorplan %.1f%% of the core, target 45 +/- 1" $floorplan_utilization]
+set utilization_max [setting UTILIZATION_MAX]
+if {$utilization_max eq ""} {
+    result [expr {abs($floorplan_utilization - 45.0) <= 1.0}] utilization \
+        [format "floorplan %.1f%% of the core, target 45 +/- 1" $floorplan_utilization]
+} elseif {![string is double -strict $utilization_max]} {
+    result 0 utilization "UTILIZATION_MAX is '$utilization_max', not a percentage"
+} else {
+    result [expr {$floorplan_utilization <= $utilization_max}] utilization \
+        [format "floorplan %.1f%% of the core, at most %s" $floorplan_utilization $utilization_max]
+}
 
 # Start again from the placed layout
 ord::get_db
@@ -79,16 +95,43 @@ set height [um [$die dy]]
 result [expr {abs($width / $height - 2.0) <= 0.02}] outline \
     [format "die %.1f x %.1f um, ratio %.3f, long edge south" $width $height [expr {$width / $height}]]
 
+# Check that the outline fits the slot
+set slot [setting SLOT_UM]
+if {$slot ne ""} {
+    lassign $slot slot_width slot_height
+    if {[llength $slot] != 2 || ![string is double -strict $slot_width] || ![string is double -strict $slot_height]} {
+        result 0 slot "SLOT_UM is '$slot', not a width and a height in um"
+    } else {
+        result [expr {$width <= $slot_width && $height <= $slot_height}] slot \
+            [format "die %.2f x %.2f um (%.0f um2) in a slot of %s x %s um (%.0f um2)" $width $height \
+                 [expr {$width * $height}] $slot_width $slot_height [expr {$slot_width * $slot_height}]]
+    }
+}
+
 # Check macro rows, order and orientation
+# The macros named in BAND_MACROS sit in the band between the rows instead of in a row.
+proc macro_label {inst} {
+    set name [$inst getName]
+    if {[regexp {g_slice\\?\[(\d)\\?\]} $name -> bank]} {
+        return B$bank
+    } elseif {[string match *u_singles* $name]} {
+        return singles
+    }
+    return $name
+}
+set band_labels [setting BAND_MACROS]
 set north {}
 set south {}
+set band {}
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set box [$inst getBBox]
-    if {[$box yMin] > $middle} {
+    if {[macro_label $inst] in $band_labels} {
+        lappend band [list [$box xMin] $inst]
+    } elseif {[$box yMin] > $middle} {
         lappend north [list [$box xMin] $inst]
     } else {
         lappend south [list [$box xMin] $inst]
@@ -97,21 +140,28 @@ foreach inst [$block getInsts] {
 proc row_names {row} {
     set names {}
     foreach entry [lsort -integer -index 0 $row] {
-        set name [[lindex $entry 1] getName]
-        if {[regexp {g_slice\\?\[(\d)\\?\]} $name -> bank]} {
-            lappend names B$bank
-        } elseif {[string match *u_singles* $name]} {
-            lappend names singles
-        } else {
-            lappend names $name
-        }
+        lappend names [macro_label [lindex $entry 1]]
     }
     return $names
 }
 set north_names [row_names $north]
 set south_names [row_names $south]
-result [expr {$north_names eq {B0 B1 singles B2 B3}}] macro_rows "north row $north_names"
-result [expr {$south_names eq {B4 B5 B6 B7}}] macro_rows "south row $south_names"
+
+# Leave the band macros out of the rows' wanted order
+set north_wanted {}
+foreach label {B0 B1 singles B2 B3} {
+    if {$label ni $band_labels} {
+        lappend north_wanted $label
+    }
+}
+set south_wanted {}
+foreach label {B4 B5 B6 B7} {
+    if {$label ni $band_labels} {
+        lappend south_wanted $label
+    }
+}
+result [expr {$north_names eq $north_wanted}] macro_rows "north row $north_names"
+result [expr {$south_names eq $south_wanted}] macro_rows "south row $south_names"
 foreach entry $north {
     set inst [lindex $entry 1]
     set orient [$inst getOrient]
@@ -121,6 +171,34 @@ foreach entry $south {
     set inst [lindex $entry 1]
     set orient [$inst getOrient]
     result [expr {$orient eq "R0"}] macro_orientation "[$inst getName] $orient, south row wants N"
+}
+
+# Check that each band macro is upright, inside the band and clear of both rows
+# Both strips must stay a channel wide, 60 um, since the macro's ports route through them.
+if {[llength $band_labels]} {
+    set band_names [row_names $band]
+    result [expr {[lsort $band_names] eq [lsort $band_labels]}] band_macros "band holds $band_names, wanted $band_labels"
+    set core [$block getCoreArea]
+    set band_bottom [$core yMin]
+    foreach entry $south {
+        set band_bottom [expr {max($band_bottom, [[[lindex $entry 1] getBBox] yMax])}]
+    }
+    set band_top [$core yMax]
+    foreach entry $north {
+        set band_top [expr {min($band_top, [[[lindex $entry 1] getBBox] yMin])}]
+    }
+    foreach entry $band {
+        set inst [lindex $entry 1]
+        set orient [$inst getOrient]
+        result [expr {$orient eq "R0"}] macro_orientation "[$inst getName] $orient, band wants N"
+        set box [$inst getBBox]
+        set below [um [expr {[$box yMin] - $band_bottom}]]
+        set above [um [expr {$band_top - [$box yMax]}]]
+        set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}]
+        result [expr {$inside && $below >= 60.0 && $above >= 60.0}] band_place \
+            [format "%s %.1f um above the south row and %.1f um below the north row, at least 60, %s the core" \
+                 [$inst getName] $below $above [expr {$inside ? "inside" : "outside"}]]
+    }
 }
 
 # Check the channels between neighbouring macros and keep-outs around them
@@ -149,7 +227,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    foreach entry [concat $north $south] {
+    foreach entry [concat $north $south $band] {
         set macro [[lindex $entry 1] getBBox]
         if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax] && [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
             incr intruders
@@ -157,6 +235,53 @@ foreach inst [$block getInsts] {
     }
 }
 result [expr {$intruders == 0}] keep_outs "$intruders cells overlap a macro"
+
+# Find the edges of a macro that its read port's data pins lie on, from the placed pin shapes
+proc read_edges {inst} {
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+        if {![string match dout1* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin yMin] == [$box yMin]} {
+            set edge south
+        } elseif {[$pin yMax] == [$box yMax]} {
+            set edge north
+        } elseif {[$pin xMin] == [$box xMin]} {
+            set edge west
+        } elseif {[$pin xMax] == [$box xMax]} {
+            set edge east
+        } else {
+            set edge inside
+        }
+        if {$edge ni $edges} {
+            lappend edges $edge
+        }
+    }
+    return $edges
+}
+
+# Check that each macro reads out toward the band
+# A band macro may face either strip between it and a row, but not a core edge.
+set core [$block getCoreArea]
+foreach row [list $north $south $band] wanted {south north {north south}} {
+    foreach entry $row {
+        set inst [lindex $entry 1]
+        set box [$inst getBBox]
+        set edges [read_edges $inst]
+        set facing [expr {[llength $edges] == 1 && $edges in $wanted}]
+        if {$edges eq "north" && [$box yMax] >= [$core yMax]} {
+            set facing 0
+        }
+        if {$edges eq "south" && [$box yMin] <= [$core yMin]} {
+            set facing 0
+        }
+        set where [expr {[llength $edges] ? "its [join $edges { and }] edge" : "no edge"}]
+        result $facing read_side "[$inst getName] [$inst getOrient] has dout1 on $where, wanted [join $wanted { or }]"
+    }
+}
 
 # Check pin sides
 proc side_of {bterm die} {
@@ -189,6 +314,155 @@ foreach bterm [$block getBTerms] {
     }
 }
 result [expr {[llength $wrong] == 0}] pin_sides "[llength $wrong] pins on the wrong side [lrange $wrong 0 4]"
+
+# Read the signal pins of a DEF file by edge, each with its position along the edge
+# Only the PINS section is read, and any pin that cannot be put on an edge stops the check.
+proc def_pin_edges {file} {
+    set handle [open $file]
+    try {
+        set die {}
+        set count ""
+        set statement ""
+        set edges [dict create]
+        set read 0
+        set ended 0
+        while {[gets $handle line] >= 0} {
+            if {$count eq ""} {
+                if {[regexp {^DIEAREA(.*);} $line -> points]} {
+                    set die [regexp -all -inline -- {-?\d+} $points]
+                }
+                if {[regexp {^PINS (\d+) ;} $line -> count]} {
+                    if {[llength $die] < 4} {
+                        error "no DIEAREA before the pins"
+                    }
+                    set xs {}
+                    set ys {}
+                    foreach {die_x die_y} $die {
+                        lappend xs $die_x
+                        lappend ys $die_y
+                    }
+                    set die_left [tcl::mathfunc::min {*}$xs]
+                    set die_right [tcl::mathfunc::max {*}$xs]
+                    set die_bottom [tcl::mathfunc::min {*}$ys]
+                    set die_top [tcl::mathfunc::max {*}$ys]
+                }
+                continue
+            }
+            if {[string match "END PINS*" $line]} {
+                set ended 1
+                break
+            }
+            append statement " " [string trim $line]
+            if {[string index $statement end] ne ";"} {
+                continue
+            }
+            incr read
+            if {![regexp {^ *- (\S+) } $statement -> name]} {
+                error "unreadable pin statement: [string range $statement 0 80]"
+            }
+            if {[regexp {\+ USE (POWER|GROUND)} $statement]} {
+                set statement ""
+                continue
+            }
+            if {![regexp {\+ LAYER \S+ [^(]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $statement -> x1 y1 x2 y2]
+                || ![regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $statement -> x y orient]} {
+                error "pin $name has no shape or no place"
+            }
+            if {$orient ne "N"} {
+                error "pin $name is turned $orient"
+            }
+            set left [expr {$x + min($x1, $x2)}]
+            set right [expr {$x + max($x1, $x2)}]
+            set bottom [expr {$y + min($y1, $y2)}]
+            set top [expr {$y + max($y1, $y2)}]
+            if {$left <= $die_left} {
+                dict lappend edges west [list [expr {($bottom + $top) / 2}] $name]
+            } elseif {$right >= $die_right} {
+                dict lappend edges east [list [expr {($bottom + $top) / 2}] $name]
+            } elseif {$bottom <= $die_bottom} {
+                dict lappend edges south [list [expr {($left + $right) / 2}] $name]
+            } elseif {$top >= $die_top} {
+                dict lappend edges north [list [expr {($left + $right) / 2}] $name]
+            } else {
+                error "pin $name is on no edge"
+            }
+            set statement ""
+        }
+    } finally {
+        close $handle
+    }
+    if {$count eq "" || !$ended} {
+        error "no complete PINS section"
+    }
+    if {$read != $count} {
+        error "$read pins read, the section heads $count"
+    }
+    return $edges
+}
+
+# Sort this layout's signal pins by edge, each with its position along the edge
+proc block_pin_edges {block die} {
+    set edges [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set side [side_of $bterm $die]
+        set pins [$bterm getBPins]
+        if {[llength $pins] == 0} {
+            dict lappend edges $side [list 0 [$bterm getName]]
+            continue
+        }
+        set box [[lindex $pins 0] getBBox]
+        if {$side in {west east}} {
+            set position [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set position [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        dict lappend edges $side [list $position [$bterm getName]]
+    }
+    return $edges
+}
+
+# Name the pins along one edge in order
+proc edge_order {edges side} {
+    if {![dict exists $edges $side]} {
+        return {}
+    }
+    set names {}
+    foreach entry [lsort -integer -index 0 [dict get $edges $side]] {
+        lappend names [lindex $entry 1]
+    }
+    return $names
+}
+
+# Check the order of the pins along each edge against the reference layout
+set reference [setting PIN_ORDER_DEF]
+if {$reference ne ""} {
+    puts "check_floorplan: reading the pins of $reference"
+    if {[catch {def_pin_edges $reference} reference_edges]} {
+        result 0 pin_order "cannot read the pins of $reference: $reference_edges"
+    } else {
+        set edges [block_pin_edges $block $die]
+        set sides [lsort -unique [concat [dict keys $edges] [dict keys $reference_edges]]]
+        foreach side $sides {
+            set ours [edge_order $edges $side]
+            set theirs [edge_order $reference_edges $side]
+            set place [expr {$side in {west east south north} ? "$side edge" : "$side"}]
+            if {$ours eq $theirs} {
+                result 1 pin_order "$place, [llength $ours] pins in the order of [file tail $reference]"
+                continue
+            }
+            set index 0
+            while {[lindex $ours $index] eq [lindex $theirs $index]} {
+                incr index
+            }
+            result 0 pin_order [format "%s, %d pins against %d, pin %d is %s here and %s in %s" $place \
+                [llength $ours] [llength $theirs] [expr {$index + 1}] [lindex [concat $ours none] $index] \
+                [lindex [concat $theirs none] $index] [file tail $reference]]
+        }
+    }
+}
 
 # Trace the clock of a register pin back to its port
 proc clock_source {iterm} {

@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--lef", required=True, help="LEF abstract")
     parser.add_argument("--pins", required=True, help="pin-order file")
     parser.add_argument("--other-pins", help="pin-order file of the other level, which must be the same")
+    parser.add_argument("--order-pins", help="pin-order file of a level in another outline, whose signal pins must "
+                        "stand in the same order along the same edges")
     parser.add_argument("--netlist", nargs="+", required=True, help="netlists, with and without supplies")
     args = parser.parse_args()
 
@@ -136,6 +138,27 @@ def main():
     if args.other_pins:
         same = read(args.pins) == read(args.other_pins)
         report(same, "same_order", f"{args.pins} {'equals' if same else 'differs from'} {args.other_pins}")
+
+    # Signal pins in the other level's order along each edge, where the places differ by design
+    if args.order_pins:
+        def signal_order(text):
+            order = {}
+            for fields in (line.split() for line in text.splitlines() if line and not line.startswith("#")):
+                if len(fields) != 7:
+                    raise SystemExit(f"FAIL read: unreadable pin-order line {' '.join(fields)}")
+                if fields[2] not in ("VDD", "VSS"):
+                    order.setdefault(fields[0], []).append(fields[2])
+            return order
+        mine = signal_order(read(args.pins))
+        theirs = signal_order(read(args.order_pins))
+        problems = []
+        for edge in sorted(set(mine) | set(theirs)):
+            here, there = mine.get(edge, []), theirs.get(edge, [])
+            if here != there:
+                first = next((index for index, (a, b) in enumerate(zip(here, there)) if a != b), min(len(here), len(there)))
+                problems.append(f"{edge} edge differs at pin {first + 1} ({len(here)} pins against {len(there)})")
+        report(not problems and bool(mine), "signal_order", "; ".join(problems) if problems else
+               f"{sum(len(names) for names in mine.values())} signal pins in the order of {args.order_pins}")
 
     # Netlists: the layout's instances and cells
     for path in args.netlist:
