@@ -280,7 +280,7 @@ KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS = +define+FUNCTIONAL +define+UNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
     $(wildcard tb/models/*.v)
 
-.PHONY: own-checks check-scan check-scan-fault check-xprop check-xprop-fault check-clocks check-clocks-fault
+.PHONY: own-checks check-scan check-scan-fault check-xprop check-xprop-fault check-clocks check-clocks-fault check-clocks-skew-fault
 own-checks:
 	@failed=""; \
 	for check in check-scan check-xprop check-clocks; do \
@@ -364,7 +364,7 @@ CLOCK_PART = "$(1)=CORNER=$(1) CHECK_SDC=$(CHECK_SDC) LIBERTY=$(CHECK_LIB_DIR)/s
 
 check-clocks:
 	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
-	$(TALLY) check-clocks --log $(CLOCK_DIR)/check.log --jobs 3 --expect 6 --hide '^\[INFO ' \
+	$(TALLY) check-clocks --log $(CLOCK_DIR)/check.log --jobs 3 --expect 12 --hide '^\[INFO ' \
 	    $(call CLOCK_PART,slow,ss_100C_1v60,max,$(CHECK_DEF),$(CLOCK_DIR)) \
 	    $(call CLOCK_PART,typical,tt_025C_1v80,nom,$(CHECK_DEF),$(CLOCK_DIR)) \
 	    $(call CLOCK_PART,fast,ff_n40C_1v95,min,$(CHECK_DEF),$(CLOCK_DIR))
@@ -377,12 +377,26 @@ check-clocks-fault:
 	@rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
 	sed -f $(CLOCK_FAULT_CASE) $(CHECK_DEF) > $(CLOCK_FAULT_DIR)/cma.def
 	@if [ $$(grep -c fault_delay $(CLOCK_FAULT_DIR)/cma.def) -ne $(CLOCK_FAULT_LINES) ]; then echo "error: the delay cells were not inserted"; exit 1; fi
-	@if $(TALLY) check-clocks-fault --log $(CLOCK_FAULT_DIR)/check.log --expect 2 \
+	@if $(TALLY) check-clocks-fault --log $(CLOCK_FAULT_DIR)/check.log --expect 4 \
 	    $(call CLOCK_PART,slow,ss_100C_1v60,max,$(CLOCK_FAULT_DIR)/cma.def,$(CLOCK_FAULT_DIR)) \
 	    > $(CLOCK_FAULT_DIR)/output.log 2>&1; then \
 	    echo "error: the clock check passed a delayed SRAM clock"; exit 1; fi
 	@grep '^slow: FAIL slow insertion_delay' $(CLOCK_FAULT_DIR)/output.log || { echo "error: the clock check failed for another reason"; tail -5 $(CLOCK_FAULT_DIR)/output.log; exit 1; }
 	@echo "check-clocks-fault: the delayed SRAM clock was caught"
+
+# Show that the slow corner fails on a layout with four buffers in front of the clock pin of one
+# port register, the tag_ready register
+CLOCK_SKEW_FAULT_DIR := $(CHECK_DIR)/clocks_skew_fault
+check-clocks-skew-fault:
+	@rm -rf $(CLOCK_SKEW_FAULT_DIR) && mkdir -p $(CLOCK_SKEW_FAULT_DIR)
+	sed -f tests/cases/clocks_port_buffers.sed $(CHECK_DEF) > $(CLOCK_SKEW_FAULT_DIR)/cma.def
+	@if [ $$(grep -c fault_delay $(CLOCK_SKEW_FAULT_DIR)/cma.def) -ne 9 ]; then echo "error: the buffers were not inserted"; exit 1; fi
+	@if $(TALLY) check-clocks-skew-fault --log $(CLOCK_SKEW_FAULT_DIR)/check.log --expect 4 \
+	    $(call CLOCK_PART,slow,ss_100C_1v60,max,$(CLOCK_SKEW_FAULT_DIR)/cma.def,$(CLOCK_SKEW_FAULT_DIR)) \
+	    > $(CLOCK_SKEW_FAULT_DIR)/output.log 2>&1; then \
+	    echo "error: the clock check passed a delayed port register"; exit 1; fi
+	@grep '^slow: FAIL slow port_skew' $(CLOCK_SKEW_FAULT_DIR)/output.log || { echo "error: the clock check failed for another reason"; tail -5 $(CLOCK_SKEW_FAULT_DIR)/output.log; exit 1; }
+	@echo "check-clocks-skew-fault: the delayed port register was caught"
 
 # Kit update: run-time copies of the kit's views with the banned cells taken out and 15% more wire
 # capacitance on met1 to met3, read by the ECO and its sign-off; the installed kit is only read
@@ -1057,7 +1071,7 @@ $(VIEW_SDC_DIR)/cma_func.sdc: constraints/cma.sdc constraints/cma_func.sdc const
 
 # One level's views: $(call LEVEL_VIEWS,LEVEL,DATABASE,GDS,LIBERTY_DIR,RULES_DIR[,CONSTRAINTS_NAME])
 define LEVEL_VIEWS
-$(VIEWS_DIR)/$(1)/done: $(2) $(3) $(VIEW_SDC_DIR)/cma_func.sdc flow/views.tcl flow/abstract.py flow/pin_order.py | $(LOGS)
+$(VIEWS_DIR)/$(1)/done: $(2) $(3) $(VIEW_SDC_DIR)/cma_func.sdc flow/views.tcl $(VIEW_TIMING_HOOK_$(1)) flow/abstract.py flow/pin_order.py | $(LOGS)
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@echo "views: $(1), logs in $$(@D)"
 	cp $(2) $$(@D)/cma.odb
@@ -1067,6 +1081,7 @@ $(VIEWS_DIR)/$(1)/done: $(2) $(3) $(VIEW_SDC_DIR)/cma_func.sdc flow/views.tcl fl
 	    for entry in $(VIEW_CORNERS); do [ "$$$${entry%%:*}" = "$$$$corner" ] && rules=$$$${entry#*:}; done; \
 	    [ "$$$$part" = "$$$$corner" ] && corner=ss_100C_1v60; \
 	    VIEW_PART=$$$$part VIEW_DIR=$$(@D) VIEW_DB=$(2) VIEW_SDC_DIR=$(VIEW_SDC_DIR) VIEW_SDC_NAME=$(or $(6),cma) \
+	    VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK_$(1)) \
 	    VIEW_LIBERTY=$(4)/sky130_fd_sc_hd__$$$$corner.lib VIEW_RULES=$(5)/rules.openrcx.sky130A.$$$$rules.calibre \
 	    $(PNR) -exit -no_init -no_splash -threads 2 -log $$(@D)/$$$$part.log flow/views.tcl > /dev/null & pids="$$$$pids $$$$!"; \
 	done; \
@@ -1087,7 +1102,7 @@ $(eval $(call LEVEL_VIEWS,metal,$(METAL_DB),$(METAL_GDS),$(KIT_DIR)/lib,$(KIT_DI
 
 .PHONY: views check-views check-views-fault
 views: $(VIEWS_DIR)/frozen/done $(VIEWS_DIR)/eco/done $(VIEWS_DIR)/frames/done $(VIEWS_DIR)/spare/done $(VIEWS_DIR)/metal/done \
-    $(VIEWS_DIR)/fast/done
+    $(VIEWS_DIR)/fast/done $(VIEWS_DIR)/compact/done
 
 # Checks of the views: abstract, pin order and netlists against the layout, and port arcs of each
 # timing model against the layout's own timing at that corner
@@ -1095,23 +1110,29 @@ TIMING_VIEW_RUN = python3 tests/check_timing_view.py --liberty-view $(VIEWS_DIR)
     --work $(VIEWS_DIR)/checks/$(1)_$(2) --command 'TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     LIBERTY=$(3)/sky130_fd_sc_hd__$(2).lib ROUTED_DEF=$(VIEWS_DIR)/$(1)/cma.def SPEF=$(VIEWS_DIR)/$(4)/cma_$(2).spef \
     SDC=$(VIEW_SDC_DIR)/$(or $(5),cma)_func.sdc $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl'
+# The compact level's pins stand elsewhere by design, so only their order is compared with the base's
+COMPACT_VIEW_RUN = python3 tests/check_views.py --def $(VIEWS_DIR)/compact/cma.def --lef $(VIEWS_DIR)/compact/cma.lef \
+    --pins $(VIEWS_DIR)/compact/cma.pins --order-pins $(VIEWS_DIR)/spare/cma.pins \
+    --netlist $(VIEWS_DIR)/compact/cma.v $(VIEWS_DIR)/compact/cma.pg.v
 LAYOUT_VIEW_RUN = python3 tests/check_views.py --def $(VIEWS_DIR)/$(1)/cma.def --lef $(VIEWS_DIR)/$(1)/cma.lef \
     --pins $(VIEWS_DIR)/$(1)/cma.pins --other-pins $(VIEWS_DIR)/$(2)/cma.pins \
     --netlist $(VIEWS_DIR)/$(1)/cma.v $(VIEWS_DIR)/$(1)/cma.pg.v
 
 check-views: views
 	@mkdir -p $(VIEWS_DIR)/checks
-	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 468 \
+	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 546 \
 	    "frozen=$(call LAYOUT_VIEW_RUN,frozen,eco)" "eco=$(call LAYOUT_VIEW_RUN,eco,frozen)" \
 	    "frames=$(call LAYOUT_VIEW_RUN,frames,eco)" "spare=$(call LAYOUT_VIEW_RUN,spare,frames)" \
 	    "metal=$(call LAYOUT_VIEW_RUN,metal,spare)" "fast=$(call LAYOUT_VIEW_RUN,fast,spare)" \
+	    "compact=$(call COMPACT_VIEW_RUN)" \
 	    $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95, \
 	        "frozen_$(corner)=$(call TIMING_VIEW_RUN,frozen,$(corner),$(CELL_LIB_DIR),frozen)" \
 	        "eco_$(corner)=$(call TIMING_VIEW_RUN,eco,$(corner),$(KIT_DIR)/lib,eco)" \
 	        "frames_$(corner)=$(call TIMING_VIEW_RUN,frames,$(corner),$(KIT_DIR)/lib,frames)" \
 	        "spare_$(corner)=$(call TIMING_VIEW_RUN,spare,$(corner),$(KIT_DIR)/lib,spare)" \
 	        "metal_$(corner)=$(call TIMING_VIEW_RUN,metal,$(corner),$(KIT_DIR)/lib,metal)" \
-	        "fast_$(corner)=$(call TIMING_VIEW_RUN,fast,$(corner),$(KIT_DIR)/lib,fast,cma_fast)")
+	        "fast_$(corner)=$(call TIMING_VIEW_RUN,fast,$(corner),$(KIT_DIR)/lib,fast,cma_fast)" \
+	        "compact_$(corner)=$(call TIMING_VIEW_RUN,compact,$(corner),$(KIT_DIR)/lib,compact)")
 
 # Show that the checks fail on an abstract with one pin moved and a netlist without one instance,
 # and on the slow timing model compared with the typical corner's timing
@@ -1379,11 +1400,13 @@ check-fast-step-fault: fast-sources
 	@echo "check-fast-step-fault: the flipped prefix term was caught"
 
 # The grade's views, with its own constraints
-# Its timing models come from the router as the released levels' do. On tag_valid's hold path the
-# router's timer takes the rising output of o22ai_2 at about half the delay of the cell's Liberty
-# table (the cell has no conditional arcs), and the view's hold constraint
-# stands 0.02 to 0.09 ns above sign-off's timing (run r18); check-views lists that as a miss. The
-# open timer's own models were tried and met the layout's timing less well.
+# Its timing models are written after the router's hook below, which times each input of a gate
+# on its own as sign-off does. Under the router's default, two inputs of o22ai_2 on tag_valid's
+# hold path that carry one signal counted as switching together, faster than the cell's table,
+# and the hold constraints stood 0.02 to 0.09 ns above the layout's timing (run r19).
+# The released levels keep the default, which also moves their minimum period, so that their
+# models stay as released.
+VIEW_TIMING_HOOK_fast := tools/timing_models.tcl
 $(eval $(call LEVEL_VIEWS,fast,$(FAST_DB),$(FAST_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx,cma_fast))
 
 # Compact level (cma_compact): revision 0x434D4103 implemented afresh at 12.5 ns under the updated
@@ -1494,6 +1517,139 @@ runs/compact.png: $(COMPACT_LAYOUT)/cma.png
 runs/compact_clock.png: $(COMPACT_LAYOUT)/cma_clock.png
 	convert $< -resize 50% $@
 
+# The compact level's views, with the released constraints, its timing models written after the
+# same timer settings as the grade's
+VIEW_TIMING_HOOK_compact := tools/timing_models.tcl
+$(eval $(call LEVEL_VIEWS,compact,$(COMPACT_DB),$(COMPACT_GDS),$(KIT_DIR)/lib,$(KIT_DIR)/rcx))
+
+# Trial mapping of the spare inventory in the compact outline, as run r13 sized it on the tape-out
+# base: revision 0x434D4102 laid out in the slot with the level's spare islands, and revision
+# 0x434D4103's change mapped onto those spares by the metal-only ECO; the slew and load of the new
+# nets tell whether the islands serve
+COMPACT_MAPPING_DIR := $(BUILD)/compact_mapping
+.PHONY: compact-mapping
+compact-mapping: $(FRAMES_DIR)/synth/rtl.f $(METAL_NETLIST) $(FRAMES_NETLIST) $(KIT_STAMP) $(SPARE_DB)
+	@$(MAKE) --no-print-directory compact-route COMPACT_DIR=$(COMPACT_MAPPING_DIR) COMPACT_RTL_LIST=$(FRAMES_DIR)/synth/rtl.f
+	@mkdir -p $(COMPACT_MAPPING_DIR)/spare/layout $(COMPACT_MAPPING_DIR)/patch
+	$(COMPACT_ENV) BUILD_DIR=$(COMPACT_MAPPING_DIR) SPARE_INPUT=$(COMPACT_MAPPING_DIR)/route/cma.odb \
+	    SPARE_OUTPUT=$(COMPACT_MAPPING_DIR)/spare/layout $(PNR_RUN) -log $(COMPACT_MAPPING_DIR)/logs/spare.log flow/spare.tcl > /dev/null
+	@rm -rf $(COMPACT_MAPPING_DIR)/patch/mapping
+	python3 flow/metal_patch.py --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    --original $(FRAMES_NETLIST) --patched $(METAL_NETLIST) --layout $(COMPACT_MAPPING_DIR)/spare/layout/cma.v \
+	    --layout-def $(COMPACT_MAPPING_DIR)/spare/layout/cma.def \
+	    --map-command '$(SPARE_MAP_COMMAND)' --prove-command '$(COMBINATIONAL_PROVE_COMMAND)' \
+	    --work $(COMPACT_MAPPING_DIR)/patch/mapping --out $(COMPACT_MAPPING_DIR)/patch/patch.tcl \
+	    --report $(COMPACT_MAPPING_DIR)/patch/patch.txt
+	$(ECO_ENV) BUILD_DIR=$(COMPACT_MAPPING_DIR) METAL_PATCH=$(COMPACT_MAPPING_DIR)/patch/patch.tcl \
+	    $(PNR_RUN) -log $(COMPACT_MAPPING_DIR)/logs/eco_metal.log flow/eco_metal.tcl > /dev/null
+	@grep -h '^eco_metal' $(COMPACT_MAPPING_DIR)/logs/eco_metal.log | tail -14
+
+# Own checks of the compact level: the floorplan and scan targets in its slot, the kit update's banned
+# cells, the spare inventory, the supply feed points, and the scan, four-state and clock checks on
+# its layout with the updated kit
+COMPACT_CHECK_DIR := $(BUILD)/checks_compact
+COMPACT_CHECK_VARS = CHECK_DIR=$(COMPACT_CHECK_DIR) CHECK_NETLIST=$(COMPACT_LAYOUT)/cma.v CHECK_DEF=$(COMPACT_LAYOUT)/cma.def \
+    CLOCK_FAULT_CASE=tests/cases/clocks_sram_buffers.sed CLOCK_FAULT_LINES=21 \
+    CHECK_LIB_DIR=$(KIT_DIR)/lib CHECK_RULES_DIR=$(KIT_DIR)/rcx \
+    CHECK_TECH_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef CHECK_CELL_LEF=$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    RTL_FILES="$(METAL_RTL_FILES)"
+COMPACT_FLOORPLAN_CHECK = $(FAST_KIT_LEFS) MACRO_LEFS="$(MACRO_LEFS)" FLOORPLAN_DEF=$(COMPACT_DIR)/floorplan/cma.def \
+    SLOT_UM="3200 1600" UTILIZATION_MAX=65 BAND_MACROS=singles PIN_ORDER_DEF=$(SPARE_LAYOUT)/cma.def \
+    QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -threads 1 $(FLOORPLAN_CHECK)
+COMPACT_SOURCES := signoff/cma_compact.sources.toml
+
+.PHONY: own-checks-compact own-checks-compact-faults check-compact-floorplan check-compact-floorplan-fault \
+    check-compact-layout check-compact-layout-fault check-compact-spares check-compact-spares-fault \
+    check-compact-sources check-compact-sources-fault compact-sources
+own-checks-compact: compact-finish
+	@failed=""; \
+	for check in check-compact-floorplan check-compact-layout check-compact-spares check-compact-sources check-kit; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECK_VARS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "own-checks-compact: failed:$$failed"; exit 1; fi
+
+own-checks-compact-faults: compact-finish
+	@failed=""; \
+	for check in check-compact-floorplan-fault check-compact-layout-fault check-compact-spares-fault \
+	        check-compact-sources-fault check-kit-fault; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in check-scan-fault check-xprop-fault check-clocks-fault check-clocks-skew-fault; do \
+	    $(MAKE) --no-print-directory $$check $(COMPACT_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-compact-faults: failed:$$failed"; exit 1; fi
+
+# Pin sides and released order, macro rows, orientation and read sides, the singles memory in the
+# band, utilization at most 65%, the outline within the slot, scan flops, balanced chains, layers
+check-compact-floorplan: compact-place
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	PLACED_DEF=$(COMPACT_DIR)/place/cma.def $(COMPACT_FLOORPLAN_CHECK) 2>&1 | tee $(COMPACT_CHECK_DIR)/check_floorplan.log | grep -E '^(FAIL|INFO|check_floorplan)'
+
+# Show that the check fails on the level's placement with two west pins swapped, the singles
+# memory or bank 0 turned, or the die widened beyond the slot, one case at a time
+COMPACT_FLOORPLAN_FAULTS := floorplan_swapped_pins:pin_order floorplan_band_macro_turned:read_side \
+    floorplan_wide_die:slot floorplan_turned_macro:read_side
+check-compact-floorplan-fault: compact-place
+	@mkdir -p $(COMPACT_CHECK_DIR)/fault
+	@for entry in $(COMPACT_FLOORPLAN_FAULTS); do \
+	    case=$${entry%%:*}; rule=$${entry##*:}; \
+	    sed -f tests/cases/$$case.sed $(COMPACT_DIR)/place/cma.def > $(COMPACT_CHECK_DIR)/fault/$$case.def; \
+	    if cmp -s $(COMPACT_DIR)/place/cma.def $(COMPACT_CHECK_DIR)/fault/$$case.def; then echo "error: $$case changed nothing"; exit 1; fi; \
+	    if PLACED_DEF=$(COMPACT_CHECK_DIR)/fault/$$case.def $(COMPACT_FLOORPLAN_CHECK) > $(COMPACT_CHECK_DIR)/fault/$$case.log 2>&1; then \
+	        echo "error: the floorplan check passed $$case"; exit 1; fi; \
+	    grep "^FAIL $$rule" $(COMPACT_CHECK_DIR)/fault/$$case.log \
+	        || { echo "error: the floorplan check failed $$case for another reason"; tail -5 $(COMPACT_CHECK_DIR)/fault/$$case.log; exit 1; }; \
+	done
+	@echo "check-compact-floorplan-fault: the swapped pins, the turned macros and the wide die were caught"
+
+# No banned cell of the kit update in the layout
+check-compact-layout: compact
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	@python3 tests/check_eco.py --banned $(COMPACT_LAYOUT)/cma.def | tee $(COMPACT_CHECK_DIR)/check_layout.log
+
+# Show that the check fails on the layout with a banned clock buffer
+check-compact-layout-fault: compact
+	@mkdir -p $(COMPACT_CHECK_DIR)/fault
+	sed -f tests/cases/eco_banned_cell.sed $(COMPACT_LAYOUT)/cma.def > $(COMPACT_CHECK_DIR)/fault/layout.def
+	@if python3 tests/check_eco.py --banned $(COMPACT_CHECK_DIR)/fault/layout.def > $(COMPACT_CHECK_DIR)/fault/layout.log; then \
+	    echo "error: the layout check passed a banned cell"; exit 1; fi
+	@grep '^FAIL banned' $(COMPACT_CHECK_DIR)/fault/layout.log || { echo "error: the layout check failed for another reason"; cat $(COMPACT_CHECK_DIR)/fault/layout.log; exit 1; }
+	@echo "check-compact-layout-fault: the banned cell was caught"
+
+# The spare inventory against the specification's table, as on the tape-out base
+check-compact-spares: compact
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	@$(SPARES_RUN) --base $(COMPACT_LAYOUT)/cma.def | tee $(COMPACT_CHECK_DIR)/check_spares.log | tail -60
+	@tail -1 $(COMPACT_CHECK_DIR)/check_spares.log | grep -qx PASS
+
+check-compact-spares-fault: compact
+	@mkdir -p $(COMPACT_CHECK_DIR)/fault
+	@for entry in $(SPARE_FAULTS); do \
+	    case=$${entry%%:*}; item=$${entry##*:}; \
+	    sed -f tests/cases/spares_$$case.sed $(COMPACT_LAYOUT)/cma.def > $(COMPACT_CHECK_DIR)/fault/$$case.def; \
+	    if $(SPARES_RUN) --base $(COMPACT_CHECK_DIR)/fault/$$case.def > $(COMPACT_CHECK_DIR)/fault/$$case.log 2>&1; then \
+	        echo "error: the inventory check passed the case $$case"; exit 1; fi; \
+	    grep -m1 "^FAIL $$item " $(COMPACT_CHECK_DIR)/fault/$$case.log \
+	        || { echo "error: the case $$case failed for another reason"; tail -5 $(COMPACT_CHECK_DIR)/fault/$$case.log; exit 1; }; \
+	done
+	@echo "check-compact-spares-fault: the tied output, the missing spare and the moved input were caught"
+
+# The level's own supply feed points, generated from its routed layout
+compact-sources: compact
+	python3 flow/power_sources.py $(COMPACT_LAYOUT)/cma.def $(COMPACT_SOURCES)
+
+check-compact-sources: compact
+	@python3 flow/power_sources.py $(COMPACT_LAYOUT)/cma.def $(COMPACT_SOURCES) --check
+
+check-compact-sources-fault: compact
+	@mkdir -p $(COMPACT_CHECK_DIR)/fault
+	sed -f tests/cases/sources_moved_pin_compact.sed $(COMPACT_LAYOUT)/cma.def > $(COMPACT_CHECK_DIR)/fault/moved_pin.def
+	@if cmp -s $(COMPACT_LAYOUT)/cma.def $(COMPACT_CHECK_DIR)/fault/moved_pin.def; then echo "error: the edit changed nothing"; exit 1; fi
+	@if python3 flow/power_sources.py $(COMPACT_CHECK_DIR)/fault/moved_pin.def $(COMPACT_SOURCES) --check; then \
+	    echo "error: the sources check passed a moved pin"; exit 1; fi
+	@echo "check-compact-sources-fault: the moved supply pin was caught"
+
 # Worst path of each class, mode func: setup at the slow corner and hold at the fast corner, for
 # each level from its routed layout and the parasitics that sign-off extracted, one session each
 SIGNOFF_OUT := build/signoff
@@ -1505,7 +1661,7 @@ PATH_PART = TECH_LEF=$(3) CELL_LEF=$(4) LIBERTY=$(5)/sky130_fd_sc_hd__$(7).lib R
     $(VIEWER) -exit -no_init -no_splash -threads 1 -log $(PATHS_DIR)/$(1)/$(8).log flow/path_classes.tcl > /dev/null
 PATH_LEVEL = $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ss_100C_1v60,setup,$(7)) & pids="$$pids $$!"; \
     $(call PATH_PART,$(1),$(2),$(3),$(4),$(5),$(6),ff_n40C_1v95,hold,$(7)) & pids="$$pids $$!"
-PATH_LEVELS = frozen eco frames spare metal fast
+PATH_LEVELS = frozen eco frames spare metal fast compact
 
 .PHONY: path-classes
 path-classes:
@@ -1518,14 +1674,15 @@ path-classes:
 	$(call PATH_LEVEL,spare,$(SPARE_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_spare); \
 	$(call PATH_LEVEL,metal,$(METAL_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_metal); \
 	$(call PATH_LEVEL,fast,$(FAST_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_fast,cma_fast); \
+	$(call PATH_LEVEL,compact,$(COMPACT_LAYOUT)/cma.def,$(KIT_DIR)/lef/sky130_fd_sc_hd.tlef,$(KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(KIT_DIR)/lib,cma_compact); \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed -ne 0 ]; then grep -h 'FAIL\|ERROR' $(PATHS_DIR)/*/*.log | head; echo "path-classes: a part failed"; exit 1; fi
 	python3 flow/path_table.py $(foreach level,$(PATH_LEVELS),$(level)=$(PATHS_DIR)/$(level)) --out $(PATHS_DIR)/classes.rst
 
-# Sign-off: the six levels to GDS and their views, then the sign-off command on the frozen design,
-# the ECO, the frame counter, the tape-out base, the metal-only revision and the 100 MHz grade, two
-# levels at a time on seven cores each, and the project's own checks; every failure is reported
-# before the target fails
+# Sign-off: the seven levels to GDS and their views, then the sign-off command on the frozen design,
+# the ECO, the frame counter, the tape-out base, the metal-only revision, the 100 MHz grade and the
+# compact level, two levels at a time on seven cores each, and the project's own checks; every
+# failure is reported before the target fails
 # A sign-off run holds up to about 7 GB itself while its router or timer holds up to 8.5 GB and its
 # DRC deck 3 to 4 GB. Five side by side ran out of the 47 GB and lost two runs to the kernel (run
 # r15); three side by side then lost four of six runs to it in the release run of the six levels
@@ -1533,9 +1690,9 @@ path-classes:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_LEVELS := cma cma_eco cma_frames cma_spare cma_metal cma_fast
+SIGNOFF_LEVELS := cma cma_eco cma_frames cma_spare cma_metal cma_fast cma_compact
 .PHONY: signoff
-signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal-sources fast-finish views
+signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal-sources fast-finish compact-finish views
 	@status=0; \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
 	    'echo "signoff: LEVEL on $(SIGNOFF_JOBS) cores, log $(LOGS)/signoff_LEVEL.log"; \
@@ -1544,7 +1701,7 @@ signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal
 	    grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(LOGS)/signoff_$$level.log || { status=1; echo "signoff: no verdict for $$level"; }; \
 	done; \
 	for check in own-checks own-checks-eco own-checks-frames own-checks-spare own-checks-metal own-checks-fast \
-	        check-sources check-kit check-views path-classes; do \
+	        own-checks-compact check-sources check-kit check-views path-classes; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	for layout in $(ECO_DIR) $(FRAMES_LAYOUT) $(SPARE_LAYOUT) $(METAL_LAYOUT) $(FAST_LAYOUT); do \
@@ -1556,10 +1713,10 @@ signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal
 # its netlist, the early sign-off of its layout, the floorplan check and the kit update's check, each
 # with its bad input; the count names the steps that ran, and the first failure stops the run
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS := signoff-ci signoff-ci-frames signoff-ci-metal signoff-ci-fast check-fast-step check-fast-step-fault place \
+CI_STEPS := signoff-ci signoff-ci-frames signoff-ci-metal signoff-ci-fast signoff-ci-compact check-fast-step check-fast-step-fault place \
     equiv early check-floorplan check-floorplan-fault check-kit check-kit-fault
 
-.PHONY: signoff-ci signoff-ci-frames signoff-ci-metal signoff-ci-fast
+.PHONY: signoff-ci signoff-ci-frames signoff-ci-metal signoff-ci-fast signoff-ci-compact
 signoff-ci:
 	signoff run signoff/cma.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 
@@ -1576,6 +1733,11 @@ signoff-ci-metal: metal-sources $(KIT_STAMP)
 # its RTL at 10 ns with coverage
 signoff-ci-fast: fast-sources $(KIT_STAMP)
 	signoff run signoff/cma_fast.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci_fast
+
+# The compact level: its lock, and its constraints and taps on its placed layout in both modes at
+# every corner; the placement needs the tape-out base's layout for the released pin order
+signoff-ci-compact: compact-place
+	signoff run signoff/cma_compact.toml -j $(THREADS) --early $(COMPACT_DIR)/place/cma.def --out build/signoff/ci_compact
 
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

@@ -9,7 +9,9 @@ review of the frame counter, revision 0x434D4102, against the requirements and
 the plan, before design work, and rows M1 and M2 from the review of release
 1.2, the spare cells and the metal-only revision 0x434D4103, on the same terms.
 Rows G1 to G4 come from the review of release 1.3, the 100 MHz grade
-``cma_fast``, against the requirements and the plan, before design work.
+``cma_fast``, against the requirements and the plan, before design work, and
+rows C1 to C5 from the review of release 1.4, the compact outline
+``cma_compact``, on the same terms.
 Each fix is part of the specification, and each
 row names the test or run that covers it. Later work that changes the
 architecture is reviewed in the same way.
@@ -279,6 +281,63 @@ architecture is reviewed in the same way.
        beside the east pins only if the trial shows the path short.
      - The readout-input class in the trial and on ``cma_fast``, and the
        locked testbench's readout_traffic run on the grade.
+   * - C1
+     - The clock trunk runs into the singles macro. In a 631 um band the macro
+       covers the middle height at the east end, the released east taps (x
+       near 2,754 and 2,946 um) fall inside it, and its LEF blocks met3 and
+       met4.
+     - high
+     - The trunk ends west of the singles macro, the tap columns spread over
+       the band west of it, and the east column is fed through the strips
+       above and below the macro. One singles clock pin is on each of its top
+       and bottom edges.
+     - The clock-tree stage's trunk span (run r20), which stops if the trunk's
+       height misses the macro, the insertion delay at every corner
+       (``make check-clocks`` on the level) and sign-off's clocks and routing
+       checks (run r21).
+   * - C2
+     - The released scripts treat the singles macro as part of the north row:
+       the macro script (channels of -34 um), the floorplan (least core width
+       3,452 um), the pins (band top taken from the singles macro, a 77 um west
+       pin region against 141 um needed) and the clock tree (trunk height from
+       the clk pin).
+     - high
+     - The rows and the band macro are named in the level's settings, with a
+       die-size setting. The band, the pin regions, the clk pin and the trunk
+       height follow from the rows, guarded so that the released DEFs rebuild
+       byte for byte.
+     - ``make check-compact-floorplan`` (rows, orientation, read sides, pin
+       order) and the checksums of the six released DEFs after the change
+       (run r21).
+   * - C3
+     - The released spare island centres fall outside the die (s04 and s13 at
+       x 3,400 um) or inside macros (s20, s16), and the east group is covered
+       by the singles macro or too far from the readout.
+     - high
+     - The level has its own island centres, taken from the band, the
+       channels, the register file and the readout at placement.
+     - ``make check-compact-spares`` and the island report of the spare stage
+       (run r21).
+   * - C4
+     - The specification's 45% starting utilization can't hold, because the
+       macros alone are 54.8% of the 4.50 mm\ :sup:`2` core.
+     - medium
+     - The level has its own utilization target, about 63% at the floorplan
+       and at most 65%, in the specification and in the floorplan check for
+       this level. The released levels keep 45%.
+     - Specification, section Compact outline. The floorplan script stops
+       above 65%, and ``make check-compact-floorplan`` checks it (60.3% in run
+       r20).
+   * - C5
+     - The plan's IR estimate was wrong, and so was the reason given for the
+       released outline. The drop stays near the released 0.48%, since each of
+       the 54 straps has 0.875 times the length and 1.17 times the current,
+       and the released outline was set by the 45% rule, not by the north
+       row.
+     - low
+     - The statements are corrected.
+     - Specification, section Compact outline, and sign-off's IR figure of the
+       level (run r21).
 
 The first review also corrected the pin description of the macros: csb1 lies on
 the right side and addr1[8:7] on the bottom edge.

@@ -332,11 +332,88 @@ at tt, against 119.5 mW for revision 0x434D4103 at 80 MHz, with each SRAM at
 its estimate of 7.5 mW at 100 MHz, and the block's static IR drop is 0.60% on
 VDD and 0.58% on VSS of the 3% budget. The figures are those of run r18.
 
-The timing views of the grade carry one difference from its layout's timing
-as the sign-off timer sees it: the hold constraints of tag_valid stand 0.02
-to 0.09 ns above it at the three corners, because the timer of the router
-that writes the views takes the rising output of an o22ai_2 on that path at
-about half the delay that the cell's Liberty table gives (the cell has no
-conditional arcs, and the router's own delay calculation of the arc alone
-gives the table's figure). The views are the more pessimistic side;
-``make check-views`` lists the five arcs.
+The grade's timing views agree with its layout's timing as the sign-off
+timer sees it, as the other levels' do. Every port arc that ``make
+check-views`` compares stands within 0.004 ns of it, and the hold constraints
+of tag_valid within 0.0004 ns (run r22). The router writes them
+with its timer set to take each input of a gate on its own, as the sign-off
+timer does.
+
+The grade's views of release 1.3 were written with the router's default, under
+which two inputs of an o22ai_2 on tag_valid's hold path that carry one signal
+count as switching together, faster than the cell's Liberty table. Their hold
+constraints of tag_valid stand above the layout's timing by the figures below,
+so they ask more hold margin of your tag_valid driver than the block needs. If
+you took those views, build them again with ``make views``.
+
+=============  ================  ===========  ===========  ===========  ===========
+Corner         tag_valid, hold   View of 1.3  View now     Layout       Difference
+                                 (ns)         (ns)         (ns)         of 1.3 (ns)
+=============  ================  ===========  ===========  ===========  ===========
+ss_100C_1v60   rise              2.0196       1.9307       1.9303       +0.0893
+ss_100C_1v60   fall              2.1281       2.0371       2.0368       +0.0913
+tt_025C_1v80   rise              1.2147       1.1581       1.1581       +0.0566
+tt_025C_1v80   fall              1.2483       1.1923       1.1922       +0.0561
+ff_n40C_1v95   rise              0.8577       0.8226       0.8226       +0.0351
+ff_n40C_1v95   fall              0.8552       0.8357       0.8358       +0.0194
+=============  ================  ===========  ===========  ===========  ===========
+
+The views of 1.3 and the layout's figures come from run r22,
+which built the grade's views again from the same DEF as in release 1.3 and
+repeated the differences of run r19. The views now come from run
+r22. Each figure is the constraint at the smallest clock and data
+slews of the model's table.
+
+Compact level
+-------------
+
+``cma_compact`` (views in ``build/cma/views/compact``) is the block for the
+chip's low-cost derivative, whose slot is at most 3,200 x 1,600 um. It is
+revision 0x434D4103, with the same function, register map, ID, ports,
+protocols and constraints, laid out afresh at 12.5 ns under the updated kit.
+The port budgets, drivers and loads are those of the table above, and the
+pins keep their edges and their order along each edge. What changes for you is
+the outline, the pins' places and the supply pins, so the chip's floorplan
+and its wiring to the block must follow the compact views, not the released
+ones. Its netlist and layout share nothing with the other levels, so their
+ECOs do not carry over to it.
+
+The outline is 3198.72 x 1599.36 um, still 2:1 with its long edge south, and
+the abstract obstructs the whole block as the released one does. Banks 0 to 3
+form the north row and banks 4 to 7 the south row. The singles memory stands
+in the band between the rows at its east end.
+
+=====  ===================================  =============  ======================================
+Edge   Pins                                 Layer          Span
+=====  ===================================  =============  ======================================
+south  tag_valid, tag_ready, tag_data       met2           x 1567.5 to 1630.9 um, in the tag
+                                                           channel between B5 and B6
+east   rdo_valid, rdo_ready, rdo_data,      met3           y 753.8 to 854.4 um
+       rdo_last
+west   register port, clk, reg_clk,         met3           y 504.9 to 1102.6 um, clk at 804.1 um
+       resets, scan and test pins
+west,  VDD and VSS                          met5           54 pins of each net on each edge
+east
+=====  ===================================  =============  ======================================
+
+The pin-order file lists the signal pins in the released order along each
+edge (``make check-views`` compares it with the tape-out base's), with the
+compact level's coordinates.
+
+=============  =====================================
+Corner         ``cma_compact``, clk latency (ns)
+               min / mean / max
+=============  =====================================
+ss_100C_1v60   2.099 / 2.713 / 3.010
+tt_025C_1v80   1.182 / 1.532 / 1.697
+ff_n40C_1v95   0.802 / 1.041 / 1.151
+=============  =====================================
+
+The latency is lower than the released levels' (3.373 ns at ss), because the
+trunk spans only the band west of the singles memory. Balance the neighbours
+against these figures. The port registers sit within 0.395 ns of the mean
+arrival at ss in mode func, and the clk chain heads carry one to four clkbuf_2
+on their clock pins as the 100 MHz grade's do. The workload's power is
+119.8 mW at tt, and the block's static IR drop is 0.39% on VDD and 0.37% on
+VSS of the 3% budget, fed at the 54 strap ends of each net on each side. The
+figures are those of run r21.

@@ -871,6 +871,113 @@ layout against the tape-out base (no banned cell, SRAMs in place), the spare
 inventory, the step's unit bench, the prefix structure, scan shift, four-state
 outputs after reset and insertion delay.
 
+Compact outline
+---------------
+
+The chip's low-cost derivative has a smaller die, and the block's slot shrinks
+with it to at most 3,200 x 1,600 um, still 2:1 with the long edge south,
+between the same neighbours and on the same 80 MHz clock root. The level
+``cma_compact`` is revision 0x434D4103, with its function, register map, ID,
+ports and pin order exactly as released, implemented afresh at 12.5 ns under
+the updated kit in that slot. Every limit of this specification holds for it
+except the outline and the starting utilization. The six released levels stay
+as they are and rebuild byte for byte.
+
+The RTL and the testbench are those of ``cma_metal``. The layout runs the
+frozen design's stage scripts in the level's build folder with its own
+settings (``flow/compact.tcl``: the die, the macro rows, the singles memory's
+place, the utilization limit, the trunk's span and the spare islands) and the
+updated kit's views (``make compact``), and ``make compact-finish`` merges
+the GDS.
+
+Sizes
+~~~~~
+
+The die is 3198.72 x 1599.36 um, on the row grid, with the released insets
+of about 62 um west and east and 68 um south. The core is 3074.18 x
+1471.52 um, 4.52 mm\ :sup:`2`. The macros alone take 54.5% of it, so the
+45% starting utilization of section Floorplan can't hold. The level's own
+limit is 65% at the floorplan, against the plan's 63% with the spares, and the
+floorplan script stops above it. The cells take about 18% of the area outside
+the macros.
+
+================================  ==================  ==================
+Quantity                          Released            Compact
+================================  ==================  ==================
+die                               3655.68 x 1827.84   3198.72 x 1599.36
+die area                          6.68 mm\ :sup:`2`   5.12 mm\ :sup:`2`
+core                              3531.88 x 1713.60   3074.18 x 1471.52
+band between the rows             881 um              638 um
+utilization at the floorplan      45.5%               60.3% (run r20)
+================================  ==================  ==================
+
+The released outline was set by the 45% rule, since the north row with the
+singles memory needs only 3,452 um of the 3,532 um core.
+
+Macro rows and band
+~~~~~~~~~~~~~~~~~~~
+
+A 3.07 mm core can't hold four banks and the singles memory in one row
+(3.21 mm of macros alone), so the singles memory moves into the band.
+
+=====  ==========================================  ===========
+Row    Macros, west to east                        Orientation
+=====  ==========================================  ===========
+north  B0, B1, B2, B3, with three 114 um channels  MX
+band   singles, at the east end, centred           N
+south  B4, B5, tag channel, B6, B7                 N
+=====  ==========================================  ===========
+
+In the south row B5 and B6 stand 60 um from the outer banks, which leaves a
+tag channel of 221 um for the 50 tag pins. The singles memory leaves about
+120 um of band above and below it for the slices of B3 and B7 and its own,
+and 100 um east of it for the readout's FIFO and stream registers beside the
+east pins. Every bank keeps its read side facing the band. The singles
+memory's read side (dout1 and clk1) faces the strip above it, and its write
+side (clk0, din0) the strip below.
+
+The pins keep the released edges and the released order along each edge. The
+west and east pins lie within the band, the tag pins in the tag channel, and
+clk at the band's middle, where the trunk starts.
+
+Clock tree and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The singles memory covers the band's middle height at its east end, and its
+LEF blocks met3 and met4 over nearly all of it, so the trunk ends 10 um west
+of it. The eight taps stand at the centres of eight equal columns of the band
+west of the macro, and the sinks east of them (the singles memory, the east
+ends of B3 and B7, the readout) hang on the last tap, whose branches run
+through the strips above and below the macro. The 3.5 ns cap on the insertion
+delay holds at every corner, SRAM clock pins included.
+
+The met5 straps shorten from 3,656 to 3,199 um, and each net has 54 of them
+instead of 63, so each strap carries about 1.17 times the current over 0.875
+times the length. The drop near the middle of a strap follows the product,
+so it stays near the released 0.48% of the supply, within the 3% limit. The
+straps cross the singles memory, whose rings join them as the banks' do.
+
+Targets
+~~~~~~~
+
+=========================================  ==========================================
+Item                                       Target of ``cma_compact``
+=========================================  ==========================================
+sign-off                                   pass in both modes at every corner under
+                                           the updated kit, against the locked limits
+                                           of the compact outline
+outline                                    within 3,200 x 1,600 um at 2:1, die area
+                                           at most 5.12 mm\ :sup:`2`
+utilization at the floorplan               at most 65%
+pin order                                  that of ``cma_spare`` along each edge
+insertion delay, port skew                 3.5 ns at every corner, 0.5 ns
+scan, outputs after reset                  every chain shifts, no unknown control
+                                           output
+spare inventory                            as the table in section Spare cells
+kit                                        no banned cell of the update
+throughput                                 at least 4 updates per cycle
+=========================================  ==========================================
+
 Rules settled in the design review
 ----------------------------------
 

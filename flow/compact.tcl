@@ -32,14 +32,17 @@ set utilization_max 0.65
 set tap_span_gap 10.0
 
 # Spare island centres in microns, the tape-out base's islands and contents in this outline
-# West: every 50 um along the register file's row (y 555 um, its median at placement), from its
-# read multiplexer at x 125 um past its window registers, which stay near x 240 um here. Link:
-# the row on east towards the pair generator. East: above the readout FIFO (x 2.15 to 2.38 mm,
+# West and link: a row at the register file's height (y 555 um, its median at placement), west
+# islands every 50 um over the register file and its window registers (x 125 to 525 um) and at the
+# row's east end, link islands between, 100 um apart in its middle. The ends follow a trial mapping
+# of revision 0x434D4103 onto revision 0x434D4102 in this outline (run r21): there the pair
+# generator pulled half of the active window registers to x 1.13 mm and left the rest at x 0.41 to
+# 0.51 mm, and with the row ending at x 1,025 um the taps on their outputs reached 1.21 ns of slew. East: above the readout FIFO (x 2.15 to 2.38 mm,
 # y 634 um), which stays west of the singles memory. Sparse: two rows over the band west of the
 # singles memory, the strips above, below and east of it, and the centre of every channel.
 set spare_islands {
-    west {{125 555} {175 555} {225 555} {275 555} {325 555} {375 555} {425 555} {475 555} {525 555} {575 555} {625 555}}
-    link {{675 555} {725 555} {775 555} {825 555} {875 555} {925 555} {975 555} {1025 555}}
+    west {{125 555} {175 555} {225 555} {275 555} {325 555} {375 555} {425 555} {475 555} {525 555} {1125 555} {1175 555}}
+    link {{575 555} {625 555} {675 555} {725 555} {825 555} {925 555} {1025 555} {1075 555}}
     east {{2200 720} {2250 720} {2300 720} {2350 720}}
     sparse {
         {200 1000} {600 1000} {1000 1000} {1400 1000} {1800 1000} {2200 1000}
@@ -48,3 +51,7 @@ set spare_islands {
         {802 1330} {1599 1330} {2396 1330} {775 275} {1599 275} {2423 275}
     }
 }
+
+# Clock each clk chain's head near the mean arrival, as the 100 MHz grade does, since the heads by
+# the west pins hang on the trunk's early end
+set chain_head_delay 1

@@ -181,7 +181,7 @@ proc chain_head {chain} {
                 }
                 # Follow buffers and inverters, which port buffering and repair put on the way
                 set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+                if {[$iterm isInputSignal] && [regexp {__(clk)?(buf|inv|bufinv)_\d+$} [[$inst getMaster] getName]]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]
@@ -195,7 +195,14 @@ proc chain_head {chain} {
     error "cts: no chain head found from scan_in\[$chain\]"
 }
 
-if {[info exists ::env(SCAN_HEADS)] && $::env(SCAN_HEADS) eq "unreset"} {
+# The compact level (chain_head_delay in its settings) does the same: the register file's read data
+# registers head chains 4 and 5 by the west pins, and were clocked 0.58 ns before the mean at ss in
+# run r21, over the 0.5 ns bound
+set delay_heads [expr {[info exists ::env(SCAN_HEADS)] && $::env(SCAN_HEADS) eq "unreset"}]
+if {[info exists chain_head_delay] && $chain_head_delay} {
+    set delay_heads 1
+}
+if {$delay_heads} {
     # Keep the port buffers from the repairs below, which replaced scan_in[3]'s by a pair of
     # inverters in run r17 and left the port meeting logic
     set port_buffers {}

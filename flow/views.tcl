@@ -24,6 +24,14 @@ switch -glob $part {
         write_spef $out_dir/cma_$corner.spef
         puts "views: wrote $out_dir/cma_$corner.spef"
 
+        # Apply the level's timer settings from VIEW_TIMING_HOOK
+        # The grade's hook has the router time each input of a gate on its own, as sign-off does.
+        # The released levels have none, so that their models stay as released.
+        if {[info exists ::env(VIEW_TIMING_HOOK)] && $::env(VIEW_TIMING_HOOK) ne ""} {
+            source $::env(VIEW_TIMING_HOOK)
+            puts "views: timer settings from $::env(VIEW_TIMING_HOOK)"
+        }
+
         # Write the timing model of the functional mode
         # The constraints come from a copy without set_driving_cell, because the model would
         # otherwise count the port driver into every arc, and the chip counts its own driver.
