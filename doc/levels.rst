@@ -6,18 +6,18 @@ under ``signoff/``. The RTL is frozen at commit 86c9993 and the outline at
 3655.68 x 1827.84 um (aspect 2.000). Every level but the last keeps that
 outline, the pins, the pin order and the SRAM macros.
 
-===============  ==========================================  =============  ============
+===============  ==========================================  =============  ===================
 Level            Contents                                    Kit            Figures
-===============  ==========================================  =============  ============
+===============  ==========================================  =============  ===================
 ``cma``          frozen design                               installed      run r10
 ``cma_eco``      ECO for the kit update, same logic          updated        run r10
 ``cma_frames``   revision 0x434D4102, register FRAMES        updated        run r12
 ``cma_spare``    tape-out base, 500 spare cells              updated        run r15
 ``cma_metal``    revision 0x434D4103, metal-only ECO         updated        run r15
-``cma_fast``     100 MHz grade of revision 0x434D4103        updated        runs r18, r19
-``cma_compact``  revision 0x434D4103 in a 3,200 x 1,600 um   open           none yet
+``cma_fast``     100 MHz grade of revision 0x434D4103        updated        runs r18, r19, r22
+``cma_compact``  revision 0x434D4103 in a 3,200 x 1,600 um   updated        run r21
                  slot
-===============  ==========================================  =============  ============
+===============  ==========================================  =============  ===================
 
 Where the figures come from
 ---------------------------
@@ -38,7 +38,9 @@ r07.
 The 100 MHz grade's figures are those of run r18, its sign-off in the working
 build of the sources of commit 3c5e384. Its routed DEF repeated byte for byte
 in a second build and in run r19, the release run of commit f17f583, whose
-record check matched the figures of r18 under the release bars.
+record check matched the figures of r18 under the release bars. Its timing
+views' figures are those of run r22, which wrote them again from the same
+layout.
 
 Timing is given at ss / tt / ff. The insertion-delay limit holds the plain
 latency, without the 5% OCV derate, as the specification explains in its
@@ -120,14 +122,14 @@ Targets
      - met
    * - Hand-off views
      - built and checked
-     - met for the five levels of release 1.2. Open for ``cma_fast``, where 6
-       of its 78 view checks miss because the router's timer and sign-off's
-       disagree on one cell arc (see the tools notes).
+     - met. The 78 view checks of ``cma_fast`` pass since run r22. In release
+       1.3 (run r19) 6 of them missed, because the router's timer and
+       sign-off's disagreed on one cell arc (see the tools notes).
    * - Cells
      - about 34,000 (estimate)
      - the nearest value in the accepted range 12 to 24 of HITS_PER_FRAME
 
-Every target is open at ``cma_compact``, which is being built.
+The compact level's figures are in its own section below.
 
 Frozen design and ECO
 ---------------------
@@ -427,21 +429,26 @@ The scan-port class has the least room, +0.073 ns setup at ss and +0.092 ns
 hold at ff (run r18). The margin lies between the chain heads' clocks and the
 mean arrival that the scan budget counts from.
 
-The grade's timing views miss six hold arcs. The hold constraints of tag_valid
-stand 0.019 to 0.091 ns above sign-off's timing of the layout at the three
-corners (run r19, six arcs, against five in run r18). The router's timer,
-which writes the views, takes the rising output of an o22ai_2 on that path at
-about half the delay of the cell's Liberty table, and the cell has no
-conditional arcs. ``make check-views`` fails on those 6 of 468 items, and the
-views are the more pessimistic side. The open timer's own models were tried
-and met the layout's timing less well.
+The grade's timing views of release 1.3 missed six hold arcs. Their hold
+constraints of tag_valid stood 0.019 to 0.091 ns above sign-off's timing of
+the layout at the three corners (run r19, six arcs, against five in run r18),
+and ``make check-views`` failed on those 6 of 468 items. The router's timer,
+which writes the views, treated two inputs of an o22ai_2 on that path that
+carry one signal as switching together, about 0.085 ns faster than the cell's
+Liberty table (run r22). The grade's models are now written with the router
+set to time each input on its own, as the tools notes describe, and ``make
+check-views`` passes all 468 items of the six levels (run r22). The grade's
+tag_valid hold arcs stand within 0.0004 ns of the layout's timing and every
+arc within 0.004 ns. The released levels' views are unchanged, byte for byte.
+The integration notes give the figures of release 1.3's views in their
+section 100 MHz grade.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Target
-     - ``cma_fast`` (r18, r19)
+     - ``cma_fast`` (r18, r19, r22)
    * - Sign-off verdict
      - SIGNOFF PASS, 30 checks passed, against the grade's locked limits (run
        r18). SIGNOFF PASS at the release bars, 31 checks passed (run r19).
@@ -491,9 +498,10 @@ and met the layout's timing less well.
    * - Control outputs after reset
      - 12 of 12 known on the grade's RTL and netlist
    * - Hand-off views
-     - 462 of 468 view checks passed for the six levels (run r19). The 6
-       tag_valid hold arcs of the grade are 0.019 to 0.091 ns off (5 arcs in
-       run r18).
+     - 468 of 468 view checks passed for the six levels (run r22), the
+       grade's tag_valid hold arcs within 0.0004 ns of the layout. In release
+       1.3, 462 passed (run r19), with the grade's 6 tag_valid hold arcs 0.019
+       to 0.091 ns off (5 arcs in run r18).
    * - Cells
      - 21,562 synthesized at 10 ns
 
@@ -501,6 +509,64 @@ Compact outline
 ---------------
 
 ``cma_compact`` is revision 0x434D4103 at 80 MHz in the derivative's smaller
-2:1 slot of 3,200 x 1,600 um. It is being built and has no figures yet. Its
+2:1 slot of 3,200 x 1,600 um, laid out afresh under the updated kit. Its
 limits are locked in ``signoff/cma_compact.limits.toml``, and every limit but
-the outline is that of the released levels.
+the outline is that of the released levels. The specification's section
+Compact outline gives the floorplan. Run r20 is the trial to global routing,
+and run r21 the full flow and its sign-off in the working build. The release
+run of version 1.4, which builds it from a clean clone beside the six released
+levels, has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - ``cma_compact`` (r21)
+   * - Sign-off verdict
+     - SIGNOFF PASS, 30 checks passed (not at the release bars)
+   * - Outline
+     - 3198.72 x 1599.36 um, 5.116 mm\ :sup:`2`, 2:1, within the slot
+       (``make check-compact-floorplan``)
+   * - Utilization at the floorplan
+     - 60.3% with scan flops, at most 65%
+   * - Pin order
+     - that of ``cma_spare`` along each edge (sign-off ``frozen`` keeping
+       pin_order, and the views' signal_order item)
+   * - Setup, func
+     - +0.218 / +1.122 / +1.459 ns
+   * - Setup, shift
+     - +0.311 / +1.357 / +1.780 ns
+   * - Hold, both modes
+     - +0.409 / +0.175 / +0.079 ns
+   * - Insertion delay
+     - 3.010 / 1.697 / 1.151 ns (``make own-checks-compact``)
+   * - Port-register skew
+     - 0.395 / 0.199 / 0.126 ns
+   * - Static IR drop
+     - 0.39% VDD, 0.37% VSS
+   * - DRC, LVS, routing, antennas
+     - 0 DRC, LVS clean, 0 router violations, 0 antenna violations
+   * - Banned cells
+     - none (``make check-compact-layout``)
+   * - Spare cells
+     - 500 in 43 islands at the level's own centres, as the specification's
+       table (``make check-compact-spares``). The trial mapping of revision
+       0x434D4103 onto them leaves 10 pins 0.01 to 0.07 ns over the slew limit
+       (``make compact-mapping``, open)
+   * - Equivalence
+     - proved equal to the patched RTL (sign-off ``equiv``, ``rtl``)
+   * - Throughput, coverage, mutants
+     - 6.11 updates per cycle, 99.3% of lines and 98.1% of branches, 96.7%
+       (29 of 30) and 100% (20 of 20)
+   * - Scan chains, outputs after reset
+     - all 8 shift, 12 of 12 known
+   * - Hand-off views
+     - 78 view checks passed (546 for the seven levels)
+   * - Power, wire length
+     - 119.8 mW at tt on the workload, 1.763 m
+   * - Cells
+     - 20,053 synthesized under the updated kit, and 500 spares
+
+Figures are at ss, tt and ff unless one figure is given. Run r21 gives the
+table against revision 0x434D4103 and the worst path of each class.

@@ -46,7 +46,11 @@ not by one uninterrupted ``make signoff``.
 The release is not signed off in full. ``check-views`` fails on six hold arcs
 of the grade's timing views, where the hold constraints of tag_valid stand
 0.019 to 0.091 ns above sign-off's timing of the layout. Every other own check
-passed. The README lists this among the open items.
+passed. The README lists this among the open items. The grade's views were
+corrected after release 1.3 (run r22), where ``make check-views`` passed all
+468 items of the six levels, but release 1.3 keeps the views it was built
+with. The integration notes give the figures of those views in their section
+100 MHz grade.
 
 After release 1.3, commit 0bd5daf makes ``make signoff`` run two levels at a
 time on 7 cores each, and commit d65db83 locks the limits of the compact

@@ -32,6 +32,9 @@ r16   100 MHz trial of 0x434D4103 at 10 ns        placement    -0.525     -1.769
 r17   grade: prefix step, heads, pins, trunk      GDS          +0.073     0.000      +0.084      0         0      207,144
 r18   grade signed off in the working build       GDS          +0.073     0.000      +0.084      0         0      207,144
 r19   release run, six levels, release bars       GDS          +0.073     0.000      +0.084      0         0      207,144
+r20   compact outline, trial                      global rt.   +0.174     0.000      +0.088      0         n/a    201,356
+r21   compact level, chain heads, sign-off        GDS          +0.218     0.000      +0.079      0         0      201,356
+r22   grade's views against its layout            views        n/a        n/a        n/a         n/a       n/a    n/a
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -55,6 +58,11 @@ the same as r14's. r16 to r18 are the 100 MHz grade (``signoff/cma_fast.toml``)
 at its 10 ns period: r16's figures are placed timing with ideal clocks and the
 area of revision 0x434D4103's RTL synthesized at 10 ns, r17's and r18's the
 sign-off command's on the final layout with the area of the grade's synthesis.
+r20 and r21 are the compact level (``signoff/cma_compact.toml``) at 12.5 ns in
+its own outline: r20's figures are those of global routing after the clock
+tree, with the overflow that remained, and r21's the sign-off command's, both
+with the area of revision 0x434D4103's synthesis under the updated kit. r22
+changed no layout.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -125,3 +133,12 @@ Records:
   four without a verdict were run again two at a time in the same clone;
   ``check-views`` misses six arcs of the grade; the class table of all six
   levels in ``r19-classes.txt``.
+* ``r20-compact-trial.rst``: the compact outline's trial to global routing,
+  its congestion against the released floorplan's (``compact_congestion.png``)
+  and its path classes at placement; no change needed.
+* ``r21-compact-signoff.rst``: the compact level to GDS, the chain heads'
+  clocks for the port-register skew bound, three layouts of the spare islands
+  by the trial mapping, and the sign-off table against revision 0x434D4103,
+  with the pictures ``compact.png`` and ``compact_clock.png``.
+* ``r22-grade-views.rst``: the cause of the grade's view miss (inputs timed
+  as switching together) and its fix, and why the views' extraction repeats.

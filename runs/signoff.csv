@@ -14,6 +14,21 @@ cma,setup_slack_ns,0.21738
 cma,synth_cells,19574
 cma,timed_endpoints,20284
 cma,wire_length_um,1.87245e+06
+cma_compact,bench_updates_per_cycle,6.11
+cma_compact,cell_area_um2,315707
+cma_compact,core_area_um2,4.52372e+06
+cma_compact,die_area_um2,5.1159e+06
+cma_compact,die_aspect_ratio,2
+cma_compact,excepted_endpoints,656
+cma_compact,exceptions,8
+cma_compact,hold_slack_ns,0.078602
+cma_compact,max_delays_ns,12.5
+cma_compact,period_ns,12.5
+cma_compact,power_mw,119.786
+cma_compact,setup_slack_ns,0.218073
+cma_compact,synth_cells,20053
+cma_compact,timed_endpoints,20490
+cma_compact,wire_length_um,1.76288e+06
 cma_eco,bench_updates_per_cycle,6.11
 cma_eco,cell_area_um2,301988
 cma_eco,changed_cells_pct,0.0601966

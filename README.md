@@ -19,12 +19,12 @@ have the same outline and pins.
 | `cma_spare` | the tape-out base, `cma_frames` with 500 spare cells | 1.2 |
 | `cma_metal` | revision 0x434D4103 (STATUS.PENDING, new ID), a metal-only ECO | 1.2 |
 | `cma_fast` | the 100 MHz grade of revision 0x434D4103, laid out afresh | 1.3 |
-| `cma_compact` | revision 0x434D4103 at 80 MHz in a 3,200 x 1,600 um slot | being built |
+| `cma_compact` | revision 0x434D4103 at 80 MHz in a 3,200 x 1,600 um slot, laid out afresh | 1.4, not yet released |
 
 ![Routed layout of the ECO](runs/eco.png)
 
-The other layouts are in `runs/`, such as that of the
-[100 MHz grade](runs/fast.png).
+The other layouts are in `runs/`, such as those of the
+[100 MHz grade](runs/fast.png) and the [compact level](runs/compact.png).
 
 ## Targets and results
 
@@ -33,30 +33,31 @@ Each cell gives the worst corner's figure and the run that measured it.
 
 | Target | Limit | `cma` | `cma_eco` | `cma_frames` | `cma_spare` | `cma_metal` | `cma_fast` | `cma_compact` |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off, checks passed (a) | SIGNOFF PASS | PASS, 30 (r10) | PASS, 31 (r10) | PASS, 31 (r12) | PASS, 31 (r15) | PASS, 31 (r15) | PASS, 31 (r19) | open |
-| Setup, func, ss, ns (b) | ≥ 0, 5% OCV | +0.217 (r10) | +0.239 (r10) | +0.235 (r12) | +0.234 (r15) | +0.234 (r15) | +0.073 (r18) | open |
-| Setup, shift, ss, ns | ≥ 0 | +0.405 (r10) | +0.366 (r10) | +0.370 (r12) | +0.369 (r15) | +0.370 (r15) | +0.146 (r18) | open |
-| Hold, both modes, ff, ns | ≥ 0 | +0.095 (r10) | +0.100 (r10) | +0.091 (r12) | +0.091 (r15) | +0.091 (r15) | +0.084 (r18) | open |
-| Insertion delay, ss, ns (c) | 3.5 | 3.199 (r10) | 3.367 (r10) | 3.373 (r12) | 3.373 (r15) | 3.373 (r15) | 3.468 (r18) | open |
-| Port-register skew, ss, ns | 0.5 | 0.459 (r10) | 0.452 (r10) | 0.445 (r12) | 0.445 (r15) | 0.445 (r15) | 0.426 (r18) | open |
-| IR drop, VDD (d) | 3% | 0.48% (r10) | 0.48% (r10) | 0.48% (r12) | 0.48% (r15) | 0.48% (r15) | 0.60% (r18) | open |
-| DRC, LVS, routing, antenna errors | 0 | 0 (r10) | 0 (r10) | 0 (r12) | 0 (r15) | 0 (r15) | 0 (r18) | open |
-| Banned cells of the kit update | 0 | 0 (r10) | 0 (r10) | 0 (r12) | 0 (r15) | 0 (r15) | 0 (r18) | open |
-| Changed cells (e) | 8%, 2% | n/a | 0.06% (r10) | 1.42% (r12) | 0 (r15) | 0 (r15) | new layout | open |
-| Spare cells (f) | about 1.5% | n/a | n/a | n/a | 1.7% (r15) | 36 used (r15) | 500 (r18) | open |
-| Outline, macros, pins | unchanged | 3655.68 x 1827.84 um (r10) | same (r10) | same (r12) | same (r15) | same (r15) | same (r18) | open |
-| Equivalence (g) | proved | n/a | proved (r10) | proved (r12) | proved (r15) | proved (r15) | proved (r18) | open |
-| Updates per cycle, 16-hit frames | 4 | 6.11 (r10) | same RTL | 6.11 (r12) | 6.11 (r15) | 6.11 (r15) | 6.09 (r18) | open |
-| Branch coverage (h) | 90% | 98.5% (r10) | same RTL | 98.1% (r12) | 98.1% (r15) | 98.1% (r15) | 98.1% (r18) | open |
-| Mutants killed, of 30 (i) | 85% | 93.3% (r10) | same RTL | 93.3% (r12) | 93.3% (r15) | 96.7% (r15) | 96.7% (r18) | open |
-| Scan chains that shift | all 8 | 8 (r10) | 8 (r10) | 8 (r12) | 8 (r15) | 8 (r15) | 8 (r18) | open |
-| Known control outputs after reset | all 12 | 12 (r10) | 12 (r10) | 12 (r12) | 12 (r15) | 12 (r15) | 12 (r18) | open |
-| Wire-dominated setup margin (j) | 10% | 30.4% (r07) | n/a | n/a | n/a | n/a | n/a | open |
-| Hand-off view checks | all pass | pass (r10) | pass (r10) | pass (r12) | pass (r15) | pass (r15) | 6 of 78 fail (r19) | open |
-| Cells synthesized (k) | about 34,000 | 19,574 (r03) | same RTL | 19,780 (r12) | 19,780 (r15) | 19,769 (r15) | 21,562 (r18) | open |
+| Sign-off, checks passed (a) | SIGNOFF PASS | PASS, 30 (r10) | PASS, 31 (r10) | PASS, 31 (r12) | PASS, 31 (r15) | PASS, 31 (r15) | PASS, 31 (r19) | PASS, 30 (r21) |
+| Setup, func, ss, ns (b) | ≥ 0, 5% OCV | +0.217 (r10) | +0.239 (r10) | +0.235 (r12) | +0.234 (r15) | +0.234 (r15) | +0.073 (r18) | +0.218 (r21) |
+| Setup, shift, ss, ns | ≥ 0 | +0.405 (r10) | +0.366 (r10) | +0.370 (r12) | +0.369 (r15) | +0.370 (r15) | +0.146 (r18) | +0.311 (r21) |
+| Hold, both modes, ff, ns | ≥ 0 | +0.095 (r10) | +0.100 (r10) | +0.091 (r12) | +0.091 (r15) | +0.091 (r15) | +0.084 (r18) | +0.079 (r21) |
+| Insertion delay, ss, ns (c) | 3.5 | 3.199 (r10) | 3.367 (r10) | 3.373 (r12) | 3.373 (r15) | 3.373 (r15) | 3.468 (r18) | 3.010 (r21) |
+| Port-register skew, ss, ns | 0.5 | 0.459 (r10) | 0.452 (r10) | 0.445 (r12) | 0.445 (r15) | 0.445 (r15) | 0.426 (r18) | 0.395 (r21) |
+| IR drop, VDD (d) | 3% | 0.48% (r10) | 0.48% (r10) | 0.48% (r12) | 0.48% (r15) | 0.48% (r15) | 0.60% (r18) | 0.39% (r21) |
+| DRC, LVS, routing, antenna errors | 0 | 0 (r10) | 0 (r10) | 0 (r12) | 0 (r15) | 0 (r15) | 0 (r18) | 0 (r21) |
+| Banned cells of the kit update | 0 | 0 (r10) | 0 (r10) | 0 (r12) | 0 (r15) | 0 (r15) | 0 (r18) | 0 (r21) |
+| Changed cells (e) | 8%, 2% | n/a | 0.06% (r10) | 1.42% (r12) | 0 (r15) | 0 (r15) | new layout | new layout |
+| Spare cells (f) | about 1.5% | n/a | n/a | n/a | 1.7% (r15) | 36 used (r15) | 500 (r18) | 500 (r21) |
+| Outline, macros, pins (l) | unchanged | 3655.68 x 1827.84 um (r10) | same (r10) | same (r12) | same (r15) | same (r15) | same (r18) | 3198.72 x 1599.36 um, pin order kept (r21) |
+| Equivalence (g) | proved | n/a | proved (r10) | proved (r12) | proved (r15) | proved (r15) | proved (r18) | proved (r21) |
+| Updates per cycle, 16-hit frames | 4 | 6.11 (r10) | same RTL | 6.11 (r12) | 6.11 (r15) | 6.11 (r15) | 6.09 (r18) | 6.11 (r21) |
+| Branch coverage (h) | 90% | 98.5% (r10) | same RTL | 98.1% (r12) | 98.1% (r15) | 98.1% (r15) | 98.1% (r18) | 98.1% (r21) |
+| Mutants killed, of 30 (i) | 85% | 93.3% (r10) | same RTL | 93.3% (r12) | 93.3% (r15) | 96.7% (r15) | 96.7% (r18) | 96.7% (r21) |
+| Scan chains that shift | all 8 | 8 (r10) | 8 (r10) | 8 (r12) | 8 (r15) | 8 (r15) | 8 (r18) | 8 (r21) |
+| Known control outputs after reset | all 12 | 12 (r10) | 12 (r10) | 12 (r12) | 12 (r15) | 12 (r15) | 12 (r18) | 12 (r21) |
+| Wire-dominated setup margin (j) | 10% | 30.4% (r07) | n/a | n/a | n/a | n/a | n/a | n/a |
+| Hand-off view checks | all pass | pass (r10) | pass (r10) | pass (r12) | pass (r15) | pass (r15) | pass (r22) | pass (r21) |
+| Cells synthesized (k) | about 34,000 | 19,574 (r03) | same RTL | 19,780 (r12) | 19,780 (r15) | 19,769 (r15) | 21,562 (r18) | 20,053 (r21) |
 
-- (a) At the release bars. In r18 `cma_fast` also passed 30 checks against
-  its own locked limits.
+- (a) At the release bars, except `cma_compact`, whose sign-off ran in the
+  working build without them (r21). In r18 `cma_fast` also passed 30 checks
+  against its own locked limits.
 - (b) `cma_fast` at 10 ns, the others at 12.5 ns.
 - (c) Plain late latency, SRAM clock pins included, as the specification's
   section Clock tree explains. Derated at ss, `cma` has 3.359 ns and `cma_eco`
@@ -73,6 +74,8 @@ Each cell gives the worst corner's figure and the run that measured it.
 - (j) The margin compares the frozen layout under both kits, so only `cma`
   has a figure.
 - (k) HITS_PER_FRAME = 24, the largest accepted value.
+- (l) `cma_compact` has its own outline within the 3,200 x 1,600 um slot,
+  the singles memory in the band and the released pin order along each edge.
 
 ## Building and testing
 
@@ -91,7 +94,8 @@ failure stops it and names the step.
 | Command | What it does |
 |---|---|
 | `make` | the frozen design to GDS under `build/cma/` |
-| `make signoff` | the six levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (about 2 h 20 min, estimated from r19) |
+| `make compact-trial`, `make compact-finish` | the compact level to global routing with its congestion map and path classes, and to GDS, in `build/cma/compact/` |
+| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (not yet timed end to end; about 16 minutes a level on seven cores) |
 | `make views` | the hand-off views of the six levels |
 | `make -f tb/bench.mk bench` | every testbench in Verilator |
 
@@ -127,13 +131,19 @@ gives the detail.
 
 ## Open items
 
-- In the 100 MHz grade's timing views the hold constraints of tag_valid
-  stand 0.019 to 0.091 ns above sign-off's timing (six arcs in r19, five in
-  r18). The router's timer, which writes the views, takes the rising output
-  of an o22ai_2 at about half its Liberty delay, and the cell has no
-  conditional arcs. `make check-views` fails on these 6 of 468 items. The
-  views are the more pessimistic side, and the open timer's models fit the
-  layout less well.
+- Release 1.4, the compact level `cma_compact` beside the six released
+  levels, has not been built by its release run. Its figures come from the
+  working build (run r21), where it passed sign-off without the release bars.
+- In the compact outline, the trial mapping of revision 0x434D4103 onto the
+  spare islands leaves 10 pins of the patch's nets 0.01 to 0.07 ns over the
+  0.5 ns slew limit at ss after three island layouts (run r21, listed in
+  `signoff/pending`). The tape-out base's trial ended at 0.397 ns (r13).
+- The compact level's scan ports have the least room, +0.218 ns setup at ss
+  (r21), after its chain heads by the west pins were clocked later to meet
+  the port-register skew bound.
+- Release 1.3's timing views of the 100 MHz grade were pessimistic on
+  tag_valid hold by up to 0.091 ns (run r19). They are corrected on the main
+  branch (run r22), and release 1.4 is to carry them.
 - The grade's scan ports have the least room, +0.073 ns setup at ss and
   +0.092 ns hold at ff (r18).
 - In r19 three sign-offs side by side ran out of memory, and four levels were
