@@ -28,10 +28,14 @@ steps in order:
   apply and their testbenches pass
 - the sign-off checks ``lock``, ``design``, ``bench`` and ``coverage`` on the
   100 MHz grade's copy (``signoff/cma_fast.toml``), whose bench runs at 10 ns
+- the compact level's lock, and its constraints and taps on its placed
+  layout in both modes at every corner (``make signoff-ci-compact``, an early
+  sign-off), which builds the levels up to the tape-out base for its pin order
 - the grade's counter-step bench with its bad input (``make check-fast-step
   check-fast-step-fault``)
 
-These are thirteen steps, which take 17 minutes in a clean clone. The last
+These are fourteen steps, which took 15 minutes in a clean clone of commit
+003be0a. The last
 line counts the steps that passed, and the first failure stops the run and
 names the step.
 
@@ -54,17 +58,17 @@ Targets
    * - ``make eco``, ``make eco-finish``
      - the ECO on the frozen routed database, and its GDS and picture
    * - ``make views``
-     - the hand-off views of the six databases under ``build/cma/views``, as
+     - the hand-off views of the seven databases under ``build/cma/views``, as
        the integration notes describe
    * - ``make signoff``
-     - the six levels to GDS and their views, the sign-off command on
+     - the seven levels to GDS and their views, the sign-off command on
        ``signoff/cma.toml``, ``signoff/cma_eco.toml``,
        ``signoff/cma_frames.toml``, ``signoff/cma_spare.toml``,
-       ``signoff/cma_metal.toml`` and ``signoff/cma_fast.toml`` two at a time
-       on seven cores each, every own check and the path classes. The builds
-       take about 30 minutes. The sign-off of four levels two at a time took
-       74 minutes in run r19, so the six should take about 2 h 20 min. The
-       target has not yet run end to end at two levels at a time.
+       ``signoff/cma_metal.toml``, ``signoff/cma_fast.toml`` and
+       ``signoff/cma_compact.toml`` two at a time on seven cores each, every
+       own check and the path classes. The target has not yet run end to end
+       at two levels at a time. One level's sign-off took 16 minutes on seven
+       cores in run r21.
    * - ``make own-checks``, ``make own-checks-eco``
      - scan shift, four-state outputs and insertion delay, and for the ECO
        also the comparison with the frozen layout and the equivalence with its
@@ -105,9 +109,27 @@ Targets
      - the grade's own checks: floorplan and scan targets, the layout against
        the base, the spare inventory, the counter step, the prefix structure,
        scan shift, four-state outputs and insertion delay
+   * - ``make compact-trial``, ``make compact-classes``, ``make
+       compact-global-route``
+     - the compact level's trial: placement with its path classes, the clock
+       tree, global routing with the congestion map of ``flow/congestion_map.py``
+       and the placed picture, in ``build/cma/compact``
+   * - ``make compact-synth`` to ``make compact-route``, ``make compact``,
+       ``make compact-finish``
+     - the compact level: the frozen stages with the level's settings
+       (``flow/compact.tcl``) under the updated kit, each saving its database,
+       the spare islands, and its GDS and pictures
+   * - ``make compact-mapping``
+     - the trial mapping of revision 0x434D4103 onto the compact outline's
+       spare islands, in ``build/cma/compact_mapping``
+   * - ``make own-checks-compact``, ``make own-checks-compact-faults``
+     - the compact level's own checks: floorplan and scan targets in its slot,
+       banned cells, the spare inventory, its feed points, the kit update,
+       scan shift, four-state outputs, insertion delay and port-register
+       skew, and their bad inputs
    * - ``make path-classes``
      - after a sign-off run, the worst path of each class in mode func (setup
-       at ss, hold at ff) for the six levels, timed on sign-off's own
+       at ss, hold at ff) for the seven levels, timed on sign-off's own
        parasitics, as report lines and a table in ``build/cma/paths``
    * - ``make -f tb/bench.mk bench``
      - every testbench run in Verilator

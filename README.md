@@ -88,8 +88,9 @@ The test command, run by continuous integration, is:
 
     make ci
 
-It runs thirteen steps in about 17 minutes in a clean clone, and the first
-failure stops it and names the step.
+It runs fourteen steps, the compact level's early sign-off among them, in
+about 15 minutes in a clean clone (commit 003be0a), and the first failure
+stops it and names the step.
 
 | Command | What it does |
 |---|---|
