@@ -21,7 +21,7 @@ set band_macro_orientation R0
 set band_macro_east_strip 100.0
 
 # Utilization of cells, taps and macros at the floorplan
-# The macros alone take 54.8% of the core, so the released 45% cannot hold here.
+# The macros alone take 54.5% of the core, so the released 45% cannot hold here.
 set utilization_max 0.65
 
 # Clock trunk
@@ -37,9 +37,10 @@ set tap_span_gap 10.0
 # row's east end, link islands between, 100 um apart in its middle. The ends follow a trial mapping
 # of revision 0x434D4103 onto revision 0x434D4102 in this outline (run r21): there the pair
 # generator pulled half of the active window registers to x 1.13 mm and left the rest at x 0.41 to
-# 0.51 mm, and with the row ending at x 1,025 um the taps on their outputs reached 1.21 ns of slew. East: above the readout FIFO (x 2.15 to 2.38 mm,
-# y 634 um), which stays west of the singles memory. Sparse: two rows over the band west of the
-# singles memory, the strips above, below and east of it, and the centre of every channel.
+# 0.51 mm, and with the row ending at x 1,025 um the taps on their outputs reached 1.21 ns of slew.
+# East: above the readout FIFO (x 2.15 to 2.38 mm, y 634 um), which stays west of the singles
+# memory. Sparse: two rows over the band west of the singles memory, the strips above, below and
+# east of it, and the centre of every channel.
 set spare_islands {
     west {{125 555} {175 555} {225 555} {275 555} {325 555} {375 555} {425 555} {475 555} {525 555} {1125 555} {1175 555}}
     link {{575 555} {625 555} {675 555} {725 555} {825 555} {925 555} {1025 555} {1075 555}}
