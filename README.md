@@ -96,7 +96,7 @@ stops it and names the step.
 |---|---|
 | `make` | the frozen design to GDS under `build/cma/` |
 | `make compact-trial`, `make compact-finish` | the compact level to global routing with its congestion map and path classes, and to GDS, in `build/cma/compact/` |
-| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (not yet timed end to end; about 16 minutes a level on seven cores) |
+| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (1 h 43 min from a clean clone in r23) |
 | `make views` | the hand-off views of the six levels |
 | `make -f tb/bench.mk bench` | every testbench in Verilator |
 
@@ -133,8 +133,9 @@ gives the detail.
 ## Open items
 
 - Release 1.4, the compact level `cma_compact` beside the six released
-  levels, has not been built by its release run. Its figures come from the
-  working build (run r21), where it passed sign-off without the release bars.
+  levels, has not been built by its release run, which must start at the
+  beginning of a session. Its figures come from run r21, and the rehearsal
+  r23 repeated its DEF byte for byte and passed it under the release bars.
 - In the compact outline, the trial mapping of revision 0x434D4103 onto the
   spare islands leaves 10 pins of the patch's nets 0.01 to 0.07 ns over the
   0.5 ns slew limit at ss after three island layouts (run r21, listed in
@@ -148,8 +149,10 @@ gives the detail.
 - The grade's scan ports have the least room, +0.073 ns setup at ss and
   +0.092 ns hold at ff (r18).
 - In r19 three sign-offs side by side ran out of memory, and four levels were
-  signed off again by hand, two at a time. `make signoff` has not yet run end
-  to end at two levels at a time.
+  signed off again by hand, two at a time. At two at a time, `make signoff
+  SIGNOFF_ARGS=--release` has since run end to end from a clean clone, with
+  SIGNOFF PASS at all seven levels and every own check passing (r23, a
+  rehearsal started late in a session, so not the release of 1.4).
 - Two mutants survive that no port can show (a clock gate held open and a
   queue entry that loads every cycle), for the reasons the
   [Testbench](tb/README.rst) notes give.
