@@ -54,10 +54,18 @@ with. The integration notes give the figures of those views in their section
 
 After release 1.3, commit 0bd5daf makes ``make signoff`` run two levels at a
 time on 7 cores each, and commit d65db83 locks the limits of the compact
-outline. The builds take about 30 minutes, and the sign-off of four levels
-two at a time took 74 minutes in run r19, so ``make signoff`` of the six
-levels should take about 2 h 20 min. It has not yet run end to end at two
-levels at a time.
+outline.
+
+Toward release 1.4
+------------------
+
+Release 1.4 is to add the compact level ``cma_compact`` to the six levels of
+release 1.3, with the grade's corrected views. It has not been released. Run
+r23 rehearsed its release run from a clean clone of commit b0f588a: ``make
+signoff SIGNOFF_ARGS=--release`` ran end to end in 1 h 43 min, two levels at a
+time, with SIGNOFF PASS at all seven levels, every own check passing and the
+six released DEFs byte for byte. It was started late in a working session,
+so it does not stand as the release run.
 
 Release 1.2
 -----------
