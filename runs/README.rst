@@ -36,6 +36,7 @@ r20   compact outline, trial                      global rt.   +0.174     0.000 
 r21   compact level, chain heads, sign-off        GDS          +0.218     0.000      +0.079      0         0      201,356
 r22   grade's views against its layout            views        n/a        n/a        n/a         n/a       n/a    n/a
 r23   make signoff, seven levels, release bars    GDS          +0.218     0.000      +0.079      0         0      201,356
+r24   release run, seven levels, release bars     GDS          +0.218     0.000      +0.079      0         0      201,356
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -63,8 +64,8 @@ r20 and r21 are the compact level (``signoff/cma_compact.toml``) at 12.5 ns in
 its own outline: r20's figures are those of global routing after the clock
 tree, with the overflow that remained, and r21's the sign-off command's, both
 with the area of revision 0x434D4103's synthesis under the updated kit. r22
-changed no layout. r23 repeated every level from a clean clone and gives the
-compact level's figures again.
+changed no layout. r23 and r24 repeated every level from a clean clone and
+give the compact level's figures again.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -147,3 +148,7 @@ Records:
 * ``r23-signoff-rehearsal.rst``: ``make signoff`` of the seven levels under
   the release bars from a clean clone, end to end, with its times; the class
   table of all seven levels in ``r23-classes.txt``.
+* ``r24-release.rst``: release 1.4, ``make signoff SIGNOFF_ARGS=--release``
+  of the seven levels from a clean clone as one uninterrupted run, SIGNOFF PASS
+  at each, every own check passed, the DEFs byte for byte, with its times; the
+  class table of all seven levels in ``r24-classes.txt``.

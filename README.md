@@ -19,7 +19,7 @@ have the same outline and pins.
 | `cma_spare` | the tape-out base, `cma_frames` with 500 spare cells | 1.2 |
 | `cma_metal` | revision 0x434D4103 (STATUS.PENDING, new ID), a metal-only ECO | 1.2 |
 | `cma_fast` | the 100 MHz grade of revision 0x434D4103, laid out afresh | 1.3 |
-| `cma_compact` | revision 0x434D4103 at 80 MHz in a 3,200 x 1,600 um slot, laid out afresh | 1.4, not yet released |
+| `cma_compact` | revision 0x434D4103 at 80 MHz in a 3,200 x 1,600 um slot, laid out afresh | 1.4 |
 
 ![Routed layout of the ECO](runs/eco.png)
 
@@ -33,7 +33,7 @@ Each cell gives the worst corner's figure and the run that measured it.
 
 | Target | Limit | `cma` | `cma_eco` | `cma_frames` | `cma_spare` | `cma_metal` | `cma_fast` | `cma_compact` |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off, checks passed (a) | SIGNOFF PASS | PASS, 30 (r10) | PASS, 31 (r10) | PASS, 31 (r12) | PASS, 31 (r15) | PASS, 31 (r15) | PASS, 31 (r19) | PASS, 30 (r21) |
+| Sign-off, checks passed (a) | SIGNOFF PASS | PASS, 30 (r10) | PASS, 31 (r10) | PASS, 31 (r12) | PASS, 31 (r15) | PASS, 31 (r15) | PASS, 31 (r19) | PASS, 31 (r24) |
 | Setup, func, ss, ns (b) | ≥ 0, 5% OCV | +0.217 (r10) | +0.239 (r10) | +0.235 (r12) | +0.234 (r15) | +0.234 (r15) | +0.073 (r18) | +0.218 (r21) |
 | Setup, shift, ss, ns | ≥ 0 | +0.405 (r10) | +0.366 (r10) | +0.370 (r12) | +0.369 (r15) | +0.370 (r15) | +0.146 (r18) | +0.311 (r21) |
 | Hold, both modes, ff, ns | ≥ 0 | +0.095 (r10) | +0.100 (r10) | +0.091 (r12) | +0.091 (r15) | +0.091 (r15) | +0.084 (r18) | +0.079 (r21) |
@@ -55,9 +55,10 @@ Each cell gives the worst corner's figure and the run that measured it.
 | Hand-off view checks | all pass | pass (r10) | pass (r10) | pass (r12) | pass (r15) | pass (r15) | pass (r22) | pass (r21) |
 | Cells synthesized (k) | about 34,000 | 19,574 (r03) | same RTL | 19,780 (r12) | 19,780 (r15) | 19,769 (r15) | 21,562 (r18) | 20,053 (r21) |
 
-- (a) At the release bars, except `cma_compact`, whose sign-off ran in the
-  working build without them (r21). In r18 `cma_fast` also passed 30 checks
-  against its own locked limits.
+- (a) At the release bars, in each level's release run. The other figures of
+  `cma_compact` are those of its sign-off in the working build (r21), which
+  its release run r24 repeated (record check, 17 of 17). In r18 `cma_fast`
+  also passed 30 checks against its own locked limits.
 - (b) `cma_fast` at 10 ns, the others at 12.5 ns.
 - (c) Plain late latency, SRAM clock pins included, as the specification's
   section Clock tree explains. Derated at ss, `cma` has 3.359 ns and `cma_eco`
@@ -96,7 +97,7 @@ stops it and names the step.
 |---|---|
 | `make` | the frozen design to GDS under `build/cma/` |
 | `make compact-trial`, `make compact-finish` | the compact level to global routing with its congestion map and path classes, and to GDS, in `build/cma/compact/` |
-| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (1 h 43 min from a clean clone in r23) |
+| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (1 h 43 min and 1 h 52 min from a clean clone in r23 and r24) |
 | `make views` | the hand-off views of the six levels |
 | `make -f tb/bench.mk bench` | every testbench in Verilator |
 
@@ -112,9 +113,10 @@ and the targets of each level.
 | 1.1 | a3a9ca3 | 1499f10 | r12 | 1.0's and `cma_frames` | SIGNOFF PASS at three, every own check passed |
 | 1.2 | 6b7cc08 | 0a4572d | r15 | 1.1's, `cma_spare`, `cma_metal` | SIGNOFF PASS at five, every own check passed |
 | 1.3 | 58718e0 | f17f583 | r19 | 1.2's and `cma_fast` | SIGNOFF PASS at six, four of them signed off a second time by hand after memory ran out; `check-views` fails on six arcs of `cma_fast` |
+| 1.4 | the commit adding r24 | 2857921 | r24 | 1.3's and `cma_compact` | SIGNOFF PASS at seven in one uninterrupted run, every own check passed |
 
 Each release is built by `make signoff SIGNOFF_ARGS=--release` from a clean
-clone of the built commit, which ran uninterrupted for releases 1.0 to 1.2. The release commit adds the run's record and differs
+clone of the built commit, which ran uninterrupted for releases 1.0 to 1.2 and 1.4. The release commit adds the run's record and differs
 from the built commit only in `runs/` and this README. Each release commit is
 also tagged vX.Y where the tags were fetched. [Releases](doc/releases.rst)
 gives the detail.
@@ -132,10 +134,6 @@ gives the detail.
 
 ## Open items
 
-- Release 1.4, the compact level `cma_compact` beside the six released
-  levels, has not been built by its release run, which must start at the
-  beginning of a session. Its figures come from run r21, and the rehearsal
-  r23 repeated its DEF byte for byte and passed it under the release bars.
 - In the compact outline, the trial mapping of revision 0x434D4103 onto the
   spare islands leaves 10 pins of the patch's nets 0.01 to 0.07 ns over the
   0.5 ns slew limit at ss after three island layouts (run r21, listed in
@@ -144,15 +142,13 @@ gives the detail.
   (r21), after its chain heads by the west pins were clocked later to meet
   the port-register skew bound.
 - Release 1.3's timing views of the 100 MHz grade were pessimistic on
-  tag_valid hold by up to 0.091 ns (run r19). They are corrected on the main
-  branch (run r22), and release 1.4 is to carry them.
+  tag_valid hold by up to 0.091 ns (run r19). Release 1.4 carries them
+  corrected (runs r22 and r24).
 - The grade's scan ports have the least room, +0.073 ns setup at ss and
   +0.092 ns hold at ff (r18).
-- In r19 three sign-offs side by side ran out of memory, and four levels were
-  signed off again by hand, two at a time. At two at a time, `make signoff
-  SIGNOFF_ARGS=--release` has since run end to end from a clean clone, with
-  SIGNOFF PASS at all seven levels and every own check passing (r23, a
-  rehearsal started late in a session, so not the release of 1.4).
+- In r19 three sign-offs side by side ran out of memory, and four levels of
+  release 1.3 were signed off again by hand, two at a time. Since then the
+  target runs two at a time, and release 1.4 ran end to end in one run (r24).
 - Two mutants survive that no port can show (a clock gate held open and a
   queue entry that loads every cycle), for the reasons the
   [Testbench](tb/README.rst) notes give.
