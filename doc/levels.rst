@@ -15,7 +15,7 @@ Level            Contents                                    Kit            Figu
 ``cma_spare``    tape-out base, 500 spare cells              updated        run r15
 ``cma_metal``    revision 0x434D4103, metal-only ECO         updated        run r15
 ``cma_fast``     100 MHz grade of revision 0x434D4103        updated        runs r18, r19, r22
-``cma_compact``  revision 0x434D4103 in a 3,200 x 1,600 um   updated        run r21
+``cma_compact``  revision 0x434D4103 in a 3,200 x 1,600 um   updated        runs r21, r24
                  slot
 ===============  ==========================================  =============  ===================
 
@@ -41,6 +41,11 @@ in a second build and in run r19, the release run of commit f17f583, whose
 record check matched the figures of r18 under the release bars. Its timing
 views' figures are those of run r22, which wrote them again from the same
 layout.
+
+The compact level's figures are those of run r21, its sign-off in the working
+build. Its routed DEF repeated byte for byte in run r23 and in run r24, the
+release run of commit 2857921, whose record check matched the figures of r21
+under the release bars.
 
 Timing is given at ss / tt / ff. The insertion-delay limit holds the plain
 latency, without the 5% OCV derate, as the specification explains in its
@@ -513,9 +518,11 @@ Compact outline
 limits are locked in ``signoff/cma_compact.limits.toml``, and every limit but
 the outline is that of the released levels. The specification's section
 Compact outline gives the floorplan. Run r20 is the trial to global routing,
-and run r21 the full flow and its sign-off in the working build. The release
-run of version 1.4, which builds it from a clean clone beside the six released
-levels, has not been run.
+and run r21 the full flow and its sign-off in the working build. Run r24, the
+release run of version 1.4 from a clean clone of commit 2857921, built it
+beside the six released levels, repeated its DEF byte for byte (4a68ca35)
+and signed it off under the release bars, with a record check that matched
+the 17 figures of r21.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +531,8 @@ levels, has not been run.
    * - Target
      - ``cma_compact`` (r21)
    * - Sign-off verdict
-     - SIGNOFF PASS, 30 checks passed (not at the release bars)
+     - SIGNOFF PASS, 31 checks passed at the release bars (r24); 30 in the
+       working build (r21)
    * - Outline
      - 3198.72 x 1599.36 um, 5.116 mm\ :sup:`2`, 2:1, within the slot
        (``make check-compact-floorplan``)

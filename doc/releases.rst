@@ -9,7 +9,7 @@ classes. The release commit adds the run's record and differs from the built
 commit only in ``runs/`` and the README. Each release commit is also tagged
 vX.Y where the tags were fetched. A clone need not carry the tags, so the
 commit names the release. To get a release, check out its commit (for
-example ``git checkout 58718e0``). The commits and figures of earlier releases stay as they are.
+example ``git checkout 0207a8e``). The commits and figures of earlier releases stay as they are.
 
 =======  ========  ==========  ===  ==============================  ============================================
 Release  Commit    Built from  Run  Levels                          Verdict
@@ -22,6 +22,8 @@ Release  Commit    Built from  Run  Levels                          Verdict
                                     and ``cma_metal``               check passed
 1.3      58718e0   f17f583     r19  those of 1.2 and ``cma_fast``   SIGNOFF PASS at the six levels, every own
                                                                     check passed but ``check-views``
+1.4      0207a8e   2857921     r24  those of 1.3 and                SIGNOFF PASS at the seven levels in one
+                                    ``cma_compact``                 uninterrupted run, every own check passed
 =======  ========  ==========  ===  ==============================  ============================================
 
 The levels are described in the document "Coincidence matrix accumulator:
@@ -56,16 +58,33 @@ After release 1.3, commit 0bd5daf makes ``make signoff`` run two levels at a
 time on 7 cores each, and commit d65db83 locks the limits of the compact
 outline.
 
-Toward release 1.4
-------------------
+Release 1.4
+-----------
 
-Release 1.4 is to add the compact level ``cma_compact`` to the six levels of
-release 1.3, with the grade's corrected views. It has not been released. Run
-r23 rehearsed its release run from a clean clone of commit b0f588a: ``make
-signoff SIGNOFF_ARGS=--release`` ran end to end in 1 h 43 min, two levels at a
-time, with SIGNOFF PASS at all seven levels, every own check passing and the
-six released DEFs byte for byte. It was started late in a working session,
-so it does not stand as the release run.
+Release 1.4 is commit 0207a8e, which adds the record of run r24. It holds
+the seven databases, each with its GDS and views, all built by ``make
+signoff``: the six layouts of release 1.3 byte for byte, the 100 MHz grade's
+timing views as corrected in run r22, and the compact level ``cma_compact``,
+revision 0x434D4103 at 80 MHz in the 3,200 x 1,600 um slot. Run r24 built
+commit 2857921 and signed the seven levels off under the release bars, two at
+a time on 7 cores each. ``cma`` passed 30 checks and the other levels 31
+each, and the lock and record checks passed at every level. At
+``cma_compact`` the record check matched the 17 figures that run r21
+recorded.
+
+The run was one uninterrupted ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone, started at the beginning of a working session with nothing else
+on the machine's cores, in 1 h 52 min, with no step run again by hand. Every
+own check passed, ``check-views`` with 546 of 546 items, so no level has an
+own-check row in ``signoff/pending``. The one row there,
+``compact_spare_mapping``, concerns the trial mapping of a later metal-only
+ECO onto the compact level's spare islands (10 pins 0.01 to 0.07 ns over the
+0.5 ns slew limit at ss, run r21), which the target does not run; the README
+lists it among the open items with the other items that stand for the
+release.
+
+Run r23 had rehearsed the same run from a clean clone of commit b0f588a in
+1 h 43 min, started late in a session.
 
 Release 1.2
 -----------
