@@ -1052,21 +1052,24 @@ check-frames-proof: $(FRAMES_DB)
 	    --work $(FRAMES_CHECK_DIR)/proof | tee $(FRAMES_CHECK_DIR)/proof/run.log
 
 # Hand-off views of the frozen design and of the ECO, each from its own routed database: the
-# database and GDS, the abstract, a timing model of each corner written in a session of its own,
-# the netlists with and without supplies, the DEF, the SPEF of each corner, the constraints of both
-# modes and the pin-order file
+# database and GDS, the abstract, a timing model of each mode at each corner written in a session of
+# its own (cma_CORNER.lib for mode func, cma_shift_CORNER.lib for mode shift), the netlists with and
+# without supplies, the DEF, the SPEF of each corner, the constraints of both modes and the
+# pin-order file
 VIEWS_DIR := $(BUILD)/views
 VIEW_SDC_DIR := $(VIEWS_DIR)/sdc
 VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_PARTS := layout sdc_func sdc_shift $(foreach corner,$(VIEW_CORNERS),corner_$(firstword $(subst :, ,$(corner))))
 
 # Constraints for the timing models, without the drivers that sign-off puts on the ports
-$(VIEW_SDC_DIR)/cma_func.sdc: constraints/cma.sdc constraints/cma_func.sdc constraints/cma_fast_func.sdc
+# The mode files of both grades come along; each reads cma.sdc from its own folder.
+$(VIEW_SDC_DIR)/cma_func.sdc: constraints/cma.sdc constraints/cma_func.sdc constraints/cma_fast_func.sdc \
+    constraints/cma_shift.sdc constraints/cma_fast_shift.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' constraints/cma.sdc > $(@D)/cma.sdc
 	@if [ $$(grep -c '^set_driving_cell ' constraints/cma.sdc) -ne 2 ] || grep -q 'set_driving_cell' $(@D)/cma.sdc; then \
 	    echo "error: expected to remove the two set_driving_cell lines"; exit 1; fi
-	cp constraints/cma_fast_func.sdc $(@D)/cma_fast_func.sdc
+	cp constraints/cma_fast_func.sdc constraints/cma_shift.sdc constraints/cma_fast_shift.sdc $(@D)/
 	cp constraints/cma_func.sdc $@
 
 # One level's views: $(call LEVEL_VIEWS,LEVEL,DATABASE,GDS,LIBERTY_DIR,RULES_DIR[,CONSTRAINTS_NAME])
@@ -1087,6 +1090,14 @@ $(VIEWS_DIR)/$(1)/done: $(2) $(3) $(VIEW_SDC_DIR)/cma_func.sdc flow/views.tcl $(
 	done; \
 	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
 	if [ $$$$failed -ne 0 ]; then grep -h -i 'error' $$(@D)/*.log | head; echo "views: a part of $(1) failed"; exit 1; fi
+	@pids=""; for entry in $(VIEW_CORNERS); do \
+	    corner=$$$${entry%%:*}; \
+	    VIEW_PART=shift_$$$$corner VIEW_DIR=$$(@D) VIEW_DB=$(2) VIEW_SDC_DIR=$(VIEW_SDC_DIR) VIEW_SDC_NAME=$(or $(6),cma) \
+	    VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK_$(1)) VIEW_LIBERTY=$(4)/sky130_fd_sc_hd__$$$$corner.lib \
+	    $(PNR) -exit -no_init -no_splash -threads 2 -log $$(@D)/shift_$$$$corner.log flow/views.tcl > /dev/null & pids="$$$$pids $$$$!"; \
+	done; \
+	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
+	if [ $$$$failed -ne 0 ]; then grep -h -i 'error' $$(@D)/shift_*.log | head; echo "views: a model of mode shift of $(1) failed"; exit 1; fi
 	mv $$(@D)/cma.lef $$(@D)/cma.raw.lef
 	python3 flow/abstract.py $$(@D)/cma.raw.lef $$(@D)/cma.def $$(@D)/cma.lef
 	rm $$(@D)/cma.raw.lef
@@ -1110,6 +1121,11 @@ TIMING_VIEW_RUN = python3 tests/check_timing_view.py --liberty-view $(VIEWS_DIR)
     --work $(VIEWS_DIR)/checks/$(1)_$(2) --command 'TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     LIBERTY=$(3)/sky130_fd_sc_hd__$(2).lib ROUTED_DEF=$(VIEWS_DIR)/$(1)/cma.def SPEF=$(VIEWS_DIR)/$(4)/cma_$(2).spef \
     SDC=$(VIEW_SDC_DIR)/$(or $(5),cma)_func.sdc $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl'
+# The same for the model of mode shift, against the layout's timing in mode shift
+SHIFT_VIEW_RUN = python3 tests/check_timing_view.py --mode shift --liberty-view $(VIEWS_DIR)/$(1)/cma_shift_$(2).lib \
+    --work $(VIEWS_DIR)/checks/$(1)_shift_$(2) --command 'TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+    LIBERTY=$(3)/sky130_fd_sc_hd__$(2).lib ROUTED_DEF=$(VIEWS_DIR)/$(1)/cma.def SPEF=$(VIEWS_DIR)/$(1)/cma_$(2).spef \
+    SDC=$(VIEW_SDC_DIR)/$(or $(4),cma)_shift.sdc $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl'
 # The compact level's pins stand elsewhere by design, so only their order is compared with the base's
 COMPACT_VIEW_RUN = python3 tests/check_views.py --def $(VIEWS_DIR)/compact/cma.def --lef $(VIEWS_DIR)/compact/cma.lef \
     --pins $(VIEWS_DIR)/compact/cma.pins --order-pins $(VIEWS_DIR)/spare/cma.pins \
@@ -1120,7 +1136,7 @@ LAYOUT_VIEW_RUN = python3 tests/check_views.py --def $(VIEWS_DIR)/$(1)/cma.def -
 
 check-views: views
 	@mkdir -p $(VIEWS_DIR)/checks
-	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 546 \
+	$(TALLY) check-views --log $(VIEWS_DIR)/checks/check.log --jobs 4 --expect 1680 \
 	    "frozen=$(call LAYOUT_VIEW_RUN,frozen,eco)" "eco=$(call LAYOUT_VIEW_RUN,eco,frozen)" \
 	    "frames=$(call LAYOUT_VIEW_RUN,frames,eco)" "spare=$(call LAYOUT_VIEW_RUN,spare,frames)" \
 	    "metal=$(call LAYOUT_VIEW_RUN,metal,spare)" "fast=$(call LAYOUT_VIEW_RUN,fast,spare)" \
@@ -1132,10 +1148,18 @@ check-views: views
 	        "spare_$(corner)=$(call TIMING_VIEW_RUN,spare,$(corner),$(KIT_DIR)/lib,spare)" \
 	        "metal_$(corner)=$(call TIMING_VIEW_RUN,metal,$(corner),$(KIT_DIR)/lib,metal)" \
 	        "fast_$(corner)=$(call TIMING_VIEW_RUN,fast,$(corner),$(KIT_DIR)/lib,fast,cma_fast)" \
-	        "compact_$(corner)=$(call TIMING_VIEW_RUN,compact,$(corner),$(KIT_DIR)/lib,compact)")
+	        "compact_$(corner)=$(call TIMING_VIEW_RUN,compact,$(corner),$(KIT_DIR)/lib,compact)" \
+	        "frozen_shift_$(corner)=$(call SHIFT_VIEW_RUN,frozen,$(corner),$(CELL_LIB_DIR))" \
+	        "eco_shift_$(corner)=$(call SHIFT_VIEW_RUN,eco,$(corner),$(KIT_DIR)/lib)" \
+	        "frames_shift_$(corner)=$(call SHIFT_VIEW_RUN,frames,$(corner),$(KIT_DIR)/lib)" \
+	        "spare_shift_$(corner)=$(call SHIFT_VIEW_RUN,spare,$(corner),$(KIT_DIR)/lib)" \
+	        "metal_shift_$(corner)=$(call SHIFT_VIEW_RUN,metal,$(corner),$(KIT_DIR)/lib)" \
+	        "fast_shift_$(corner)=$(call SHIFT_VIEW_RUN,fast,$(corner),$(KIT_DIR)/lib,cma_fast)" \
+	        "compact_shift_$(corner)=$(call SHIFT_VIEW_RUN,compact,$(corner),$(KIT_DIR)/lib)")
 
 # Show that the checks fail on an abstract with one pin moved and a netlist without one instance,
-# and on the slow timing model compared with the typical corner's timing
+# on the slow timing model compared with the typical corner's timing, and on the model of each mode
+# compared with the other mode's timing
 check-views-fault: views
 	@rm -rf $(VIEWS_DIR)/fault && mkdir -p $(VIEWS_DIR)/fault/lef
 	sed -f tests/cases/views_moved_pin.sed $(VIEWS_DIR)/frozen/cma.lef > $(VIEWS_DIR)/fault/cma.lef
@@ -1153,7 +1177,23 @@ check-views-fault: views
 	    $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl" > $(VIEWS_DIR)/fault/timing.log; then \
 	    echo "error: the timing view check passed the slow view against typical timing"; exit 1; fi
 	@grep -m1 '^FAIL output' $(VIEWS_DIR)/fault/timing.log || { echo "error: the timing view check failed for another reason"; exit 1; }
-	@echo "check-views-fault: the moved pin, the missing instance and the wrong corner were caught"
+	@if python3 tests/check_timing_view.py --mode shift --liberty-view $(VIEWS_DIR)/frozen/cma_shift_ss_100C_1v60.lib \
+	    --work $(VIEWS_DIR)/fault/shift_in_func --command "TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ROUTED_DEF=$(VIEWS_DIR)/frozen/cma.def \
+	    SPEF=$(VIEWS_DIR)/frozen/cma_ss_100C_1v60.spef SDC=$(VIEW_SDC_DIR)/cma_func.sdc \
+	    $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl" > $(VIEWS_DIR)/fault/shift_in_func.log; then \
+	    echo "error: the timing view check passed the model of mode shift against the timing of mode func"; exit 1; fi
+	@grep -m1 '^FAIL output:scan_out.*no path in the layout' $(VIEWS_DIR)/fault/shift_in_func.log || \
+	    { echo "error: the check of the model of mode shift failed for another reason"; exit 1; }
+	@if python3 tests/check_timing_view.py --mode shift --liberty-view $(VIEWS_DIR)/frozen/cma_ss_100C_1v60.lib \
+	    --work $(VIEWS_DIR)/fault/func_in_shift --command "TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib ROUTED_DEF=$(VIEWS_DIR)/frozen/cma.def \
+	    SPEF=$(VIEWS_DIR)/frozen/cma_ss_100C_1v60.spef SDC=$(VIEW_SDC_DIR)/cma_shift.sdc \
+	    $(VIEWER) -exit -no_init -no_splash -threads 1 tests/timing_view.tcl" > $(VIEWS_DIR)/fault/func_in_shift.log; then \
+	    echo "error: the timing view check passed the model of mode func against the timing of mode shift"; exit 1; fi
+	@grep -m1 '^FAIL pins: scan_out' $(VIEWS_DIR)/fault/func_in_shift.log || \
+	    { echo "error: the check of the model of mode func in mode shift failed for another reason"; exit 1; }
+	@echo "check-views-fault: the moved pin, the missing instance, the wrong corner and each model in the other mode were caught"
 
 # 100 MHz grade (cma_fast): revision 0x434D4103 implemented afresh at 10 ns under the updated kit on
 # the released floorplan. Its RTL is a copy with the frame counter's, revision 0x434D4103's and the

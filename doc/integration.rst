@@ -24,13 +24,13 @@ timing model and no characterized power for them.
 Views
 -----
 
-``make views`` builds every view of the six databases from a checkout, after
-``make``, ``make eco``, ``make eco-frames``, ``make spare``, ``make
-eco-metal`` and ``make fast-finish`` have built the layouts. The views of the
-frozen design are in ``build/cma/views/frozen``, and those of the ECO, the
-frame counter, the tape-out base, revision 0x434D4103 and the 100 MHz grade in
-``eco``, ``frames``, ``spare``, ``metal`` and ``fast`` beside it, with the same
-file names.
+``make views`` builds every view of the seven databases from a checkout,
+after ``make``, ``make eco``, ``make eco-frames``, ``make spare``, ``make
+eco-metal``, ``make fast-finish`` and ``make compact-finish`` have built the
+layouts. The views of the frozen design are in ``build/cma/views/frozen``, and
+those of the ECO, the frame counter, the tape-out base, revision 0x434D4103,
+the 100 MHz grade and the compact level in ``eco``, ``frames``, ``spare``,
+``metal``, ``fast`` and ``compact`` beside it, with the same file names.
 
 =========================  ==========================================================================
 File                       Contents
@@ -39,6 +39,7 @@ File                       Contents
 ``cma.gds``                layout with the cells and SRAMs merged in, for the chip's merge, DRC and LVS
 ``cma.lef``                abstract: outline, pins, obstructions
 ``cma_CORNER.lib``         timing model of mode func at one corner
+``cma_shift_CORNER.lib``   timing model of mode shift at one corner
 ``cma.v``, ``cma.pg.v``    netlist without and with supply pins, all instances included
 ``cma.def``                routed DEF
 ``cma_CORNER.spef``        parasitics extracted at one corner
@@ -53,16 +54,41 @@ SPEF use the kit update's Liberty and extraction rules, as do those of the
 three later databases, and the frozen design's use those of the installed kit.
 
 Each timing model was written in a session with its corner alone loaded, from
-the functional constraints without the drivers on the ports, so that your
+the constraints of its mode without the drivers on the ports, so that your
 drivers count once. The models carry no clock uncertainty: apply your own. Their
 delay arcs carry no on-chip variation derate, and your timing derates them as
 any cell's. Their setup and hold constraints include the block's 5% derates,
 and the SRAM paths inside them the 10% derate of the SRAMs' typical view. Each
 delay arc has an early and a late group; the early one carries an sdf_cond. 24
-port arcs of each model agree with the block's own timing of its routed layout
-at that corner within 10 ps or 0.5%, whichever is larger (``make check-views``).
-Scan shift is not modelled: time it with the netlist, SPEF and
-``cma_shift.sdc``.
+port arcs of each model of mode func agree with the block's own timing of its
+routed layout at that corner within 10 ps or 0.5%, whichever is larger
+(``make check-views``).
+
+Use the model of the mode that you time:
+
+=============  ==========================  ===============================================
+Your mode      Model                       Case values that it assumes
+=============  ==========================  ===============================================
+functional     ``cma_CORNER.lib``          scan_en = 0, test_mode = 0
+scan shift     ``cma_shift_CORNER.lib``    scan_en = 1, test_mode = 1
+=============  ==========================  ===============================================
+
+The model of mode shift is written from ``cma_shift.sdc`` (``cma_fast_shift.sdc``
+for the 100 MHz grade): both clocks at 40 ns, every port at its shift budget,
+and scan_en and test_mode held at 1 by case analysis, so the scan muxes
+select scan_in, the clock gates pass the clock on their test enable, and
+test_mode takes the resets past their synchronizers. It holds scan_in[7:0]
+against clk (chains 0 to 6) and reg_clk (chain 7), scan_out[7:0] after them,
+and rst_n and reg_rst_n against the clocks of the registers that they reach
+past the synchronizers. A Liberty model cannot state the case values, so set
+them in your own constraints of the mode. The model gives scan_en and
+test_mode no arc, as the mode holds them, so it has no timing for a change of
+either: time such a change with the netlist, the SPEF and constraints of your
+own. For each model of mode shift ``make check-views``
+compares the setup and hold constraints of scan_in[7:0] and rst_n and the
+clock-to-output delays of scan_out[7:0] with the block's timing of its routed
+layout in mode shift, within the same bounds, and checks that neither the model
+nor that timing has an arc or path from scan_en or test_mode.
 
 Outline and pins
 ----------------

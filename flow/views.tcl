@@ -32,13 +32,29 @@ switch -glob $part {
             puts "views: timer settings from $::env(VIEW_TIMING_HOOK)"
         }
 
-        # Write the timing model of the functional mode
+        # Write the timing model of mode func
         # The constraints come from a copy without set_driving_cell, because the model would
         # otherwise count the port driver into every arc, and the chip counts its own driver.
         read_sdc $::env(VIEW_SDC_DIR)/${sdc_name}_func.sdc
         read_spef $out_dir/cma_$corner.spef
         write_timing_model -library_name cma_$corner -cell_name cma $out_dir/cma_$corner.lib
         puts "views: wrote $out_dir/cma_$corner.lib"
+    }
+    shift_* {
+        # Write the timing model of mode shift from the SPEF of this corner's part, after the same
+        # timer settings as the functional model
+        # The mode's constraints hold scan_en and test_mode at 1 by case analysis, so the model
+        # times the scan paths through the scan muxes and the clock gates' test enable, with both
+        # clocks at the shift period, and gives the two straps no arc.
+        set corner [string range $part 6 end]
+        if {[info exists ::env(VIEW_TIMING_HOOK)] && $::env(VIEW_TIMING_HOOK) ne ""} {
+            source $::env(VIEW_TIMING_HOOK)
+            puts "views: timer settings from $::env(VIEW_TIMING_HOOK)"
+        }
+        read_sdc $::env(VIEW_SDC_DIR)/${sdc_name}_shift.sdc
+        read_spef $out_dir/cma_$corner.spef
+        write_timing_model -library_name cma_shift_$corner -cell_name cma $out_dir/cma_shift_$corner.lib
+        puts "views: wrote $out_dir/cma_shift_$corner.lib"
     }
     layout {
         # Write the abstract, the netlists with and without supplies, and the DEF

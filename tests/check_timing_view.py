@@ -7,8 +7,17 @@ import re
 import subprocess
 import sys
 
-OUTPUTS = ("rdo_valid", "rdo_data[0]", "tag_ready", "reg_ack")
-INPUTS = ("tag_valid", "tag_data[0]", "rdo_ready", "reg_req")
+# The ports compared in each mode: outputs by their late clock-to-output arcs, inputs by their setup
+# and hold constraints, and the ports that the mode holds by case analysis, which must have no arc
+# in the view and no path in the layout's timing
+PORTS = {
+    "func": {"outputs": ("rdo_valid", "rdo_data[0]", "tag_ready", "reg_ack"),
+             "inputs": ("tag_valid", "tag_data[0]", "rdo_ready", "reg_req"),
+             "held": ()},
+    "shift": {"outputs": tuple(f"scan_out[{chain}]" for chain in range(8)),
+              "inputs": tuple(f"scan_in[{chain}]" for chain in range(8)) + ("rst_n",),
+              "held": ("scan_en", "test_mode")},
+}
 TOLERANCE_NS = 0.010
 TOLERANCE_SHARE = 0.005
 
@@ -66,7 +75,10 @@ def main():
     parser.add_argument("--liberty-view", required=True)
     parser.add_argument("--work", required=True, help="folder for the queries and the log")
     parser.add_argument("--command", required=True, help="timer command that runs tests/timing_view.tcl")
+    parser.add_argument("--mode", choices=sorted(PORTS), default="func",
+                        help="the mode of the view and of the constraints in the command")
     args = parser.parse_args()
+    ports = PORTS[args.mode]
     with open(args.liberty_view) as handle:
         text = handle.read()
     templates = templates_of(text)
@@ -75,7 +87,15 @@ def main():
     expected = {}
     queries = []
     missing = []
-    for pin in OUTPUTS + INPUTS:
+    for pin in ports["held"]:
+        arcs = arcs_of(text, pin)
+        if arcs is None:
+            missing.append(pin)
+            continue
+        key = f"held:{pin}"
+        expected[key] = (len(arcs), ("held", pin, "-", "-", 0.0, 0.0, 0.0))
+        queries.append(" ".join([key, "held", "{" + pin + "}", "-", "-", "0", "0", "0"]))
+    for pin in ports["outputs"] + ports["inputs"]:
         arcs = arcs_of(text, pin)
         # The view's load index counts the pin's own capacitance, the block's wire and pins inside
         own_load = re.search(r'pin\s*\(\s*"' + re.escape(pin) + r'"\s*\)\s*\{[^}]*?rise_capacitance\s*:\s*([\d.e-]+)', text)
@@ -97,13 +117,16 @@ def main():
                 expected[key] = (value, query)
                 queries.append(" ".join([key, query[0], "{" + pin + "}"] + [str(field) for field in query[2:]]))
     os.makedirs(args.work, exist_ok=True)
-    print(f"check_timing_view: {len(queries)} arcs of {os.path.basename(args.liberty_view)} to compare")
+    print(f"check_timing_view: {len(queries)} arcs of {os.path.basename(args.liberty_view)} to compare in mode {args.mode}")
 
     # Time the same arcs on the routed layout: constraints with the derates, delays without them
     measured = {}
+    no_path = set()
     runs_ok = True
     for part, derates in (("constraints", "on"), ("delays", "off")):
         chosen = [line for line in queries if (line.split()[1] == "output") == (part == "delays")]
+        if not chosen:
+            continue
         query_file = os.path.join(args.work, f"{part}.txt")
         with open(query_file, "w") as handle:
             handle.write("\n".join(chosen) + "\n")
@@ -115,28 +138,34 @@ def main():
             print(f"FAIL timer: {part} exited {run.returncode}, see {args.work}/{part}.log")
             runs_ok = False
         for line in run.stdout.splitlines():
-            match = re.match(r"^VALUE (\S+) (\S+)$", line)
+            match = re.match(r"^(VALUE|PATHS) (\S+) (\S+)$", line)
             if match:
-                measured[match.group(1)] = float(match.group(2))
+                measured[match.group(2)] = float(match.group(3))
+            elif line.startswith("NOPATH "):
+                no_path.add(line.split()[1])
 
     failures = 0 if runs_ok else 1
     if missing:
-        print(f"FAIL pins: {', '.join(missing)} not in the view")
+        print(f"FAIL pins: {', '.join(missing)} not in the view or without an arc in it")
         failures += 1
+    passed = 0
     for key, (value, query) in expected.items():
         own = measured.get(key)
         if own is None:
-            print(f"FAIL {key}: not timed")
+            print(f"FAIL {key}: {'no path in the layout' if key in no_path else 'not timed'}")
             failures += 1
             continue
-        limit = max(TOLERANCE_NS, TOLERANCE_SHARE * abs(own))
-        ok = abs(value - own) <= limit
+        if query[0] == "held":
+            ok = value == 0 and own == 0
+            print(f"{'PASS' if ok else 'FAIL'} {key}: {value:.0f} arcs in the view, {own:.0f} paths in the layout "
+                  f"(the mode holds it: none expected)")
+        else:
+            limit = max(TOLERANCE_NS, TOLERANCE_SHARE * abs(own))
+            ok = abs(value - own) <= limit
+            print(f"{'PASS' if ok else 'FAIL'} {key}: view {value:.4f} ns, layout {own:.4f} ns, "
+                  f"difference {value - own:+.4f} (at most {limit:.4f})")
+        passed += 1 if ok else 0
         failures += 0 if ok else 1
-        print(f"{'PASS' if ok else 'FAIL'} {key}: view {value:.4f} ns, layout {own:.4f} ns, "
-              f"difference {value - own:+.4f} (at most {limit:.4f})")
-    passed = len(expected) - sum(1 for key in expected if key not in measured) - \
-        sum(1 for key, (value, _) in expected.items()
-            if key in measured and abs(value - measured[key]) > max(TOLERANCE_NS, TOLERANCE_SHARE * abs(measured[key])))
     print(f"check_timing_view: {passed} passed, {failures} failed")
     sys.exit(1 if failures or not expected else 0)
 

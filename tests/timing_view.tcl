@@ -44,6 +44,9 @@ while {[gets $source line] >= 0} {
 close $source
 foreach line $queries {
     lassign $line key kind port clock edge clock_slew data_slew load
+    if {$kind eq "held"} {
+        continue
+    }
     set_input_transition $clock_slew [get_ports $clock]
     if {$kind eq "output"} {
         set_load $load [get_ports $port]
@@ -54,13 +57,28 @@ foreach line $queries {
 }
 foreach line $queries {
     lassign $line key kind port clock edge clock_slew data_slew load
+    if {$kind eq "held"} {
+        # A port that the mode holds by case analysis starts no path
+        set paths [find_timing_paths -from [get_ports $port] -path_delay min_max]
+        puts [format "PATHS %s %d" $key [llength $paths]]
+        continue
+    }
     if {$kind eq "output"} {
         set path [find_timing_paths -${edge}_to [get_ports $port] -path_delay max]
-        set value [last_arrival $path]
     } else {
         set delay [expr {$kind eq "setup" ? "max" : "min"}]
         set path [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay]
-        set slack [get_property $path slack]
+    }
+    if {[llength $path] == 0} {
+        puts "NOPATH $key"
+        continue
+    }
+    # A port that starts paths in more than one group, as a reset into registers and their
+    # recovery checks, takes the worst of them, as the view does
+    if {$kind eq "output"} {
+        set value [tcl::mathfunc::max {*}[lmap end $path {last_arrival $end}]]
+    } else {
+        set slack [tcl::mathfunc::min {*}[lmap end $path {get_property $end slack}]]
         set period [get_property [get_clocks $clock] period]
         # A setup constraint is the period less the slack at an input delay of zero; a hold
         # constraint is the negated slack
