@@ -1741,13 +1741,37 @@ signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal
 	    grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(LOGS)/signoff_$$level.log || { status=1; echo "signoff: no verdict for $$level"; }; \
 	done; \
 	for check in own-checks own-checks-eco own-checks-frames own-checks-spare own-checks-metal own-checks-fast \
-	        own-checks-compact check-sources check-kit check-views path-classes; do \
+	        own-checks-compact check-sources check-kit check-views check-power-record path-classes; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	for layout in $(ECO_DIR) $(FRAMES_LAYOUT) $(SPARE_LAYOUT) $(METAL_LAYOUT) $(FAST_LAYOUT); do \
 	    python3 flow/power_sources.py $$layout/cma.def $(SOURCES_FILE) --check || status=1; \
 	done; \
 	exit $$status
+
+# Power by group: sign-off's record check holds power_mw alone of the power figures, so this own
+# check holds the groups of each level's last sign-off against the rows that runs/signoff.csv keeps
+# for them (signoff/pending, power_groups_record), and the fault target shows it failing on a
+# record with one figure moved by 3%
+POWER_RECORD_RUN = python3 tests/check_power_record.py --signoff build/signoff --levels $(SIGNOFF_LEVELS)
+.PHONY: check-power-record check-power-record-fault power-table
+check-power-record:
+	$(POWER_RECORD_RUN) --record runs/signoff.csv
+
+check-power-record-fault:
+	@mkdir -p $(BUILD)/checks
+	awk -F, 'BEGIN { OFS = "," } $$1 == "cma_metal" && $$2 == "clock_power_mw" { $$3 = $$3 * 1.03 } { print }' \
+	    runs/signoff.csv > $(BUILD)/checks/power_record_fault.csv
+	@if cmp -s runs/signoff.csv $(BUILD)/checks/power_record_fault.csv; then echo "error: the edit changed nothing"; exit 1; fi
+	@if $(POWER_RECORD_RUN) --record $(BUILD)/checks/power_record_fault.csv > $(BUILD)/checks/power_record_fault.log; then \
+	    echo "error: the power group check passed a moved figure"; exit 1; fi
+	@grep '^FAIL cma_metal:clock_power_mw' $(BUILD)/checks/power_record_fault.log || \
+	    { echo "error: the power group check failed for another reason"; exit 1; }
+	@echo "check-power-record-fault: the moved figure was caught"
+
+# The power tables of the levels document, from the last sign-off of each level
+power-table:
+	python3 flow/power_table.py --signoff build/signoff --levels $(SIGNOFF_LEVELS) --run "$(RUN)"
 
 # Continuous integration: the bench and its checks, the flow through placement, the equivalence of
 # its netlist, the early sign-off of its layout, the floorplan check and the kit update's check, each

@@ -74,8 +74,11 @@ Targets
        also the comparison with the frozen layout and the equivalence with its
        netlist, as the own checks notes describe
    * - ``make check-views``, ``make check-sources``, ``make wire-margin``
-     - the checks of the views, of the supply feed points and of the wire
-       margin
+     - the checks of the views (timing models of both modes), of the supply
+       feed points and of the wire margin
+   * - ``make check-power-record``, ``make power-table RUN=rNN``
+     - the power groups of each level's last sign-off against
+       ``runs/signoff.csv``, and the power tables of the levels document
    * - ``make frames-sources``, ``make eco-frames``, ``make
        eco-frames-finish``
      - the frame counter of revision 0x434D4102: the patched copies and their

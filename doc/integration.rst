@@ -19,7 +19,8 @@ the section Tape-out base and metal-only changes). A sixth database,
 ``cma_fast``, is the 100 MHz grade of revision 0x434D4103 (see the section
 100 MHz grade). Figures that
 rest on the SRAM macros are estimates, because the kit gives only a typical
-timing model and no characterized power for them.
+timing model for them and a clock power that does not depend on their
+accesses (see the section Power budget).
 
 Views
 -----
@@ -224,10 +225,35 @@ VDD        0.48%             0.48%             2.52%
 VSS        0.46%             0.46%             2.54%
 =========  ================  ================  =================================
 
-The power of the workload run is 118.4 mW for the frozen design and 119.4 mW
-for the ECO under the update, of which 92.7 mW are the nine SRAM macros. The macros have no
-characterized power and are each counted at 6 mW at full activity, so the
-power and IR figures are estimates.
+Power budget
+------------
+
+Sign-off computes the block's power on the workload run (sustained updates on
+16-hit frames of uniformly random pixels) in mode func at the typical corner
+tt_025C_1v80, with clk at its functional period and the layout's parasitics
+at that corner. Its figure has two parts of different standing:
+
+- The standard cells, on the cell library's characterized power and the
+  workload's activity: 25.7 mW for the frozen design, 26.8 mW for revision
+  0x434D4103 (``cma_metal``), 27.1 mW for the compact level and 35.4 mW for
+  the 100 MHz grade.
+- The nine SRAM macros, an estimate: 92.7 mW at 80 MHz (115.8 mW for the
+  grade). The kit's SRAM Liberty gives their clock pins an internal power that
+  is the same under every condition of csb and web, so it is charged on every
+  clock edge whether a macro is accessed or not (4.42 mW for each 2 kB macro
+  and 3.07 mW for the 1 kB macro at 80 MHz, 38.7 mW for the nine). Sign-off
+  adds the specification's estimate of 6 mW for each SRAM at full activity
+  (7.5 mW for the grade) on top of that, 54.0 mW for the nine.
+
+Sign-off's total is thus 118.4 mW for the frozen design, 119.4 mW for the ECO,
+119.5 mW for revision 0x434D4103, 119.8 mW for the compact level and
+151.2 mW for the grade (run r24). Your power plan was given the
+specification's 6 mW for each SRAM (7.5 mW for the grade). On that basis the
+block draws the standard cells' power and 54.0 mW: 79.7 mW for the frozen
+design, 80.8 mW for revision 0x434D4103, 81.1 mW for the compact level and
+102.9 mW for the grade. The IR drop figures of the section Power are computed
+at sign-off's total, with the higher macro power, so they are on the safe side. The levels
+document gives every level's figures by group in its section Power.
 
 Scan
 ----
@@ -355,8 +381,10 @@ The clk chain heads carry one to four clkbuf_2 on their clock pins, which
 bring them near the mean arrival; the chains and their lengths are those of
 revision 0x434D4103 with other first flops. The workload's power is 151.2 mW
 at tt, against 119.5 mW for revision 0x434D4103 at 80 MHz, with each SRAM at
-its estimate of 7.5 mW at 100 MHz, and the block's static IR drop is 0.60% on
-VDD and 0.58% on VSS of the 3% budget. The figures are those of run r18.
+its kit Liberty's clock power at 100 MHz and the specification's 7.5 mW
+besides (see the section Power budget), and the block's static IR drop is
+0.60% on VDD and 0.58% on VSS of the 3% budget. The figures are those of run
+r18.
 
 The grade's timing views agree with its layout's timing as the sign-off
 timer sees it, as the other levels' do. Every port arc that ``make

@@ -83,7 +83,9 @@ Targets
      - met
    * - Static IR drop
      - 3% per rail
-     - met, with the SRAM power at the specification's 6 mW estimate
+     - met, at sign-off's power, in which each SRAM counts with its kit
+       Liberty's clock power and the specification's 6 mW besides (section
+       Power)
    * - DRC, LVS, routing, antennas
      - none
      - met
@@ -470,7 +472,8 @@ section 100 MHz grade.
    * - Port-register skew
      - 0.426 ns
    * - Static IR drop
-     - 0.60% VDD, 0.58% VSS, with the SRAMs at 7.5 mW each
+     - 0.60% VDD, 0.58% VSS, with each SRAM at its kit Liberty's clock power
+       and 7.5 mW besides
    * - DRC, LVS, routing, antennas
      - 0 DRC, LVS clean, 0 router violations, 0 antenna violations
    * - Banned cells
@@ -570,11 +573,94 @@ the 17 figures of r21.
    * - Scan chains, outputs after reset
      - all 8 shift, 12 of 12 known
    * - Hand-off views
-     - 78 view checks passed (546 for the seven levels)
+     - 78 view checks passed (546 for the seven levels); with the models of
+       mode shift 240 (1,680 for the seven levels, run r25)
    * - Power, wire length
-     - 119.8 mW at tt on the workload, 1.763 m
+     - 119.8 mW at tt on the workload (section Power), 1.763 m
    * - Cells
      - 20,053 synthesized under the updated kit, and 500 spares
 
 Figures are at ss, tt and ff unless one figure is given. Run r21 gives the
 table against revision 0x434D4103 and the worst path of each class.
+
+Power
+-----
+
+Sign-off's power check runs the workload, the testbench's run ``+test=workload
++seed=1`` (sustained updates on 16-hit frames of uniformly random pixels), on
+the level's final netlist and takes the activity of every pin from it. It
+computes the power in mode func at the typical corner tt_025C_1v80 (1.80 V,
+25 C), with the parasitics extracted from the layout at that corner, clk at
+the level's functional period (12.5 ns, 10 ns for ``cma_fast``) and reg_clk
+at 40 ns, over the whole run (306.8 us for ``cma`` and ``cma_eco``, 307.1 us
+for the later levels at 80 MHz and 246.9 us for ``cma_fast``). The simulation
+has no cell delays, so glitches are not counted. The figures below are those
+of run r24, the release run of release 1.4, from each level's report and its
+per-instance power report. Each row of the first table adds up: the four
+groups make the total, and so do internal, switching and leakage power with
+the macros' added estimate of the second table.
+
+.. Printed by flow/power_table.py from the reports of run r24
+
+===============  ========  ========  ========  ========  ========  ========  ========  ========
+Level               Total     Clock      Seq.     Comb.     Macro  Internal   Switch.   Leakage
+===============  ========  ========  ========  ========  ========  ========  ========  ========
+``cma``            118.36      6.67      6.80     12.23     92.66     50.36     13.85      0.15
+``cma_eco``        119.41      6.95      6.85     12.95     92.66     50.37     14.89      0.15
+``cma_frames``     119.47      6.99      6.85     12.96     92.66     50.38     14.94      0.15
+``cma_spare``      119.47      6.99      6.85     12.97     92.66     50.38     14.94      0.15
+``cma_metal``      119.47      6.99      6.85     12.97     92.66     50.38     14.94      0.15
+``cma_fast``       151.18     10.00      8.45     16.95    115.78     63.92     19.61      0.15
+``cma_compact``    119.79      7.25      6.82     13.07     92.65     50.96     14.68      0.15
+===============  ========  ========  ========  ========  ========  ========  ========  ========
+
+===============  ===========  ===========  ===========  ===========  ===========  ===========
+Level             Std. cells    Macro kit    Macro add         Each        Total  At estimate
+===============  ===========  ===========  ===========  ===========  ===========  ===========
+``cma``                25.70        38.66        54.00         6.00       118.36        79.70
+``cma_eco``            26.75        38.66        54.00         6.00       119.41        80.75
+``cma_frames``         26.80        38.66        54.00         6.00       119.47        80.80
+``cma_spare``          26.80        38.66        54.00         6.00       119.47        80.80
+``cma_metal``          26.81        38.66        54.00         6.00       119.47        80.81
+``cma_fast``           35.40        48.28        67.50         7.50       151.18       102.90
+``cma_compact``        27.13        38.65        54.00         6.00       119.79        81.13
+===============  ===========  ===========  ===========  ===========  ===========  ===========
+
+All figures are in mW. In the second table, "Std. cells" is the total less
+the macros, "Macro kit" the power that the kit's SRAM Liberty gives the nine
+macro instances on the workload, "Macro add" what the sign-off configuration
+adds to them, "Each" the specification's power of one SRAM at full activity,
+and "At estimate" the standard cells with each SRAM at that estimate.
+
+The kit's SRAM Liberty gives clk0 and clk1 an internal power with the same
+value under every condition of csb and web, so it is charged on each clock
+edge whether the macro is accessed or not. clk drives both clock pins of
+every macro on every cycle, so each 2 kB macro draws 4.42 mW of it at 80 MHz
+(5.52 mW at 100 MHz) and the 1 kB macro 3.07 mW (3.84 mW), with 0.02 mW of
+leakage and output switching besides. The kit's figure does not change with
+the accesses, so it is no characterization of the macros' access power.
+The locked limits have sign-off add the specification's estimate of 6 mW for
+each SRAM at full activity (7.5 mW for ``cma_fast``) to each instance, on top
+of the kit's figure. Sign-off's macro figure thus
+counts each SRAM at about 10.4 mW (13.0 mW for the grade), more than the
+specification's estimate.
+
+The block's power budget has two lines. For ``cma_metal``, revision
+0x434D4103 at 80 MHz:
+
+- Standard cells: 26.8 mW at tt on the workload, on the cell library's
+  characterized power and the workload's activity.
+- Macros: 92.7 mW, an estimate, as the kit's Liberty's clock power of the
+  nine SRAMs (38.7 mW) and the specification's 6 mW for each (54.0 mW).
+
+Sign-off's total is 119.5 mW. With the macros at the specification's 6 mW
+each, the figure that the chip's power plan was given, the block draws
+80.8 mW. The other levels' lines are in the table: 25.7 mW of standard cells
+for ``cma``, 27.1 mW for ``cma_compact``, and for the 100 MHz grade 35.4 mW of
+standard cells and 115.8 mW of macros, 102.9 mW with the macros at 7.5 mW
+each.
+
+The static IR drop of each level (sign-off ``ir``) is computed at sign-off's
+total, with the higher macro power, so it is on the safe side of the
+specification's estimate. The drop stands highest at the SRAMs' supply pins
+(0.48% of VDD for ``cma_metal`` at 1.80 V).

@@ -451,9 +451,16 @@ straps. Met5 is the horizontal layer in sky130, so its straps end at the west
 and east edges, and the block grid is fed at those strap ends. Each met5 strap
 spans about 3.58 mm, and the highest drop is expected near its middle. The IR
 analysis places its sources at the west and east strap ends. The drop is held
-to 3% on each rail at the power of the sustained workload, with 6 mW added for
-each SRAM. The macros have no characterized power, so the IR figures are
-estimates.
+to 3% on each rail at sign-off's power of the sustained workload in mode func
+at the typical corner. In that figure each SRAM counts with the clock power of
+the kit's Liberty, which is the same under every condition of csb and web and
+so is charged on every clock edge whether the macro is accessed or not (about
+4.4 mW for a 2 kB macro at 80 MHz), and with the specification's estimate of
+6 mW at full activity (7.5 mW at 100 MHz) added on top of it. The IR drop is
+thus computed at more macro power than the estimate of 6 mW for each SRAM,
+which is on the safe side. The macros' power remains an estimate, since the
+kit's figure does not follow their accesses; the standard cells' power rests
+on the cell library's characterized power and the workload's activity.
 
 Clock tree
 ~~~~~~~~~~

@@ -63,8 +63,12 @@ Each cell gives the worst corner's figure and the run that measured it.
 - (c) Plain late latency, SRAM clock pins included, as the specification's
   section Clock tree explains. Derated at ss, `cma` has 3.359 ns and `cma_eco`
   3.536 ns, given for information.
-- (d) SRAM power is the specification's 6 mW estimate (7.5 mW for
-  `cma_fast`).
+- (d) At sign-off's power on the workload in mode func at tt, in which each
+  SRAM counts with its kit Liberty's clock power, charged on every clock edge,
+  and the specification's 6 mW (7.5 mW for `cma_fast`) besides, so on the safe
+  side of the estimate. The budget of `cma_metal`: standard cells 26.8 mW,
+  macros 92.7 mW (estimate), 80.8 mW with each SRAM at 6 mW (r24;
+  [Levels](doc/levels.rst), section Power, gives every level).
 - (e) 8% for the ECO, 2% for the frame counter. `cma_spare`
   adds 500 spares, and `cma_metal` connects 36 of them (r14).
 - (f) 500 spares in 43 islands, more than planned (open items).
@@ -152,8 +156,10 @@ gives the detail.
 - Two mutants survive that no port can show (a clock gate held open and a
   queue entry that loads every cycle), for the reasons the
   [Testbench](tb/README.rst) notes give.
-- The SRAMs have typical timing views only, so paths through them and the
-  power and IR figures are estimates, as the sign-off notes say.
+- The SRAMs have typical timing views only, and their kit Liberty's power is
+  the same whether they are accessed or not, so paths through them, the
+  macros' power and the IR figures are estimates (the IR drop at sign-off's
+  higher macro power).
 - The cell count is 19,574 against the estimate of about 34,000. No logic
   was added to reach it.
 - Metal fill is not added. The rows carry filler cells only.
