@@ -11,23 +11,87 @@ vX.Y where the tags were fetched. A clone need not carry the tags, so the
 commit names the release. To get a release, check out its commit (for
 example ``git checkout 0207a8e``). The commits and figures of earlier releases stay as they are.
 
-=======  ========  ==========  ===  ==============================  ============================================
-Release  Commit    Built from  Run  Levels                          Verdict
-=======  ========  ==========  ===  ==============================  ============================================
-1.0      31f725c   bdd3441     r10  ``cma``, ``cma_eco``            SIGNOFF PASS at both levels, every own
-                                                                    check passed
-1.1      a3a9ca3   1499f10     r12  those of 1.0 and                SIGNOFF PASS at the three levels, every own
-                                    ``cma_frames``                  check passed
-1.2      6b7cc08   0a4572d     r15  those of 1.1, ``cma_spare``     SIGNOFF PASS at the five levels, every own
-                                    and ``cma_metal``               check passed
-1.3      58718e0   f17f583     r19  those of 1.2 and ``cma_fast``   SIGNOFF PASS at the six levels, every own
-                                                                    check passed but ``check-views``
-1.4      0207a8e   2857921     r24  those of 1.3 and                SIGNOFF PASS at the seven levels in one
-                                    ``cma_compact``                 uninterrupted run, every own check passed
-=======  ========  ==========  ===  ==============================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 6 22 22 22
+
+   * - Release
+     - Commit
+     - Built from
+     - Run
+     - Levels
+     - Verdict
+     - Release run
+   * - 1.4
+     - 0207a8e
+     - 2857921
+     - r24
+     - those of 1.3 and ``cma_compact``
+     - SIGNOFF PASS at the seven levels, every own check passed
+     - one uninterrupted run
+   * - 1.3
+     - 58718e0
+     - f17f583
+     - r19
+     - those of 1.2 and ``cma_fast``
+     - SIGNOFF PASS at the six levels, every own check passed but
+       ``check-views``
+     - not one uninterrupted run: four levels signed off a second time by hand
+       after memory ran out
+   * - 1.2
+     - 6b7cc08
+     - 0a4572d
+     - r15
+     - those of 1.1, ``cma_spare`` and ``cma_metal``
+     - SIGNOFF PASS at the five levels, every own check passed
+     - one uninterrupted run
+   * - 1.1
+     - a3a9ca3
+     - 1499f10
+     - r12
+     - those of 1.0 and ``cma_frames``
+     - SIGNOFF PASS at the three levels, every own check passed
+     - one uninterrupted run
+   * - 1.0
+     - 31f725c
+     - bdd3441
+     - r10
+     - ``cma``, ``cma_eco``
+     - SIGNOFF PASS at both levels, every own check passed
+     - one uninterrupted run
 
 The levels are described in the document "Coincidence matrix accumulator:
 levels", and each run in its record under ``runs/``.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 0207a8e, which adds the record of run r24. It holds
+the seven databases, each with its GDS and views, all built by ``make
+signoff``: the six layouts of release 1.3 byte for byte, the 100 MHz grade's
+timing views as corrected in run r22, and the compact level ``cma_compact``,
+revision 0x434D4103 at 80 MHz in the 3,200 x 1,600 um slot. Run r24 built
+commit 2857921 and signed the seven levels off under the release bars, two at
+a time on 7 cores each. ``cma`` passed 30 checks and the other levels 31
+each, and the lock and record checks passed at every level. At
+``cma_compact`` the record check matched the 17 figures that run r21
+recorded.
+
+The run was one uninterrupted ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone, started at the beginning of a working session with nothing else
+on the machine's cores, in 1 h 52 min, with no step run again by hand. Every
+own check passed, ``check-views`` with 546 of 546 items, so no level has an
+own-check row in ``signoff/pending``. The one row there,
+``compact_spare_mapping``, concerns the trial mapping of a later metal-only
+ECO onto the compact level's spare islands (10 pins 0.01 to 0.07 ns over the
+0.5 ns slew limit at ss, run r21), which the target does not run; the README
+lists it among the open items with the other items that stand for the
+release.
+
+Run r23 had rehearsed the same run from a clean clone of commit b0f588a in
+1 h 43 min, started late in a session.
+
+Release run: one uninterrupted run.
 
 Release 1.3
 -----------
@@ -58,33 +122,8 @@ After release 1.3, commit 0bd5daf makes ``make signoff`` run two levels at a
 time on 7 cores each, and commit d65db83 locks the limits of the compact
 outline.
 
-Release 1.4
------------
-
-Release 1.4 is commit 0207a8e, which adds the record of run r24. It holds
-the seven databases, each with its GDS and views, all built by ``make
-signoff``: the six layouts of release 1.3 byte for byte, the 100 MHz grade's
-timing views as corrected in run r22, and the compact level ``cma_compact``,
-revision 0x434D4103 at 80 MHz in the 3,200 x 1,600 um slot. Run r24 built
-commit 2857921 and signed the seven levels off under the release bars, two at
-a time on 7 cores each. ``cma`` passed 30 checks and the other levels 31
-each, and the lock and record checks passed at every level. At
-``cma_compact`` the record check matched the 17 figures that run r21
-recorded.
-
-The run was one uninterrupted ``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone, started at the beginning of a working session with nothing else
-on the machine's cores, in 1 h 52 min, with no step run again by hand. Every
-own check passed, ``check-views`` with 546 of 546 items, so no level has an
-own-check row in ``signoff/pending``. The one row there,
-``compact_spare_mapping``, concerns the trial mapping of a later metal-only
-ECO onto the compact level's spare islands (10 pins 0.01 to 0.07 ns over the
-0.5 ns slew limit at ss, run r21), which the target does not run; the README
-lists it among the open items with the other items that stand for the
-release.
-
-Run r23 had rehearsed the same run from a clean clone of commit b0f588a in
-1 h 43 min, started late in a session.
+Release run: not one uninterrupted run: four levels signed off a second time
+by hand after memory ran out.
 
 Release 1.2
 -----------
@@ -96,7 +135,12 @@ counter, the tape-out base ``cma_spare`` and revision 0x434D4103
 ``make signoff``. Run r15 built commit 0a4572d and signed the five levels off
 under the release bars, three at a time on 5 cores each, in 108 minutes.
 ``cma`` passed 30 checks and the other levels 31 each, the lock and record
-checks passed at every level, and every own check passed.
+checks passed at every level, and every own check passed. A first attempt,
+from a clone of commit 01dba0a with the five sign-offs side by side, ran out
+of memory and was stopped; run r15 then ran once from a fresh clone of commit
+0a4572d.
+
+Release run: one uninterrupted run.
 
 Release 1.1
 -----------
@@ -107,6 +151,8 @@ counter, each with the same views as in release 1.0, all built by ``make
 signoff``. Run r12 built commit 1499f10 and signed the three levels off under
 the release bars. ``cma`` passed 30 checks, ``cma_eco`` and ``cma_frames`` 31
 each, and every own check passed.
+
+Release run: one uninterrupted run.
 
 Release 1.0
 -----------
@@ -121,3 +167,5 @@ built commit bdd3441 and signed both levels off under the release bars.
 ``cma`` passed 30 checks and ``cma_eco`` 31, the lock check passed, and every
 own check passed. The open items of the README that concern these two levels
 stand for the release.
+
+Release run: one uninterrupted run.
