@@ -129,8 +129,11 @@ Targets
      - met
    * - Hand-off views
      - built and checked
-     - met. The 78 view checks of ``cma_fast`` pass since run r22. In release
-       1.3 (run r19) 6 of them missed, because the router's timer and
+     - met. Every level has timing models of mode func and mode shift since
+       run r25, where all 1,680 view checks of the seven levels passed (240
+       each), the models of mode shift within 0.0054 ns of the layouts'
+       timing. The 78 view checks of ``cma_fast`` pass since run r22. In
+       release 1.3 (run r19) 6 of them missed, because the router's timer and
        sign-off's disagreed on one cell arc (see the tools notes).
    * - Cells
      - about 34,000 (estimate)

@@ -37,6 +37,7 @@ r21   compact level, chain heads, sign-off        GDS          +0.218     0.000 
 r22   grade's views against its layout            views        n/a        n/a        n/a         n/a       n/a    n/a
 r23   make signoff, seven levels, release bars    GDS          +0.218     0.000      +0.079      0         0      201,356
 r24   release run, seven levels, release bars     GDS          +0.218     0.000      +0.079      0         0      201,356
+r25   models of mode shift, power by group        views        n/a        n/a        n/a         n/a       n/a    n/a
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -65,14 +66,18 @@ its own outline: r20's figures are those of global routing after the clock
 tree, with the overflow that remained, and r21's the sign-off command's, both
 with the area of revision 0x434D4103's synthesis under the updated kit. r22
 changed no layout. r23 and r24 repeated every level from a clean clone and
-give the compact level's figures again.
+give the compact level's figures again. r25 changed no layout: it wrote the
+timing models of mode shift of the layouts of r24 and split r24's power
+figures by group.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
 trial for ``cma_frames``, those of r13 for ``cma_spare``, those of r14
 for ``cma_metal`` and those of r18 for ``cma_fast``, written by
 ``signoff run ... --record``; the sign-off command compares later runs with
-it.
+it. Since r25 it also holds each level's power figures by group from r24,
+which the record check does not compare and ``make check-power-record``
+holds.
 
 Records:
 
@@ -152,3 +157,6 @@ Records:
   of the seven levels from a clean clone as one uninterrupted run, SIGNOFF PASS
   at each, every own check passed, the DEFs byte for byte, with its times; the
   class table of all seven levels in ``r24-classes.txt``.
+* ``r25-shift-views-power.rst``: the timing models of mode shift of the seven
+  levels and their checks, the power figures by group and the trials of the
+  record check.

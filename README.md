@@ -28,7 +28,10 @@ The other layouts are in `runs/`, such as those of the
 
 ## Targets and results
 
-Each cell gives the worst corner's figure and the run that measured it.
+Each cell gives the worst corner's figure and the run that measured it. The
+figures are those of release 1.4 (commit 0207a8e, built from 2857921) and the
+runs before it, with the view checks of both modes from run r25, in the
+working build of release 1.4's layouts with the sources of commit 6f8632c.
 [Levels](doc/levels.rst) gives every corner and the check behind each figure.
 
 | Target | Limit | `cma` | `cma_eco` | `cma_frames` | `cma_spare` | `cma_metal` | `cma_fast` | `cma_compact` |
@@ -52,7 +55,7 @@ Each cell gives the worst corner's figure and the run that measured it.
 | Scan chains that shift | all 8 | 8 (r10) | 8 (r10) | 8 (r12) | 8 (r15) | 8 (r15) | 8 (r18) | 8 (r21) |
 | Known control outputs after reset | all 12 | 12 (r10) | 12 (r10) | 12 (r12) | 12 (r15) | 12 (r15) | 12 (r18) | 12 (r21) |
 | Wire-dominated setup margin (j) | 10% | 30.4% (r07) | n/a | n/a | n/a | n/a | n/a | n/a |
-| Hand-off view checks | all pass | pass (r10) | pass (r10) | pass (r12) | pass (r15) | pass (r15) | pass (r22) | pass (r21) |
+| Hand-off view checks, both modes | all pass | 240 (r25) | 240 (r25) | 240 (r25) | 240 (r25) | 240 (r25) | 240 (r25) | 240 (r25) |
 | Cells synthesized (k) | about 34,000 | 19,574 (r03) | same RTL | 19,780 (r12) | 19,780 (r15) | 19,769 (r15) | 21,562 (r18) | 20,053 (r21) |
 
 - (a) At the release bars, in each level's release run. The other figures of
@@ -102,7 +105,7 @@ stops it and names the step.
 | `make` | the frozen design to GDS under `build/cma/` |
 | `make compact-trial`, `make compact-finish` | the compact level to global routing with its congestion map and path classes, and to GDS, in `build/cma/compact/` |
 | `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (1 h 43 min and 1 h 52 min from a clean clone in r23 and r24) |
-| `make views` | the hand-off views of the six levels |
+| `make views` | the hand-off views of the seven levels, with timing models of both modes |
 | `make -f tb/bench.mk bench` | every testbench in Verilator |
 
 Every project check has a `-fault` target that requires the failure on a bad
@@ -162,9 +165,12 @@ gives the detail.
   higher macro power).
 - The cell count is 19,574 against the estimate of about 34,000. No logic
   was added to reach it.
+- Sign-off's record check holds power_mw alone of the power figures, also
+  for rows that `runs/signoff.csv` keeps for the others (run r25). The
+  power groups are therefore held by the own check `make check-power-record`
+  within the same 2%, and the item stays in `signoff/pending` as
+  `power_groups_record` with a reason that starts with 'tool:'.
 - Metal fill is not added. The rows carry filler cells only.
-- The timing models cover mode func only. Scan shift is timed with the
-  netlist, the SPEF and the shift SDC.
 - The masked comparisons of `cma_frames` and `cma_metal` against the level
   below are one-step proofs by register correspondence. They say nothing of
   reset, scan mode or the crossings' timing, which rest on sign-off's
