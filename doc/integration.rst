@@ -231,29 +231,34 @@ Power budget
 Sign-off computes the block's power on the workload run (sustained updates on
 16-hit frames of uniformly random pixels) in mode func at the typical corner
 tt_025C_1v80, with clk at its functional period and the layout's parasitics
-at that corner. Its figure has two parts of different standing:
+at that corner. The figure has two parts of different standing. The standard
+cells' power rests on the cell library's characterized power and the
+workload's activity. The macros' power is an estimate. The kit's SRAM Liberty
+gives their clock pins an internal power that is the same under every
+condition of csb and web, so it is charged on every clock edge whether a macro
+is accessed or not (4.42 mW for each 2 kB macro and 3.07 mW for the 1 kB macro
+at 80 MHz). Sign-off adds the specification's estimate of 6 mW for each SRAM at
+full activity (7.5 mW for the grade) on top of that.
 
-- The standard cells, on the cell library's characterized power and the
-  workload's activity: 25.7 mW for the frozen design, 26.8 mW for revision
-  0x434D4103 (``cma_metal``), 27.1 mW for the compact level and 35.4 mW for
-  the 100 MHz grade.
-- The nine SRAM macros, an estimate: 92.7 mW at 80 MHz (115.8 mW for the
-  grade). The kit's SRAM Liberty gives their clock pins an internal power that
-  is the same under every condition of csb and web, so it is charged on every
-  clock edge whether a macro is accessed or not (4.42 mW for each 2 kB macro
-  and 3.07 mW for the 1 kB macro at 80 MHz, 38.7 mW for the nine). Sign-off
-  adds the specification's estimate of 6 mW for each SRAM at full activity
-  (7.5 mW for the grade) on top of that, 54.0 mW for the nine.
+=========================  ==============  ==============  ==============  ===============
+Level                      Standard cells  Macros          Sign-off total  SRAMs at 6 mW
+                                           (estimate)                      (7.5 mW)
+=========================  ==============  ==============  ==============  ===============
+Frozen design              25.7 mW         92.7 mW         118.4 mW        79.7 mW
+ECO                        26.7 mW         92.7 mW         119.4 mW        80.7 mW
+Revision 0x434D4102        26.8 mW         92.7 mW         119.5 mW        80.8 mW
+Tape-out base              26.8 mW         92.7 mW         119.5 mW        80.8 mW
+Revision 0x434D4103        26.8 mW         92.7 mW         119.5 mW        80.8 mW
+100 MHz grade              35.4 mW         115.8 mW        151.2 mW        102.9 mW
+Compact level              27.1 mW         92.7 mW         119.8 mW        81.1 mW
+=========================  ==============  ==============  ==============  ===============
 
-Sign-off's total is thus 118.4 mW for the frozen design, 119.4 mW for the ECO,
-119.5 mW for revision 0x434D4103, 119.8 mW for the compact level and
-151.2 mW for the grade (run r24). Your power plan was given the
-specification's 6 mW for each SRAM (7.5 mW for the grade). On that basis the
-block draws the standard cells' power and 54.0 mW: 79.7 mW for the frozen
-design, 80.8 mW for revision 0x434D4103, 81.1 mW for the compact level and
-102.9 mW for the grade. The IR drop figures of the section Power are computed
-at sign-off's total, with the higher macro power, so they are on the safe side. The levels
-document gives every level's figures by group in its section Power.
+The figures are those of run r24. Your power plan was given the
+specification's 6 mW for each SRAM (7.5 mW for the grade), which the last
+column applies in place of sign-off's macro figure. The IR drop figures of the
+section Power are computed at sign-off's total, with the higher macro power, so
+they are on the safe side. The levels document gives every level's figures by
+group in its section Power.
 
 Scan
 ----

@@ -599,8 +599,8 @@ at 40 ns, over the whole run (306.8 us for ``cma`` and ``cma_eco``, 307.1 us
 for the later levels at 80 MHz and 246.9 us for ``cma_fast``). The simulation
 has no cell delays, so glitches are not counted. The figures below are those
 of run r24, the release run of release 1.4, from each level's report and its
-per-instance power report. Each row of the first table adds up: the four
-groups make the total, and so do internal, switching and leakage power with
+per-instance power report. In each row of the first table the four groups add
+up to the total, as do internal, switching and leakage power together with
 the macros' added estimate of the second table.
 
 .. Printed by flow/power_table.py from the reports of run r24
@@ -644,9 +644,8 @@ leakage and output switching besides. The kit's figure does not change with
 the accesses, so it is no characterization of the macros' access power.
 The locked limits have sign-off add the specification's estimate of 6 mW for
 each SRAM at full activity (7.5 mW for ``cma_fast``) to each instance, on top
-of the kit's figure. Sign-off's macro figure thus
-counts each SRAM at about 10.4 mW (13.0 mW for the grade), more than the
-specification's estimate.
+of the kit's figure. Sign-off's macro figure thus counts a 2 kB SRAM at about
+10.4 mW (13.1 mW for the grade), more than the specification's estimate.
 
 The block's power budget has two lines. For ``cma_metal``, revision
 0x434D4103 at 80 MHz:

@@ -36,8 +36,8 @@ example ``git checkout 0207a8e``). The commits and figures of earlier releases s
      - those of 1.2 and ``cma_fast``
      - SIGNOFF PASS at the six levels, every own check passed but
        ``check-views``
-     - not one uninterrupted run: four levels signed off a second time by hand
-       after memory ran out
+     - not one uninterrupted run, as four levels were signed off a second time
+       by hand after memory ran out
    * - 1.2
      - 6b7cc08
      - 0a4572d
@@ -122,8 +122,8 @@ After release 1.3, commit 0bd5daf makes ``make signoff`` run two levels at a
 time on 7 cores each, and commit d65db83 locks the limits of the compact
 outline.
 
-Release run: not one uninterrupted run: four levels signed off a second time
-by hand after memory ran out.
+Release run: not one uninterrupted run, as four levels were signed off a
+second time by hand after memory ran out.
 
 Release 1.2
 -----------

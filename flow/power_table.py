@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Power of each level by group, from sign-off's reports, with the macros split into their parts
-
-Reads LEVEL/report.json and LEVEL/power/instances.tsv under a sign-off folder for each level and
-prints the tables of the levels document (section Power), or the group figures as rows of
-runs/signoff.csv. The macros' figure of sign-off is the power that the kit's SRAM Liberty gives
-each macro instance on the workload's activity plus the estimate that the configuration adds to
-each instance; the per-instance report holds the first, and the difference is the second.
-"""
+"""Power tables of the levels"""
 
 import argparse
 import csv
@@ -39,6 +32,8 @@ def macro_estimate(config):
 
 def level_power(folder, level):
     """Sign-off's figures of one level and the kit Liberty's power of its macro instances."""
+    # Sign-off's macro figure is the kit Liberty's power of each instance, which the per-instance
+    # report holds, plus the estimate that the configuration adds to each; the difference is the second
     with open(os.path.join(folder, level, "report.json")) as handle:
         report = json.load(handle)
     figures = report.get("figures", {})

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Power group check: each level's power by group lies within 2% of runs/signoff.csv
-
-Sign-off's record check holds power_mw alone of the power figures, so this check holds the
-others (clock, sequential, combinational, macro, internal, switching and leakage power) against
-the rows that runs/signoff.csv keeps for them, with the record check's bound of 2%. It also
-requires the macros' figure to be the kit Liberty's power of the nine instances plus the
-specification's estimate for each, as flow/power_table.py splits it.
-"""
+"""Power group check"""
 
 import argparse
 import csv
@@ -31,6 +24,7 @@ def main():
     estimate = {level: power_table.macro_estimate(os.path.join(args.configs, f"{level}.toml"))
                 for level in args.levels}
 
+    # Read the record, whose power rows other than power_mw sign-off's record check does not compare
     recorded = {}
     with open(args.record) as handle:
         for row in csv.DictReader(handle):

@@ -117,7 +117,7 @@ and the targets of each level.
 | Release | Commit | Built from | Run | Levels | Verdict | Release run |
 |---|---|---|---|---|---|---|
 | 1.4 | 0207a8e | 2857921 | r24 | 1.3's and `cma_compact` | SIGNOFF PASS at seven, every own check passed | one uninterrupted run |
-| 1.3 | 58718e0 | f17f583 | r19 | 1.2's and `cma_fast` | SIGNOFF PASS at six; `check-views` fails on six arcs of `cma_fast` | not one uninterrupted run: four levels signed off a second time by hand after memory ran out |
+| 1.3 | 58718e0 | f17f583 | r19 | 1.2's and `cma_fast` | SIGNOFF PASS at six; `check-views` fails on six arcs of `cma_fast` | not one uninterrupted run, as four levels were signed off a second time by hand after memory ran out |
 | 1.2 | 6b7cc08 | 0a4572d | r15 | 1.1's, `cma_spare`, `cma_metal` | SIGNOFF PASS at five, every own check passed | one uninterrupted run |
 | 1.1 | a3a9ca3 | 1499f10 | r12 | 1.0's and `cma_frames` | SIGNOFF PASS at three, every own check passed | one uninterrupted run |
 | 1.0 | 31f725c | bdd3441 | r10 | `cma`, `cma_eco` | SIGNOFF PASS at both, every own check passed | one uninterrupted run |
