@@ -639,8 +639,8 @@ The kit's SRAM Liberty gives clk0 and clk1 an internal power with the same
 value under every condition of csb and web, so it is charged on each clock
 edge whether the macro is accessed or not. clk drives both clock pins of
 every macro on every cycle, so each 2 kB macro draws 4.42 mW of it at 80 MHz
-(5.52 mW at 100 MHz) and the 1 kB macro 3.07 mW (3.84 mW), with 0.02 mW of
-leakage and output switching besides. The kit's figure does not change with
+(5.52 mW at 100 MHz) and the 1 kB macro 3.07 mW (3.84 mW), with 0.01 to
+0.03 mW of leakage and output switching besides. The kit's figure does not change with
 the accesses, so it is no characterization of the macros' access power.
 The locked limits have sign-off add the specification's estimate of 6 mW for
 each SRAM at full activity (7.5 mW for ``cma_fast``) to each instance, on top
