@@ -78,7 +78,8 @@ Targets
        feed points and of the wire margin
    * - ``make check-power-record``, ``make power-table RUN=rNN``
      - the power groups of each level's last sign-off against
-       ``runs/signoff.csv``, and the power tables of the levels document
+       ``runs/power_groups.csv``, and the power tables of the levels document
+       with that record
    * - ``make frames-sources``, ``make eco-frames``, ``make
        eco-frames-finish``
      - the frame counter of revision 0x434D4102: the patched copies and their

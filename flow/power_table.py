@@ -68,7 +68,7 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--configs", default="signoff", help="folder of the levels' sign-off configurations")
     parser.add_argument("--run", required=True, help="the run whose reports these are")
-    parser.add_argument("--csv", action="store_true", help="print rows of runs/signoff.csv instead of the tables")
+    parser.add_argument("--csv", action="store_true", help="print the record of the group figures instead of the tables")
     args = parser.parse_args()
     estimate = {level: macro_estimate(os.path.join(args.configs, f"{level}.toml")) for level in args.levels}
     levels = {level: level_power(args.signoff, level) for level in args.levels}
@@ -80,6 +80,8 @@ def main():
                              f"{expected:.3f} mW expected from {estimate[level]} mW each")
 
     if args.csv:
+        print(f"# Printed by flow/power_table.py --csv from the reports of run {args.run}")
+        print("name,figure,value")
         for level, found in levels.items():
             for name in FIGURES[:-1]:
                 print(f"{level},{name},{found['figures'][name]:.6g}")

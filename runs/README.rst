@@ -75,8 +75,8 @@ ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
 trial for ``cma_frames``, those of r13 for ``cma_spare``, those of r14
 for ``cma_metal`` and those of r18 for ``cma_fast``, written by
 ``signoff run ... --record``; the sign-off command compares later runs with
-it. Since r25 it also holds each level's power figures by group from r24,
-which the record check does not compare and ``make check-power-record``
+it. ``power_groups.csv`` holds each level's power figures by group from
+r24, which the record check does not compare and ``make check-power-record``
 holds.
 
 Records:

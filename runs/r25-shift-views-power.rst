@@ -88,12 +88,11 @@ Sign-off's record check was tried in a scratch copy of the project with
 ``--record`` with ``--only power`` wrote power_mw alone, kept the rows that it
 did not write (sorted by name), and did the same with two goals without bounds
 on macro_power_mw and internal_power_mw, which it only noted. The group figures
-therefore stand in ``runs/signoff.csv`` beside the main figures, where the
-record check does not compare them, and the own check ``make
-check-power-record`` holds them within 2% (row ``power_groups_record`` in
-``signoff/pending``). On the reports of r24 it passed 56 of 56 items (7
-figures and the macros' split for each level), and ``make
-check-power-record-fault`` caught ``cma_metal``'s clock power raised by 3%.
-
-Whether the record check keeps passing with the new rows in a whole sign-off
-under the release bars is the subject of run r26.
+were first added to ``runs/signoff.csv`` beside the main figures. A whole
+sign-off then failed the record check's item ``measured`` on them (run r26), so
+they stand in ``runs/power_groups.csv``, written by ``flow/power_table.py
+--csv``, and the own check ``make check-power-record`` holds them within 2%
+(row ``power_groups_record`` in ``signoff/pending``). On the reports of r24 it
+passed 56 of 56 items (7 figures and the macros' split for each level), and
+``make check-power-record-fault`` caught ``cma_metal``'s clock power raised by
+3%.

@@ -15,19 +15,19 @@ FLOOR_MW = 0.005
 
 
 def main():
-    parser = argparse.ArgumentParser(description="hold the power groups of each level against runs/signoff.csv")
+    parser = argparse.ArgumentParser(description="hold the power groups of each level against their record")
     parser.add_argument("--signoff", required=True, help="sign-off folder with one folder per level")
-    parser.add_argument("--record", required=True, help="runs/signoff.csv or a copy")
+    parser.add_argument("--record", required=True, help="runs/power_groups.csv or a copy")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--configs", default="signoff", help="folder of the levels' sign-off configurations")
     args = parser.parse_args()
     estimate = {level: power_table.macro_estimate(os.path.join(args.configs, f"{level}.toml"))
                 for level in args.levels}
 
-    # Read the record, whose power rows other than power_mw sign-off's record check does not compare
+    # Read the record, past its title line
     recorded = {}
     with open(args.record) as handle:
-        for row in csv.DictReader(handle):
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
             recorded[(row["name"], row["figure"])] = float(row["value"])
 
     passed = failed = 0
