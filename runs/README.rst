@@ -38,6 +38,7 @@ r22   grade's views against its layout            views        n/a        n/a   
 r23   make signoff, seven levels, release bars    GDS          +0.218     0.000      +0.079      0         0      201,356
 r24   release run, seven levels, release bars     GDS          +0.218     0.000      +0.079      0         0      201,356
 r25   models of mode shift, power by group        views        n/a        n/a        n/a         n/a       n/a    n/a
+r26   make signoff rehearsal, stopped (record)    GDS          n/a        n/a        n/a         n/a       n/a    n/a
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -68,7 +69,9 @@ with the area of revision 0x434D4103's synthesis under the updated kit. r22
 changed no layout. r23 and r24 repeated every level from a clean clone and
 give the compact level's figures again. r25 changed no layout: it wrote the
 timing models of mode shift of the layouts of r24 and split r24's power
-figures by group.
+figures by group. r26 rebuilt every level from a clean clone and failed the
+record check on the group figures that r25 had added to ``signoff.csv``; it
+was stopped before the compact level's sign-off, so it gives no figure.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -160,3 +163,6 @@ Records:
 * ``r25-shift-views-power.rst``: the timing models of mode shift of the seven
   levels and their checks, the power figures by group and the trials of the
   record check.
+* ``r26-signoff-rehearsal.rst``: ``make signoff`` under the release bars from
+  a clean clone, stopped after the record check failed on the power groups in
+  ``signoff.csv``, and the fix.
