@@ -63,6 +63,24 @@ example ``git checkout 0207a8e``). The commits and figures of earlier releases s
 The levels are described in the document "Coincidence matrix accumulator:
 levels", and each run in its record under ``runs/``.
 
+Release 1.5
+-----------
+
+Release 1.5 changes no RTL, constraint, floorplan or layout, so its seven
+routed DEFs are those of release 1.4 byte for byte. It adds a timing model of
+mode shift to the views of every level at each corner, which ``make
+check-views`` compares with the layouts' timing in mode shift (1,680 items in
+all), and it states the block's power on its basis, with the macros' part
+split from the standard cells' in the levels document's section Power. The
+group figures stand in ``runs/power_groups.csv`` and are held by ``make
+check-power-record``. Its sources are those of commit af56e2b, and the later
+commits change only documents and run records.
+
+Its release run has not run yet. Run r27 rehearsed it from a clean clone of
+commit af56e2b in 1 h 50 min: SIGNOFF PASS at the seven levels, every own
+check passed and the seven DEFs byte for byte. Run r26 before it failed the
+record check on power rows then kept in ``runs/signoff.csv``.
+
 Release 1.4
 -----------
 

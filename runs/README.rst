@@ -39,6 +39,7 @@ r23   make signoff, seven levels, release bars    GDS          +0.218     0.000 
 r24   release run, seven levels, release bars     GDS          +0.218     0.000      +0.079      0         0      201,356
 r25   models of mode shift, power by group        views        n/a        n/a        n/a         n/a       n/a    n/a
 r26   make signoff rehearsal, stopped (record)    GDS          n/a        n/a        n/a         n/a       n/a    n/a
+r27   make signoff rehearsal, seven levels        GDS          +0.218     0.000      +0.079      0         0      201,356
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -71,7 +72,9 @@ give the compact level's figures again. r25 changed no layout: it wrote the
 timing models of mode shift of the layouts of r24 and split r24's power
 figures by group. r26 rebuilt every level from a clean clone and failed the
 record check on the group figures that r25 had added to ``signoff.csv``; it
-was stopped before the compact level's sign-off, so it gives no figure.
+was stopped before the compact level's sign-off, so it gives no figure. r27
+repeated it from the fixed commit, passed, and gives the compact level's
+figures again.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -166,3 +169,6 @@ Records:
 * ``r26-signoff-rehearsal.rst``: ``make signoff`` under the release bars from
   a clean clone, stopped after the record check failed on the power groups in
   ``signoff.csv``, and the fix.
+* ``r27-signoff-rehearsal.rst``: ``make signoff`` under the release bars from
+  a clean clone of release 1.5's sources, SIGNOFF PASS at the seven levels,
+  every own check passed, with its times.

@@ -104,7 +104,7 @@ stops it and names the step.
 |---|---|
 | `make` | the frozen design to GDS under `build/cma/` |
 | `make compact-trial`, `make compact-finish` | the compact level to global routing with its congestion map and path classes, and to GDS, in `build/cma/compact/` |
-| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (1 h 43 min and 1 h 52 min from a clean clone in r23 and r24) |
+| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (1 h 52 min and 1 h 50 min from a clean clone in r24 and r27) |
 | `make views` | the hand-off views of the seven levels, with timing models of both modes |
 | `make -f tb/bench.mk bench` | every testbench in Verilator |
 
@@ -140,6 +140,10 @@ gives the detail.
   decided something
 
 ## Open items
+
+- Release 1.5 (timing models of mode shift, the power on its basis) has not
+  had its release run. Its rehearsal r27 passed at every level with every own
+  check from a clean clone of commit af56e2b.
 
 - In the compact outline, the trial mapping of revision 0x434D4103 onto the
   spare islands leaves 10 pins of the patch's nets 0.01 to 0.07 ns over the
