@@ -40,6 +40,7 @@ r24   release run, seven levels, release bars     GDS          +0.218     0.000 
 r25   models of mode shift, power by group        views        n/a        n/a        n/a         n/a       n/a    n/a
 r26   make signoff rehearsal, stopped (record)    GDS          n/a        n/a        n/a         n/a       n/a    n/a
 r27   make signoff rehearsal, seven levels        GDS          +0.218     0.000      +0.079      0         0      201,356
+r28   release run, seven levels, release bars     GDS          +0.218     0.000      +0.079      0         0      201,356
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -74,7 +75,7 @@ figures by group. r26 rebuilt every level from a clean clone and failed the
 record check on the group figures that r25 had added to ``signoff.csv``; it
 was stopped before the compact level's sign-off, so it gives no figure. r27
 repeated it from the fixed commit, passed, and gives the compact level's
-figures again.
+figures again, as does r28, the release run of the same sources.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -172,3 +173,8 @@ Records:
 * ``r27-signoff-rehearsal.rst``: ``make signoff`` under the release bars from
   a clean clone of release 1.5's sources, SIGNOFF PASS at the seven levels,
   every own check passed, with its times.
+* ``r28-release.rst``: release 1.5, ``make signoff SIGNOFF_ARGS=--release``
+  of the seven levels from a clean clone as one uninterrupted run, SIGNOFF PASS
+  at each, every own check passed (``check-views`` 1,680 items), the DEFs byte
+  for byte, the power tables, with its times; the class table of all seven
+  levels in ``r28-classes.txt``.
