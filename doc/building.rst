@@ -66,8 +66,8 @@ Targets
        ``signoff/cma_frames.toml``, ``signoff/cma_spare.toml``,
        ``signoff/cma_metal.toml``, ``signoff/cma_fast.toml`` and
        ``signoff/cma_compact.toml`` two at a time on seven cores each, every
-       own check and the path classes. From a clean clone it took 1 h 50 min
-       in run r27: 10 minutes of builds and views, 79 of sign-off and 35 of
+       own check and the path classes. From a clean clone it took 2 h 6 min
+       in run r28: 11 minutes of builds and views, 89 of sign-off and 26 of
        own checks and path classes.
    * - ``make own-checks``, ``make own-checks-eco``
      - scan shift, four-state outputs and insertion delay, and for the ECO

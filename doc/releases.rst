@@ -9,7 +9,8 @@ classes. The release commit adds the run's record and differs from the built
 commit only in ``runs/`` and the README. Each release commit is also tagged
 vX.Y where the tags were fetched. A clone need not carry the tags, so the
 commit names the release. To get a release, check out its commit (for
-example ``git checkout 0207a8e``). The commits and figures of earlier releases stay as they are.
+example ``git checkout 28385e7``). The commits and figures of earlier
+releases stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +23,13 @@ example ``git checkout 0207a8e``). The commits and figures of earlier releases s
      - Levels
      - Verdict
      - Release run
+   * - 1.5
+     - 28385e7
+     - f8786b4
+     - r28
+     - those of 1.4, with timing models of mode shift
+     - SIGNOFF PASS at the seven levels, every own check passed
+     - one uninterrupted run
    * - 1.4
      - 0207a8e
      - 2857921
@@ -66,20 +74,35 @@ levels", and each run in its record under ``runs/``.
 Release 1.5
 -----------
 
-Release 1.5 changes no RTL, constraint, floorplan or layout, so its seven
-routed DEFs are those of release 1.4 byte for byte. It adds a timing model of
-mode shift to the views of every level at each corner, which ``make
-check-views`` compares with the layouts' timing in mode shift (1,680 items in
-all), and it states the block's power on its basis, with the macros' part
-split from the standard cells' in the levels document's section Power. The
-group figures stand in ``runs/power_groups.csv`` and are held by ``make
-check-power-record``. Its sources are those of commit af56e2b, and the later
-commits change only documents and run records.
+Release 1.5 is commit 28385e7, which adds the record of run r28. It changes
+no RTL, constraint, floorplan or layout, so its seven databases are those of
+release 1.4 byte for byte (routed DEFs c6515431, 049899f1, b7ec036c,
+2442a179, b8977f8f, 9c8fc878 and 4a68ca35), each with its GDS and views. It
+adds a timing model of mode shift to the views of every level at each corner,
+which ``make check-views`` compares with the layouts' timing in mode shift
+(1,680 items in all with mode func), and it states the block's power on its
+basis, with the macros' part split from the standard cells' in the levels
+document's section Power. The group figures stand in
+``runs/power_groups.csv`` and are held by ``make check-power-record``.
 
-Its release run has not run yet. Run r27 rehearsed it from a clean clone of
-commit af56e2b in 1 h 50 min: SIGNOFF PASS at the seven levels, every own
-check passed and the seven DEFs byte for byte. Run r26 before it failed the
+Run r28 built commit f8786b4 and signed the seven levels off under the
+release bars, two at a time on 7 cores each. ``cma`` passed 30 checks and
+the other levels 31 each, and the lock and record checks passed at every
+level. The run was one uninterrupted ``make signoff SIGNOFF_ARGS=--release``
+from a clean clone, started at the beginning of a working session with
+nothing else on the machine's cores, in 2 h 6 min, with no step run again by
+hand. Every own check passed, ``check-views`` with 1,680 of 1,680 items and
+``check-power-record`` with 56 of 56, and its power tables equal those of
+run r24. Two rows stand in ``signoff/pending``: ``compact_spare_mapping``, as
+in release 1.4, and ``power_groups_record``, whose reason starts with
+'tool:', since sign-off's record check holds the total power alone; the
+README lists them among the open items that stand for the release.
+
+Run r27 had rehearsed the same run from a clean clone of commit af56e2b in
+1 h 50 min, started late in a session, and run r26 before it failed the
 record check on power rows then kept in ``runs/signoff.csv``.
+
+Release run: one uninterrupted run.
 
 Release 1.4
 -----------
