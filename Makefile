@@ -850,6 +850,34 @@ $(METAL_DESIGN): $(METAL_SRC)/inputs.sha
 	done
 	python3 flow/frames_design.py design.json $(METAL_SRC) --runs $(FRAMES_RUNS) --out $@
 
+# The run frames on the RTL of both revisions at seeds 1 to 20 and at clock periods of 10, 12.5 and
+# 15 ns, 120 runs, in make signoff and outside CI; it passes only when every run passes. The fault target moves the
+# fallback sweep phase of revision 0x434D4103's bench half a clk period away, to a phase that never
+# comes at 10 ns, and must see the runs that take the fallback fail.
+FRAMES_SEEDS_DIR := $(BUILD)/frames_seeds
+FRAMES_SEEDS_RUN = python3 tests/frames_seeds.py --cells $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+    --jobs $(THREADS)
+.PHONY: frames-seeds frames-seeds-fault
+frames-seeds: $(FRAMES_DESIGN) $(METAL_DESIGN)
+	@rm -rf $(FRAMES_SEEDS_DIR)
+	$(FRAMES_SEEDS_RUN) --revision 0x434D4102=$(FRAMES_DESIGN) --revision 0x434D4103=$(METAL_DESIGN) \
+	    --seeds 1-20 --periods 10 12.5 15 --out $(FRAMES_SEEDS_DIR)
+
+frames-seeds-fault: $(METAL_DESIGN)
+	@rm -rf $(FRAMES_SEEDS_DIR)_fault && mkdir -p $(FRAMES_SEEDS_DIR)_fault/src
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(FRAMES_SEEDS_DIR)_fault/src/
+	sed -f tests/cases/frames_phase.sed $(METAL_SRC)/tb/cma_tb.sv > $(FRAMES_SEEDS_DIR)_fault/src/tb/cma_tb.sv
+	@if cmp -s $(METAL_SRC)/tb/cma_tb.sv $(FRAMES_SEEDS_DIR)_fault/src/tb/cma_tb.sv; then echo "error: the edit changed nothing"; exit 1; fi
+	python3 flow/frames_design.py design.json $(FRAMES_SEEDS_DIR)_fault/src --runs $(FRAMES_RUNS) \
+	    --out $(FRAMES_SEEDS_DIR)_fault/src/design.json
+	@if $(FRAMES_SEEDS_RUN) --revision fault=$(FRAMES_SEEDS_DIR)_fault/src/design.json --seeds 1-6 --periods 10 \
+	    --out $(FRAMES_SEEDS_DIR)_fault/runs > $(FRAMES_SEEDS_DIR)_fault/run.log 2>&1; then \
+	    echo "error: the seed sweep passed a bench whose fallback phase never comes"; exit 1; fi
+	@grep '^FAIL fault period 10 seed .*reg_clk does not come back' $(FRAMES_SEEDS_DIR)_fault/run.log || \
+	    { echo "error: the seed sweep failed for another reason"; tail -20 $(FRAMES_SEEDS_DIR)_fault/run.log; exit 1; }
+	@grep '^frames_seeds: .* runs passed' $(FRAMES_SEEDS_DIR)_fault/run.log
+	@echo "frames-seeds-fault: the runs at the fallback phase that never comes were caught"
+
 # Synthesis of the patched copy, with the frozen design's script and settings
 $(METAL_DIR)/synth/rtl.f: $(METAL_DESIGN)
 	@mkdir -p $(@D)
@@ -1208,6 +1236,11 @@ FAST_PATCHES = $(METAL_PATCHES) $(FAST_GRADE_PATCH)
 FAST_DESIGN := $(FAST_SRC)/design.json
 FAST_SDC_FILES := constraints/cma.sdc constraints/cma_fast_func.sdc constraints/cma_fast_shift.sdc
 FAST_PERIOD := 10.0
+# The grade runs frames with seed 2, whose reg_clk at 10 ns never brings a rising edge within an
+# eighth of a clk period of a falling clk edge, so that its sweeps take the nearest phase. Sign-off
+# takes twelve runs at most, and the frozen design's eleven with this one make twelve; seed 1, with
+# the preferred phase, runs at 10 ns in make frames-seeds.
+FAST_RUNS := +test=frames\ +seed=2
 # The released floorplan's core width (3531.88 um at (62.10, 68.00) um in a die of 3655.68 x 1827.84 um);
 # its pins are put back from the frozen design's floorplan
 FAST_CORE_WIDTH := 3531.88
@@ -1225,7 +1258,7 @@ FAST_ENV = $(ECO_ENV) BUILD_DIR=$(FAST_DIR) SDC_NAME=cma_fast RC_RULES_DIR=$(KIT
 fast-sources: $(FAST_DESIGN)
 
 $(FAST_SRC)/inputs.sha: FORCE
-	$(call stamp,$(FAST_PATCHES) $(FRAMES_SOURCES) design.json flow/frames_design.py $(FAST_SDC_FILES),$(FRAMES_RUNS) $(FAST_PERIOD))
+	$(call stamp,$(FAST_PATCHES) $(FRAMES_SOURCES) design.json flow/frames_design.py $(FAST_SDC_FILES),$(FAST_RUNS) $(FAST_PERIOD))
 
 $(FAST_DESIGN): $(FAST_SRC)/inputs.sha
 	@rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_SRC)/model
@@ -1236,7 +1269,7 @@ $(FAST_DESIGN): $(FAST_SRC)/inputs.sha
 	    (cd $(FAST_SRC) && patch -p1 --no-backup-if-mismatch --quiet --forward) < $$patch \
 	        || { echo "error: $$patch does not apply"; exit 1; }; \
 	done
-	python3 flow/frames_design.py design.json $(FAST_SRC) --runs $(FRAMES_RUNS) --period-ns $(FAST_PERIOD) \
+	python3 flow/frames_design.py design.json $(FAST_SRC) --runs $(FAST_RUNS) --period-ns $(FAST_PERIOD) \
 	    --sdc constraints/cma_fast_func.sdc --out $@
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $@ > $(FAST_SRC)/rtl.f
 
@@ -1741,7 +1774,7 @@ signoff: finish eco-finish eco-frames-finish spare-finish eco-metal-finish metal
 	    grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(LOGS)/signoff_$$level.log || { status=1; echo "signoff: no verdict for $$level"; }; \
 	done; \
 	for check in own-checks own-checks-eco own-checks-frames own-checks-spare own-checks-metal own-checks-fast \
-	        own-checks-compact check-sources check-kit check-views check-power-record path-classes; do \
+	        own-checks-compact check-sources check-kit check-views check-power-record frames-seeds path-classes; do \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	for layout in $(ECO_DIR) $(FRAMES_LAYOUT) $(SPARE_LAYOUT) $(METAL_LAYOUT) $(FAST_LAYOUT); do \

@@ -187,7 +187,11 @@ gives the detail.
 - An antenna fault that bridging to a higher layer leaves stops the
   metal-only ECO, and a spare diode must then be named in the patch by hand.
   Revision 0x434D4103 had no antenna fault, so that path has not been used.
-- The testbench run `frames` finds no sweep phase at 10 or 15 ns with some
-  seeds and then fails. Sign-off runs it at 12.5 ns.
+- The grade's sign-off runs `frames` once, with seed 2, whose sweeps take the
+  phase nearest a falling clk edge at 10 ns, in place of seed 1: sign-off
+  takes twelve runs at most, and the grade has the frozen design's eleven.
+  Seed 1 at 10 ns, with the preferred phase, runs in `make frames-seeds` on
+  the RTL alone (run r29: 120 of 120 runs of both revisions at 10, 12.5 and
+  15 ns passed).
 - Only the register file's unit bench reaches FRAMES at 0xFFFFFFFF. The
   saturation branches of FRAMES and EXCESS stay uncovered in the testbench.
