@@ -76,10 +76,10 @@ Targets
    * - ``make check-views``, ``make check-sources``, ``make wire-margin``
      - the checks of the views (timing models of both modes), of the supply
        feed points and of the wire margin
-   * - ``make check-power-record``, ``make power-table RUN=rNN``
-     - the power groups of each level's last sign-off against
-       ``runs/power_groups.csv``, and the power tables of the levels document
-       with that record
+   * - ``make power-table RUN=rNN``
+     - the power tables of the levels document and the record of the power
+       groups from each level's last sign-off, with the record compared line
+       for line with ``runs/power_groups.csv``
    * - ``make frames-sources``, ``make eco-frames``, ``make
        eco-frames-finish``
      - the frame counter of revision 0x434D4102: the patched copies and their

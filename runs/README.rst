@@ -83,8 +83,9 @@ trial for ``cma_frames``, those of r13 for ``cma_spare``, those of r14
 for ``cma_metal`` and those of r18 for ``cma_fast``, written by
 ``signoff run ... --record``; the sign-off command compares later runs with
 it. ``power_groups.csv`` holds each level's power figures by group from
-r24, which the record check does not compare and ``make check-power-record``
-holds.
+r24, printed by ``flow/power_table.py --csv`` (``make power-table``); the
+record check holds the main figures alone, of which power_mw is the power
+figure.
 
 Records:
 

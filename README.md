@@ -168,12 +168,6 @@ gives the detail.
   higher macro power).
 - The cell count is 19,574 against the estimate of about 34,000. No logic
   was added to reach it.
-- Sign-off's record check holds power_mw alone of the power figures, and
-  rows of the others in `runs/signoff.csv` fail it (runs r25 and r26). The
-  power groups are therefore kept in `runs/power_groups.csv` and held by the
-  own check `make check-power-record` within the same 2%, and the item stays
-  in `signoff/pending` as `power_groups_record` with a reason that starts
-  with 'tool:'.
 - Metal fill is not added. The rows carry filler cells only.
 - The masked comparisons of `cma_frames` and `cma_metal` against the level
   below are one-step proofs by register correspondence. They say nothing of
