@@ -6,10 +6,8 @@ clone of a commit, with the locked limits beside it. The run builds every
 level of the release to GDS with its views, runs the sign-off command with
 the release bars on each level, and runs every own check and the path
 classes. The release commit adds the run's record and differs from the built
-commit only in ``runs/`` and the README. Each release commit is also tagged
-vX.Y where the tags were fetched. A clone need not carry the tags, so the
-commit names the release. To get a release, check out its commit (for
-example ``git checkout 28385e7``). The commits and figures of earlier
+commit only in ``runs/`` and the README. The commit names the release: to
+get a release, check out its commit (for example ``git checkout 28385e7``). The commits and figures of earlier
 releases stay as they are.
 
 .. list-table::

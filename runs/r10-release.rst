@@ -88,5 +88,5 @@ Release
 -------
 
 Release 1.0 is commit 31f725c, which adds this record and differs from the
-built commit bdd3441 only in ``runs/`` and the README. It is also tagged v1.0,
-but a clone of the repository need not carry the tag, so the commit names it.
+built commit bdd3441 only in ``runs/`` and the README. The commit names the
+release.

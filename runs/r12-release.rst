@@ -119,6 +119,6 @@ Release
 -------
 
 Release 1.1 is commit a3a9ca3, which adds this record and differs from the
-built commit 1499f10 only in ``runs/`` and the README. It is also tagged v1.1,
-but a clone of the repository need not carry the tag, so the commit names it.
+built commit 1499f10 only in ``runs/`` and the README. The commit names the
+release.
 Release 1.0's commit and records stay as they are.

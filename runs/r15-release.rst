@@ -71,6 +71,5 @@ Release 1.2 is commit 6b7cc08, which adds this record and differs from the
 built commit 0a4572d only in ``runs/`` and the README. It holds the five
 databases, each with its GDS and views as in release 1.1: the frozen design,
 the ECO, the frame counter, the tape-out base ``cma_spare`` and revision
-0x434D4103 ``cma_metal``. It is also tagged v1.2, but a clone of the
-repository need not carry the tag, so the commit names it. Releases 1.0
+0x434D4103 ``cma_metal``. The commit names the release. Releases 1.0
 (31f725c) and 1.1 (a3a9ca3) and their records stay as they are.

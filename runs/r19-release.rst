@@ -78,7 +78,7 @@ Release
 Release 1.3 is the commit that adds this record, and it differs from the
 built commit f17f583 only in ``runs/`` and the README. It holds the six
 databases, each with its GDS and views: the five of release 1.2, unchanged
-byte for byte, and the 100 MHz grade ``cma_fast``. It is also tagged v1.3.
+byte for byte, and the 100 MHz grade ``cma_fast``.
 Releases 1.0 (31f725c), 1.1 (a3a9ca3) and 1.2 (6b7cc08) and their records
 stay as they are. Not signed off in full: the six timing-view arcs above, an
 own check of the grade's views that fails.

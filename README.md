@@ -126,9 +126,8 @@ and the targets of each level.
 
 Each release is built by `make signoff SIGNOFF_ARGS=--release` from a clean
 clone of the built commit. The release commit adds the run's record and differs
-from the built commit only in `runs/` and this README. Each release commit is
-also tagged vX.Y where the tags were fetched. [Releases](doc/releases.rst)
-gives the detail.
+from the built commit only in `runs/` and this README, and names the release.
+[Releases](doc/releases.rst) gives the detail.
 
 ## Documents
 
