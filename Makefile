@@ -1830,14 +1830,15 @@ signoff-ci-compact: compact-place
 	signoff run signoff/cma_compact.toml -j $(THREADS) --early $(COMPACT_DIR)/place/cma.def --out build/signoff/ci_compact
 
 ci:
-	@passed=0; for step in $(CI_STEPS); do \
-	    echo "ci: step $$step"; \
+	@passed=0; begin=$$(date +%s); for step in $(CI_STEPS); do \
+	    echo "ci: step $$step"; start=$$(date +%s); \
 	    if ! $(MAKE) --no-print-directory $$step; then \
 	        echo "ci: $$passed of $(words $(CI_STEPS)) steps passed, $$step failed, the rest did not run"; exit 1; \
 	    fi; \
 	    passed=$$((passed + 1)); \
+	    echo "ci: step $$step passed in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed"
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed in $$(( $$(date +%s) - begin )) s"
 
 clean:
 	rm -rf $(BUILD)
