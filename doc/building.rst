@@ -101,8 +101,8 @@ Targets
      - the testbench run ``frames`` on the RTL of revisions 0x434D4102 and
        0x434D4103 with seeds 1 to 20 at 10, 12.5 and 15 ns, 120 runs that
        must all pass, with the step offsets of its sweeps by period in
-       ``build/cma/frames_seeds/summary.txt`` (about 7 minutes, in ``make
-       signoff`` and not in CI);
+       ``build/cma/frames_seeds/summary.txt`` (4 minutes in run r29, in
+       ``make signoff`` and not in CI);
        and the same on a bench whose fallback sweep phase never comes, which
        must fail
    * - ``make own-checks-spare``, ``make own-checks-metal``

@@ -69,6 +69,27 @@ releases stay as they are.
 The levels are described in the document "Coincidence matrix accumulator:
 levels", and each run in its record under ``runs/``.
 
+Release 1.6
+-----------
+
+Release 1.6 has not been built yet. Its sources change no RTL, constraint,
+floorplan or layout script, so its seven routed DEFs must be those of release
+1.5 byte for byte (c6515431, 049899f1, b7ec036c, 2442a179, b8977f8f,
+9c8fc878 and 4a68ca35). It changes the testbenches of the two revisions and
+the grade's runs, and what ``make signoff`` runs:
+
+- Every sweep of the run ``frames`` takes one phase, the preferred one or
+  else the one nearest a falling clk edge, in both revisions' testbench
+  patches. ``make frames-seeds``, now part of ``make signoff``, runs
+  ``frames`` on both revisions' RTL with seeds 1 to 20 at 10, 12.5 and 15 ns
+  and passes only when all 120 runs pass (120 of 120 in run r29).
+- The grade runs ``frames`` with seed 2, whose sweeps take the nearest phase
+  at 10 ns, in place of seed 1, as sign-off takes twelve runs at most.
+- ``make check-power-record`` and the pending row ``power_groups_record``
+  are gone: sign-off's record check holds the main figures, of which
+  power_mw is the power figure, and ``runs/power_groups.csv`` stays as the
+  record printed by ``flow/power_table.py``.
+
 Release 1.5
 -----------
 

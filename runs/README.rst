@@ -41,6 +41,7 @@ r25   models of mode shift, power by group        views        n/a        n/a   
 r26   make signoff rehearsal, stopped (record)    GDS          n/a        n/a        n/a         n/a       n/a    n/a
 r27   make signoff rehearsal, seven levels        GDS          +0.218     0.000      +0.079      0         0      201,356
 r28   release run, seven levels, release bars     GDS          +0.218     0.000      +0.079      0         0      201,356
+r29   frame-count run at 20 seeds, 3 periods      bench        n/a        n/a        n/a         n/a       n/a    n/a
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -75,7 +76,9 @@ figures by group. r26 rebuilt every level from a clean clone and failed the
 record check on the group figures that r25 had added to ``signoff.csv``; it
 was stopped before the compact level's sign-off, so it gives no figure. r27
 repeated it from the fixed commit, passed, and gives the compact level's
-figures again, as does r28, the release run of the same sources.
+figures again, as does r28, the release run of the same sources. r29 changed
+no layout: it ran the testbench run ``frames`` of both revisions at 20 seeds
+and three clock periods, and the grade's function checks with its new run.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -179,3 +182,7 @@ Records:
   at each, every own check passed (``check-views`` 1,680 items), the DEFs byte
   for byte, the power tables, with its times; the class table of all seven
   levels in ``r28-classes.txt``.
+* ``r29-frames-seeds.rst``: the testbench run ``frames`` of revisions
+  0x434D4102 and 0x434D4103 at seeds 1 to 20 and at 10, 12.5 and 15 ns before
+  and after the sweep phase's fallback, and the grade's function checks with
+  ``frames`` at seed 2.

@@ -142,6 +142,9 @@ from the built commit only in `runs/` and this README, and names the release.
 
 ## Open items
 
+- Release 1.6 has not been built: its release run, one `make signoff
+  SIGNOFF_ARGS=--release` from a clean clone, is still to run. The figures
+  above are release 1.5's.
 - In the compact outline, the trial mapping of revision 0x434D4103 onto the
   spare islands leaves 10 pins of the patch's nets 0.01 to 0.07 ns over the
   0.5 ns slew limit at ss after three island layouts (run r21, listed in
