@@ -34,10 +34,25 @@ steps in order:
 - the grade's counter-step bench with its bad input (``make check-fast-step
   check-fast-step-fault``)
 
-These are fourteen steps, which took 15 minutes in a clean clone of commit
-003be0a. The last
-line counts the steps that passed, and the first failure stops the run and
-names the step.
+These are fourteen steps. Each prints its time as it passes, and the last
+line counts the steps that passed with the total; the first failure stops
+the run and names the step. In a clean clone of commit e8f6cc3 with an empty
+HOME, on a machine with nothing else running, they passed in 857 s:
+
+============================  =======
+Step                          Time
+============================  =======
+``signoff-ci``                167 s
+``signoff-ci-frames``         78 s
+``signoff-ci-metal``          156 s
+``signoff-ci-fast``           157 s
+``signoff-ci-compact``        168 s
+``early``                     92 s
+the other eight               39 s
+============================  =======
+
+``signoff-ci-compact`` builds the levels up to the tape-out base for the pin
+order, so ``place`` and ``equiv`` after it find their results made.
 
 Targets
 -------

@@ -97,9 +97,13 @@ The test command, run by continuous integration, is:
 
     make ci
 
-It runs fourteen steps, the compact level's early sign-off among them, in
-about 15 minutes in a clean clone (commit 003be0a), and the first failure
-stops it and names the step.
+It runs fourteen steps, the compact level's early sign-off among them, and
+the first failure stops it and names the step. It prints each step's time: in
+a clean clone of commit e8f6cc3 with an empty HOME, on a machine with nothing
+else running, all fourteen passed in 857 s (14 min 17 s), the five sign-off
+steps 78 to 168 s each and the early sign-off 92 s. The dry run of 6ccf7e2
+took 1,222 s, with every sign-off check 30 to 50% slower than in this run and
+in that of 003be0a (919 s) on the same benches, so no step grew between them.
 
 | Command | What it does |
 |---|---|
