@@ -81,9 +81,10 @@ Targets
        ``signoff/cma_frames.toml``, ``signoff/cma_spare.toml``,
        ``signoff/cma_metal.toml``, ``signoff/cma_fast.toml`` and
        ``signoff/cma_compact.toml`` two at a time on seven cores each, every
-       own check and the path classes. From a clean clone it took 2 h 6 min
-       in run r28: 11 minutes of builds and views, 89 of sign-off and 26 of
-       own checks and path classes.
+       own check with ``make frames-seeds``, and the path classes. From a
+       clean clone it took 1 h 46 min in run r30: 8 minutes of builds and
+       views, 74 of sign-off and 23 of own checks, seeds and path classes
+       (2 h 6 min in run r28, before the seeds).
    * - ``make own-checks``, ``make own-checks-eco``
      - scan shift, four-state outputs and insertion delay, and for the ECO
        also the comparison with the frozen layout and the equivalence with its

@@ -90,6 +90,11 @@ the grade's runs, and what ``make signoff`` runs:
   power_mw is the power figure, and ``runs/power_groups.csv`` stays as the
   record printed by ``flow/power_table.py``.
 
+Run r30 rehearsed the release run from a clean clone of commit c4198f3 in
+1 h 46 min, started late in a working session: SIGNOFF PASS at the seven
+levels, every own check passed, ``frames-seeds`` 120 of 120, and the seven
+DEFs byte for byte.
+
 Release 1.5
 -----------
 

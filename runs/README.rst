@@ -42,6 +42,7 @@ r26   make signoff rehearsal, stopped (record)    GDS          n/a        n/a   
 r27   make signoff rehearsal, seven levels        GDS          +0.218     0.000      +0.079      0         0      201,356
 r28   release run, seven levels, release bars     GDS          +0.218     0.000      +0.079      0         0      201,356
 r29   frame-count run at 20 seeds, 3 periods      bench        n/a        n/a        n/a         n/a       n/a    n/a
+r30   make signoff rehearsal, seven levels        GDS          +0.218     0.000      +0.079      0         0      201,356
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -79,6 +80,8 @@ repeated it from the fixed commit, passed, and gives the compact level's
 figures again, as does r28, the release run of the same sources. r29 changed
 no layout: it ran the testbench run ``frames`` of both revisions at 20 seeds
 and three clock periods, and the grade's function checks with its new run.
+r30 repeated every level from a clean clone of release 1.6's sources and gives
+the compact level's figures again.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -186,3 +189,6 @@ Records:
   0x434D4102 and 0x434D4103 at seeds 1 to 20 and at 10, 12.5 and 15 ns before
   and after the sweep phase's fallback, and the grade's function checks with
   ``frames`` at seed 2.
+* ``r30-signoff-rehearsal.rst``: ``make signoff`` under the release bars from
+  a clean clone of release 1.6's sources, SIGNOFF PASS at the seven levels,
+  every own check passed, the DEFs byte for byte, with its times.

@@ -109,7 +109,7 @@ in that of 003be0a (919 s) on the same benches, so no step grew between them.
 |---|---|
 | `make` | the frozen design to GDS under `build/cma/` |
 | `make compact-trial`, `make compact-finish` | the compact level to global routing with its congestion map and path classes, and to GDS, in `build/cma/compact/` |
-| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check and the path classes (1 h 52 min, 1 h 50 min and 2 h 6 min from a clean clone in r24, r27 and r28) |
+| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check, the frame-count seeds and the path classes (2 h 6 min and 1 h 46 min from a clean clone in r28 and r30) |
 | `make views` | the hand-off views of the seven levels, with timing models of both modes |
 | `make -f tb/bench.mk bench` | every testbench in Verilator |
 
@@ -147,8 +147,10 @@ from the built commit only in `runs/` and this README, and names the release.
 ## Open items
 
 - Release 1.6 has not been built: its release run, one `make signoff
-  SIGNOFF_ARGS=--release` from a clean clone, is still to run. The figures
-  above are release 1.5's.
+  SIGNOFF_ARGS=--release` from a clean clone started at the beginning of a
+  working session, is still to run. The rehearsal r30 from a clean clone of
+  c4198f3 passed at the seven levels with every own check, in 1 h 46 min.
+  The figures above are release 1.5's.
 - In the compact outline, the trial mapping of revision 0x434D4103 onto the
   spare islands leaves 10 pins of the patch's nets 0.01 to 0.07 ns over the
   0.5 ns slew limit at ss after three island layouts (run r21, listed in
