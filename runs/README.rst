@@ -43,6 +43,7 @@ r27   make signoff rehearsal, seven levels        GDS          +0.218     0.000 
 r28   release run, seven levels, release bars     GDS          +0.218     0.000      +0.079      0         0      201,356
 r29   frame-count run at 20 seeds, 3 periods      bench        n/a        n/a        n/a         n/a       n/a    n/a
 r30   make signoff rehearsal, seven levels        GDS          +0.218     0.000      +0.079      0         0      201,356
+r31   release run, seven levels, release bars     GDS          +0.218     0.000      +0.079      0         0      201,356
 ====  ==========================================  ===========  =========  =========  ==========  ========  =====  ============
 
 WNS and TNS are for mode func. Up to r04, hold is the worst of both modes
@@ -81,7 +82,8 @@ figures again, as does r28, the release run of the same sources. r29 changed
 no layout: it ran the testbench run ``frames`` of both revisions at 20 seeds
 and three clock periods, and the grade's function checks with its new run.
 r30 repeated every level from a clean clone of release 1.6's sources and gives
-the compact level's figures again.
+the compact level's figures again, as does r31, the release run of the same
+sources.
 
 ``signoff.csv`` holds the main figures of r05 for ``cma``, with the aspect
 ratio added after r06, those of r08 for ``cma_eco`` and those of r11's last
@@ -192,3 +194,8 @@ Records:
 * ``r30-signoff-rehearsal.rst``: ``make signoff`` under the release bars from
   a clean clone of release 1.6's sources, SIGNOFF PASS at the seven levels,
   every own check passed, the DEFs byte for byte, with its times.
+* ``r31-release.rst``: release 1.6, ``make signoff SIGNOFF_ARGS=--release``
+  of the seven levels from a clean clone as one uninterrupted run, SIGNOFF PASS
+  at each, every own check passed (``check-views`` 1,680 items,
+  ``frames-seeds`` 120 runs), the DEFs byte for byte, the power record
+  regenerated equal, with its times.

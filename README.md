@@ -29,10 +29,10 @@ The other layouts are in `runs/`, such as those of the
 ## Targets and results
 
 Each cell gives the worst corner's figure and the run that measured it. The
-figures are those of release 1.5 (commit 28385e7, built from f8786b4) and
-the runs before it. Its release run r28 repeated each level's sign-off under
-the release bars, with the record check, and gave the view checks of both
-modes.
+figures are those of release 1.6 (the commit that adds run r31, built from
+a46524a) and the runs before it. Its release run r31 repeated each level's
+sign-off under the release bars, with the record check, and gave the view
+checks of both modes.
 [Levels](doc/levels.rst) gives every corner and the check behind each figure.
 
 | Target | Limit | `cma` | `cma_eco` | `cma_frames` | `cma_spare` | `cma_metal` | `cma_fast` | `cma_compact` |
@@ -56,12 +56,12 @@ modes.
 | Scan chains that shift | all 8 | 8 (r10) | 8 (r10) | 8 (r12) | 8 (r15) | 8 (r15) | 8 (r18) | 8 (r21) |
 | Known control outputs after reset | all 12 | 12 (r10) | 12 (r10) | 12 (r12) | 12 (r15) | 12 (r15) | 12 (r18) | 12 (r21) |
 | Wire-dominated setup margin (j) | 10% | 30.4% (r07) | n/a | n/a | n/a | n/a | n/a | n/a |
-| Hand-off view checks, both modes | all pass | 240 (r28) | 240 (r28) | 240 (r28) | 240 (r28) | 240 (r28) | 240 (r28) | 240 (r28) |
+| Hand-off view checks, both modes | all pass | 240 (r31) | 240 (r31) | 240 (r31) | 240 (r31) | 240 (r31) | 240 (r31) | 240 (r31) |
 | Cells synthesized (k) | about 34,000 | 19,574 (r03) | same RTL | 19,780 (r12) | 19,780 (r15) | 19,769 (r15) | 21,562 (r18) | 20,053 (r21) |
 
 - (a) At the release bars, in each level's release run. The other figures of
   `cma_compact` are those of its sign-off in the working build (r21), which
-  the release runs r24 and r28 repeated (record check, 17 of 17). In r18 `cma_fast`
+  the release runs r24, r28 and r31 repeated (record check, 17 of 17). In r18 `cma_fast`
   also passed 30 checks against its own locked limits.
 - (b) `cma_fast` at 10 ns, the others at 12.5 ns.
 - (c) Plain late latency, SRAM clock pins included, as the specification's
@@ -71,7 +71,7 @@ modes.
   SRAM counts with its kit Liberty's clock power, charged on every clock edge,
   and the specification's 6 mW (7.5 mW for `cma_fast`) besides, so on the safe
   side of the estimate. The budget of `cma_metal`: standard cells 26.8 mW,
-  macros 92.7 mW (estimate), 80.8 mW with each SRAM at 6 mW (r24, equal in r28;
+  macros 92.7 mW (estimate), 80.8 mW with each SRAM at 6 mW (r24, equal in r28 and r31;
   [Levels](doc/levels.rst), section Power, gives every level).
 - (e) 8% for the ECO, 2% for the frame counter. `cma_spare`
   adds 500 spares, and `cma_metal` connects 36 of them (r14).
@@ -109,7 +109,7 @@ in that of 003be0a (919 s) on the same benches, so no step grew between them.
 |---|---|
 | `make` | the frozen design to GDS under `build/cma/` |
 | `make compact-trial`, `make compact-finish` | the compact level to global routing with its congestion map and path classes, and to GDS, in `build/cma/compact/` |
-| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check, the frame-count seeds and the path classes (2 h 6 min and 1 h 46 min from a clean clone in r28 and r30) |
+| `make signoff` | the seven levels to GDS with their views, sign-off two levels at a time, every own check, the frame-count seeds and the path classes (2 h 6 min, 1 h 46 min and 1 h 57 min from a clean clone in r28, r30 and r31) |
 | `make views` | the hand-off views of the seven levels, with timing models of both modes |
 | `make -f tb/bench.mk bench` | every testbench in Verilator |
 
@@ -121,6 +121,7 @@ and the targets of each level.
 
 | Release | Commit | Built from | Run | Levels | Verdict | Release run |
 |---|---|---|---|---|---|---|
+| 1.6 | the commit that adds r31 | a46524a | r31 | 1.5's; `make signoff` runs `frames` at 20 seeds and three periods | SIGNOFF PASS at seven, every own check passed | one uninterrupted run |
 | 1.5 | 28385e7 | f8786b4 | r28 | 1.4's, with timing models of mode shift | SIGNOFF PASS at seven, every own check passed | one uninterrupted run |
 | 1.4 | 0207a8e | 2857921 | r24 | 1.3's and `cma_compact` | SIGNOFF PASS at seven, every own check passed | one uninterrupted run |
 | 1.3 | 58718e0 | f17f583 | r19 | 1.2's and `cma_fast` | SIGNOFF PASS at six; `check-views` fails on six arcs of `cma_fast` | not one uninterrupted run, as four levels were signed off a second time by hand after memory ran out |
@@ -146,11 +147,6 @@ from the built commit only in `runs/` and this README, and names the release.
 
 ## Open items
 
-- Release 1.6 has not been built: its release run, one `make signoff
-  SIGNOFF_ARGS=--release` from a clean clone started at the beginning of a
-  working session, is still to run. The rehearsal r30 from a clean clone of
-  c4198f3 passed at the seven levels with every own check, in 1 h 46 min.
-  The figures above are release 1.5's.
 - In the compact outline, the trial mapping of revision 0x434D4103 onto the
   spare islands leaves 10 pins of the patch's nets 0.01 to 0.07 ns over the
   0.5 ns slew limit at ss after three island layouts (run r21, listed in
@@ -159,14 +155,14 @@ from the built commit only in `runs/` and this README, and names the release.
   (r21), after its chain heads by the west pins were clocked later to meet
   the port-register skew bound.
 - Release 1.3's timing views of the 100 MHz grade were pessimistic on
-  tag_valid hold by up to 0.091 ns (run r19). Releases 1.4 and 1.5 carry
-  them corrected (runs r22, r24 and r28).
+  tag_valid hold by up to 0.091 ns (run r19). Releases 1.4 to 1.6 carry
+  them corrected (runs r22, r24, r28 and r31).
 - The grade's scan ports have the least room, +0.073 ns setup at ss and
   +0.092 ns hold at ff (r18).
 - In r19 three sign-offs side by side ran out of memory, and four levels of
   release 1.3 were signed off again by hand, two at a time. Since then the
-  target runs two at a time, and releases 1.4 and 1.5 each ran end to end in
-  one run (r24, r28).
+  target runs two at a time, and releases 1.4 to 1.6 each ran end to end in
+  one run (r24, r28, r31).
 - Two mutants survive that no port can show (a clock gate held open and a
   queue entry that loads every cycle), for the reasons the
   [Testbench](tb/README.rst) notes give.
