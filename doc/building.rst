@@ -82,9 +82,10 @@ Targets
        ``signoff/cma_metal.toml``, ``signoff/cma_fast.toml`` and
        ``signoff/cma_compact.toml`` two at a time on seven cores each, every
        own check with ``make frames-seeds``, and the path classes. From a
-       clean clone it took 1 h 46 min in run r30: 8 minutes of builds and
-       views, 74 of sign-off and 23 of own checks, seeds and path classes
-       (2 h 6 min in run r28, before the seeds).
+       clean clone it took 1 h 57 min in run r31, the release run of
+       release 1.6: 10 minutes of builds and views, 81 of sign-off and 27 of
+       own checks, seeds and path classes (1 h 46 min in the rehearsal r30,
+       2 h 6 min in run r28, before the seeds).
    * - ``make own-checks``, ``make own-checks-eco``
      - scan shift, four-state outputs and insertion delay, and for the ECO
        also the comparison with the frozen layout and the equivalence with its

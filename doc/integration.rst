@@ -253,8 +253,8 @@ Revision 0x434D4103        26.8 mW         92.7 mW         119.5 mW        80.8 
 Compact level              27.1 mW         92.7 mW         119.8 mW        81.1 mW
 =========================  ==============  ==============  ==============  ===============
 
-The figures are those of run r24, which run r28, the release run of release
-1.5, repeated to the last digit. Your power plan was given the
+The figures are those of run r24, which runs r28 and r31, the release runs of
+releases 1.5 and 1.6, repeated to the last digit. Your power plan was given the
 specification's 6 mW for each SRAM (7.5 mW for the grade), which the last
 column applies in place of sign-off's macro figure. The IR drop figures of the
 section Power are computed at sign-off's total, with the higher macro power, so

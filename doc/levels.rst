@@ -15,7 +15,7 @@ Level            Contents                                    Kit            Figu
 ``cma_spare``    tape-out base, 500 spare cells              updated        run r15
 ``cma_metal``    revision 0x434D4103, metal-only ECO         updated        run r15
 ``cma_fast``     100 MHz grade of revision 0x434D4103        updated        runs r18, r19, r22
-``cma_compact``  revision 0x434D4103 in a 3,200 x 1,600 um   updated        runs r21, r24, r28
+``cma_compact``  revision 0x434D4103 in a 3,200 x 1,600 um   updated        runs r21, r24, r28, r31
                  slot
 ===============  ==========================================  =============  ===================
 
@@ -44,10 +44,11 @@ layout.
 
 The compact level's figures are those of run r21, its sign-off in the working
 build. Its routed DEF repeated byte for byte in run r23, in run r24, the
-release run of commit 2857921, and in run r28, the release run of commit
-f8786b4, whose record checks matched the figures of r21 under the release
-bars. Run r28 repeated every level's DEF byte for byte, and its record check
-matched each level's recorded figures.
+release run of commit 2857921, in run r28, the release run of commit
+f8786b4, and in run r31, the release run of commit a46524a, whose record
+checks matched the figures of r21 under the release bars. Runs r28 and r31
+repeated every level's DEF byte for byte, and their record checks matched
+each level's recorded figures.
 
 Timing is given at ss / tt / ff. The insertion-delay limit holds the plain
 latency, without the 5% OCV derate, as the specification explains in its
@@ -134,8 +135,8 @@ Targets
      - met. Every level has timing models of mode func and mode shift since
        run r25, where all 1,680 view checks of the seven levels passed (240
        each), the models of mode shift within 0.0054 ns of the layouts'
-       timing; run r28, the release run of release 1.5, repeated the 1,680
-       with the same largest difference. The 78 view checks of ``cma_fast`` pass since run r22. In
+       timing; runs r28 and r31, the release runs of releases 1.5 and 1.6,
+       repeated the 1,680 with the same largest difference. The 78 view checks of ``cma_fast`` pass since run r22. In
        release 1.3 (run r19) 6 of them missed, because the router's timer and
        sign-off's disagreed on one cell arc (see the tools notes).
    * - Cells
@@ -532,7 +533,8 @@ release run of version 1.4 from a clean clone of commit 2857921, built it
 beside the six released levels, repeated its DEF byte for byte (4a68ca35)
 and signed it off under the release bars, with a record check that matched
 the 17 figures of r21. Run r28, the release run of version 1.5 from a clean
-clone of commit f8786b4, did the same again.
+clone of commit f8786b4, did the same again, and so did run r31, the release
+run of version 1.6 from a clean clone of commit a46524a.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +543,7 @@ clone of commit f8786b4, did the same again.
    * - Target
      - ``cma_compact`` (r21)
    * - Sign-off verdict
-     - SIGNOFF PASS, 31 checks passed at the release bars (r24, r28); 30 in
+     - SIGNOFF PASS, 31 checks passed at the release bars (r24, r28, r31); 30 in
        the working build (r21)
    * - Outline
      - 3198.72 x 1599.36 um, 5.116 mm\ :sup:`2`, 2:1, within the slot
@@ -581,7 +583,7 @@ clone of commit f8786b4, did the same again.
      - all 8 shift, 12 of 12 known
    * - Hand-off views
      - 78 view checks passed (546 for the seven levels); with the models of
-       mode shift 240 (1,680 for the seven levels, runs r25 and r28)
+       mode shift 240 (1,680 for the seven levels, runs r25, r28 and r31)
    * - Power, wire length
      - 119.8 mW at tt on the workload (section Power), 1.763 m
    * - Cells
@@ -603,8 +605,8 @@ at 40 ns, over the whole run (306.8 us for ``cma`` and ``cma_eco``, 307.1 us
 for the later levels at 80 MHz and 246.9 us for ``cma_fast``). The simulation
 has no cell delays, so glitches are not counted. The figures below are those
 of run r24, the release run of release 1.4, from each level's report and its
-per-instance power report. Run r28, the release run of release 1.5, printed
-the same tables to the last digit. In each row of the first table the four groups add
+per-instance power report. Runs r28 and r31, the release runs of releases 1.5
+and 1.6, printed the same tables to the last digit. In each row of the first table the four groups add
 up to the total, as do internal, switching and leakage power together with
 the macros' added estimate of the second table.
 

@@ -7,8 +7,8 @@ level of the release to GDS with its views, runs the sign-off command with
 the release bars on each level, and runs every own check and the path
 classes. The release commit adds the run's record and differs from the built
 commit only in ``runs/`` and the README. The commit names the release: to
-get a release, check out its commit (for example ``git checkout 28385e7``). The commits and figures of earlier
-releases stay as they are.
+get a release, check out its commit (for example ``git checkout e0c98f5``).
+The commits and figures of earlier releases stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,14 @@ releases stay as they are.
      - Levels
      - Verdict
      - Release run
+   * - 1.6
+     - e0c98f5
+     - a46524a
+     - r31
+     - those of 1.5; ``make signoff`` runs ``frames`` at 20 seeds and three
+       periods
+     - SIGNOFF PASS at the seven levels, every own check passed
+     - one uninterrupted run
    * - 1.5
      - 28385e7
      - f8786b4
@@ -72,10 +80,11 @@ levels", and each run in its record under ``runs/``.
 Release 1.6
 -----------
 
-Release 1.6 has not been built yet. Its sources change no RTL, constraint,
-floorplan or layout script, so its seven routed DEFs must be those of release
-1.5 byte for byte (c6515431, 049899f1, b7ec036c, 2442a179, b8977f8f,
-9c8fc878 and 4a68ca35). It changes the testbenches of the two revisions and
+Release 1.6 is commit e0c98f5, which adds the record of run r31, built from
+commit a46524a. It changes no RTL, constraint, floorplan or layout script, so
+its seven routed DEFs are those of release 1.5 byte for byte (c6515431,
+049899f1, b7ec036c, 2442a179, b8977f8f, 9c8fc878 and 4a68ca35), each with its
+GDS and views. It changes the testbenches of the two revisions and
 the grade's runs, and what ``make signoff`` runs:
 
 - Every sweep of the run ``frames`` takes one phase, the preferred one or
@@ -91,9 +100,12 @@ the grade's runs, and what ``make signoff`` runs:
   record printed by ``flow/power_table.py``.
 
 Run r30 rehearsed the release run from a clean clone of commit c4198f3 in
-1 h 46 min, started late in a working session: SIGNOFF PASS at the seven
-levels, every own check passed, ``frames-seeds`` 120 of 120, and the seven
-DEFs byte for byte.
+1 h 46 min, started late in a working session. The release run r31, started
+at the beginning of a working session with nothing else on the cores, took
+1 h 57 min as one uninterrupted run: SIGNOFF PASS at the seven levels under
+the release bars, every own check passed, ``check-views`` 1,680 of 1,680,
+``frames-seeds`` 120 of 120, the seven DEFs byte for byte, and the power
+tables regenerated equal to ``runs/power_groups.csv``.
 
 Release 1.5
 -----------

@@ -29,8 +29,7 @@ The other layouts are in `runs/`, such as those of the
 ## Targets and results
 
 Each cell gives the worst corner's figure and the run that measured it. The
-figures are those of release 1.6 (the commit that adds run r31, built from
-a46524a) and the runs before it. Its release run r31 repeated each level's
+figures are those of release 1.6 (commit e0c98f5, built from a46524a) and the runs before it. Its release run r31 repeated each level's
 sign-off under the release bars, with the record check, and gave the view
 checks of both modes.
 [Levels](doc/levels.rst) gives every corner and the check behind each figure.
@@ -121,7 +120,7 @@ and the targets of each level.
 
 | Release | Commit | Built from | Run | Levels | Verdict | Release run |
 |---|---|---|---|---|---|---|
-| 1.6 | the commit that adds r31 | a46524a | r31 | 1.5's; `make signoff` runs `frames` at 20 seeds and three periods | SIGNOFF PASS at seven, every own check passed | one uninterrupted run |
+| 1.6 | e0c98f5 | a46524a | r31 | 1.5's; `make signoff` runs `frames` at 20 seeds and three periods | SIGNOFF PASS at seven, every own check passed | one uninterrupted run |
 | 1.5 | 28385e7 | f8786b4 | r28 | 1.4's, with timing models of mode shift | SIGNOFF PASS at seven, every own check passed | one uninterrupted run |
 | 1.4 | 0207a8e | 2857921 | r24 | 1.3's and `cma_compact` | SIGNOFF PASS at seven, every own check passed | one uninterrupted run |
 | 1.3 | 58718e0 | f17f583 | r19 | 1.2's and `cma_fast` | SIGNOFF PASS at six; `check-views` fails on six arcs of `cma_fast` | not one uninterrupted run, as four levels were signed off a second time by hand after memory ran out |
