@@ -130,11 +130,13 @@ has an empty previous frame.
 
 Setting CTRL.HOLD stops the tag link at the next frame marker: the marker is
 processed, the frame ends, and no lane after it is taken until HOLD is cleared.
-STATUS.HELD then reads 1, and it falls when HOLD is cleared. The link stops
-only at a marker, so if your traffic has none, send an empty frame after
-setting HOLD. STATUS.IDLE reads 1 when no stored hit waits to be paired and no
-update or singles increment is still on its way to the memories. Beats that
-wait in the input buffer behind the held marker do not count.
+A held marker processed in cycle s makes STATUS.HELD read 1 for reads from
+cycle s+2 on, and HELD falls when HOLD is cleared. The link stops only at a
+marker, so if your traffic has none, send an empty frame after setting HOLD.
+STATUS.IDLE reads 1 when the memories are not being cleared, no stored hit
+waits to be paired and no update or singles increment is still on its way to
+the memories. Beats that wait in the input buffer behind the held marker do
+not count.
 
 To read a matrix, singles and frame count that describe exactly the same
 frames, take these steps:
@@ -169,6 +171,7 @@ to zero in one step. An update that reaches a word before the word is read is
 in this readout, and one that reaches it after is in the next, so every update
 is counted in exactly one readout. rdo_data, rdo_last and rdo_valid come from
 registers. rdo_ready can be held low for any time, and the stream then waits.
+While rdo_ready is high, the block sends one word in every clk cycle.
 
 A START while a readout is running or waiting is ignored. A START written while
 the memories are still being cleared after rst_n starts the readout once the
@@ -191,7 +194,7 @@ Address  Name      Access  Reset           Fields
 =======  ========  ======  ==============  ====================================================
 0x00     ID        R       0x434D4103      block identifier (0x434D4102, 0x434D4101 before)
 0x04     CTRL      R/W     0x00000000      [0] HOLD, [1] START (write 1 to start; reads 0)
-0x08     STATUS    R       0x0000000C      [0] BUSY, [1] HELD, [2] IDLE, [3] CLEARING, [4] PENDING
+0x08     STATUS    R       0x00000008      [0] BUSY, [1] HELD, [2] IDLE, [3] CLEARING, [4] PENDING
 0x0C     REGION    R/W     0x00000000      [5:0] COL0, [13:8] ROW0
 0x10     WINDOW    R/W     0x000003FF      [9:0] WINDOW, in time LSBs
 0x14     EXCESS    R/W     0x00000000      dropped hits, saturating at 0xFFFFFFFF; a write clears
@@ -210,9 +213,9 @@ value differs. Writing the value that is already in effect leaves PENDING at
 0. No marker is processed while STATUS.HELD is 1, so a value written while the
 link is held stays pending until the first marker after HOLD is cleared.
 PENDING is 0 after rst_n, and reg_rst_n alone leaves it as it is.
-STATUS.CLEARING is high while the memories are being cleared after rst_n, so
-STATUS reads 0x0000000C until the clearing ends and 0x00000004 when the block is
-then idle.
+STATUS.CLEARING is high and STATUS.IDLE low while the memories are being
+cleared after rst_n, so STATUS reads 0x00000008 until the clearing ends and
+0x00000004 when the block is then idle.
 A write to EXCESS clears it, and hits dropped in the cycle in which the write
 is carried out are counted after the clear, so a drop is never lost.
 
@@ -234,14 +237,17 @@ The register port uses a four-phase handshake on reg_clk:
 1. You drive reg_we, reg_addr and reg_wdata, and raise reg_req.
 2. The block carries out the access and raises reg_ack. For a read, reg_rdata is
    valid while reg_ack is high.
-3. You drop reg_req. reg_we, reg_addr and reg_wdata may then change.
-4. The block drops reg_ack. You may raise reg_req again from the next reg_clk
-   cycle.
+3. You drop reg_req, at the earliest in the reg_clk cycle that begins with the
+   edge at which reg_ack rises. reg_we, reg_addr and reg_wdata may then change.
+4. The block drops reg_ack. You may raise reg_req again from the reg_clk cycle
+   that begins with the edge at which reg_ack falls.
 
 Every port pin of the register port is registered on reg_clk, and the access
 itself is carried out in the clk domain, so an access takes a few cycles of
 each clock. You must drive reg_req low while reg_rst_n is low. You may raise it
-in the first reg_clk cycle after reg_rst_n is released.
+in the first reg_clk cycle after reg_rst_n is released. The clk period must be
+at most half the reg_clk period. reg_clk may stop between accesses, once reg_ack
+has fallen. The core keeps running.
 
 Resets
 ------
@@ -273,7 +279,7 @@ reg_rst_n alone:
   The register side leaves reset at the second rising edge of reg_clk at which
   reg_rst_n is high. An access whose reg_req is already high at the first such
   edge is acknowledged 6 to 8 reg_clk cycles after it, with rst_n high and the
-  clocks at 80 and 25 MHz. Simulation gives 6, and each of the two
+  clocks at 80 or 100 MHz and 25 MHz. Simulation gives 6, and each of the two
   synchronizers of the handshake can add one cycle in silicon.
 
 An access that a reset cuts before its acknowledge may or may not have been
