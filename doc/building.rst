@@ -36,20 +36,23 @@ steps in order:
 
 These are fourteen steps. Each prints its time as it passes, and the last
 line counts the steps that passed with the total; the first failure stops
-the run and names the step. In a clean clone of commit e8f6cc3 with an empty
-HOME, on a machine with nothing else running, they passed in 857 s:
+the run and names the step. In clean clones with an empty HOME, on a machine
+with nothing else running, they passed in 857 s at commit e8f6cc3 and in
+1,065 s at commit a18379c, on the machine of release run r31. No step changed
+between the two commits; each took 10 to 39% longer in the second run, as the
+release run r31 took 11% longer than its rehearsal r30:
 
-============================  =======
-Step                          Time
-============================  =======
-``signoff-ci``                167 s
-``signoff-ci-frames``         78 s
-``signoff-ci-metal``          156 s
-``signoff-ci-fast``           157 s
-``signoff-ci-compact``        168 s
-``early``                     92 s
-the other eight               39 s
-============================  =======
+============================  =========  =========
+Step                          e8f6cc3    a18379c
+============================  =========  =========
+``signoff-ci``                167 s      202 s
+``signoff-ci-frames``         78 s       98 s
+``signoff-ci-metal``          156 s      217 s
+``signoff-ci-fast``           157 s      200 s
+``signoff-ci-compact``        168 s      197 s
+``early``                     92 s       101 s
+the other eight               39 s       50 s
+============================  =========  =========
 
 ``signoff-ci-compact`` builds the levels up to the tape-out base for the pin
 order, so ``place`` and ``equiv`` after it find their results made.

@@ -98,11 +98,14 @@ The test command, run by continuous integration, is:
 
 It runs fourteen steps, the compact level's early sign-off among them, and
 the first failure stops it and names the step. It prints each step's time: in
-a clean clone of commit e8f6cc3 with an empty HOME, on a machine with nothing
-else running, all fourteen passed in 857 s (14 min 17 s), the five sign-off
-steps 78 to 168 s each and the early sign-off 92 s. The dry run of 6ccf7e2
-took 1,222 s, with every sign-off check 30 to 50% slower than in this run and
-in that of 003be0a (919 s) on the same benches, so no step grew between them.
+a clean clone of commit a18379c with an empty HOME, on a machine with nothing
+else running, all fourteen passed in 1,065 s (17 min 45 s), the five sign-off
+steps 98 to 217 s each and the early sign-off 101 s. The same steps took
+857 s at commit e8f6cc3, and 919 s at 003be0a, on the machines of those runs;
+on the machine of the first figure the release run r31 also took 11% longer
+than its rehearsal r30. The dry run of 6ccf7e2 took 1,222 s with every
+sign-off check 30 to 50% slower than at e8f6cc3 on the same benches, so no
+step grew.
 
 | Command | What it does |
 |---|---|
